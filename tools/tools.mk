@@ -1,0 +1,14 @@
+# Commands of the four tools and the open viewer. The rest of the build names
+# only these variables.
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# synthesis: gatesyn runs tools/synth.tcl; arguments TOP OUT_DIR SDC [BLOCK ...]
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# floorplan, placement and views: laypnr runs one OpenROAD Tcl script and exits
+LAYOUT = laypnr -exit
+
+# pictures: laypnr draws none, so OpenROAD's viewer renders the DEF off screen
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
