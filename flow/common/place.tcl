@@ -1,0 +1,21 @@
+source flow/$::env(FLOW_BLOCK)/setup.tcl
+load_stage floorplan
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# scan chains by location
+stitch_scan_chains $scan_chains 1000 5.0 $build/scan_chains.txt
+
+# scan_en is held by case analysis in the functional constraints, so its net
+# is buffered only on request
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+report_paths place
+write_def $build/place.def

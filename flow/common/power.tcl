@@ -1,0 +1,36 @@
+proc define_tracks {} {
+  global platform signal_layers
+  source $platform/openRoad/make_tracks.tcl
+  set_routing_layers -signal $signal_layers
+}
+
+proc place_taps {row_halo} {
+  tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $row_halo -halo_width_y $row_halo
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# partitions own M1 to M6; the M6 straps become pins that the top's M7 lands on
+proc build_partition_grid {} {
+  connect_supplies
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # register files: their M4 supply bars meet the M5 straps that cross them
+  define_pdn_grid -name register_files -macro -cells fakeregfile_128x64 -voltage_domains CORE
+  add_pdn_connect -grid register_files -layers {M4 M5}
+  pdngen
+}
