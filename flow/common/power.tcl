@@ -34,3 +34,26 @@ proc build_partition_grid {} {
   add_pdn_connect -grid register_files -layers {M4 M5}
   pdngen
 }
+
+# the top owns M7 to M9: M7 lands on the partitions' M6 pins and drops to the
+# rails of its own rows, M8 and M9 spread the supply from above
+proc build_top_grid {partitions} {
+  connect_supplies
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+  add_pdn_connect -grid core -layers {M1 M2}
+  # the V6 cuts of the stack keep the deck's spacing only at this pitch
+  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  # the V8 cuts likewise
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  define_pdn_grid -name partitions -macro -cells $partitions -voltage_domains CORE
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+  pdngen
+}

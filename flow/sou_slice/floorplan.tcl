@@ -1,0 +1,21 @@
+source flow/sou_slice/setup.tcl
+load_netlist
+
+# outline from the synthesized cells, scan flops counted, and the six register files
+size_partition [expr {[starting_area $synchronizer_pattern] / $core_utilization}] $aspect_ratio $core_margin
+define_tracks
+swap_scan_flops scan_en $synchronizer_pattern
+
+# register files along the north edge, away from the ports, pin edges facing
+# the channels that lead south into the datapath
+place_macro_pairs [macro_names] $macro_edge $macro_channel $macro_halo 2.0
+
+place_taps $macro_halo
+build_partition_grid
+
+lassign [die_box] left bottom right top
+set width [expr {$right - $left}]
+place_pin_row [ordered_ports [dict get $pin_edges south]] south [expr {0.03 * $width}] [expr {0.97 * $width}] M3
+
+report_stage floorplan
+write_def $build/floorplan.def

@@ -1,0 +1,48 @@
+source flow/common/platform.tcl
+source flow/common/floorplan.tcl
+source flow/common/power.tcl
+source flow/common/pins.tcl
+source flow/common/scan.tcl
+source flow/common/report.tcl
+
+set block sou_slice
+set build build/$block
+set_thread_count 4
+
+# floorplan: the height over width that lets two slice rows, the admission
+# column and the merge strip close the top's 2:1 outline
+set core_utilization 0.53
+set aspect_ratio 0.62
+set core_margin 1.08
+set macro_halo 2.0
+set macro_channel 12.0
+set macro_edge north
+
+# pins: every port on the south edge, which faces the central channel; the
+# base updates and the record bus at the west end toward the admission, the
+# results at the east end toward the merge strip
+set pin_edges {
+  south {upd_* rec_* clk rst_n test_mode scan_en scan_in* scan_out* ready retire ev_* cpl_* prg_*}
+}
+
+# routing
+set signal_layers M2-M6
+
+# placement
+set place_density 0.65
+
+# scan: eight chains on clk
+set synchronizer_pattern {u_stage[12]$}
+set scan_chains {
+  {clk scan_in[0] scan_out[0]}
+  {clk scan_in[1] scan_out[1]}
+  {clk scan_in[2] scan_out[2]}
+  {clk scan_in[3] scan_out[3]}
+  {clk scan_in[4] scan_out[4]}
+  {clk scan_in[5] scan_out[5]}
+  {clk scan_in[6] scan_out[6]}
+  {clk scan_in[7] scan_out[7]}
+}
+
+read_platform SS
+restrict_cells

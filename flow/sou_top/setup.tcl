@@ -1,0 +1,45 @@
+source flow/common/platform.tcl
+source flow/common/floorplan.tcl
+source flow/common/power.tcl
+source flow/common/pins.tcl
+source flow/common/scan.tcl
+source flow/common/report.tcl
+
+set block sou_top
+set build build/$block
+set_thread_count 4
+
+# floorplan: plain channels between partitions, a margin for the top's rows
+# around the die, and a 2:1 outline whose height the two slice rows set
+set central_channel 10.8
+set partition_gap 2.16
+set die_margin 2.16
+set partition_halo 1.08
+set aspect_ratio 0.5
+
+# pins, each edge listed from its low end (south or west)
+set pin_edges {
+  west  {in_data* in_valid in_ready}
+  east  {prg_data* prg_valid cpl_data* cpl_valid cpl_ready}
+  north {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
+  south {scan_in* clk rst_n test_mode scan_en reg_clk reg_rst_n scan_out*}
+}
+
+# routing: M7 is the top's own, M8 and M9 carry only power
+set signal_layers M2-M7
+
+# placement
+set place_density 0.60
+
+# scan: chains 0 to 33 run inside the partitions; the top's clk flops take 34
+# and 35, its reg_clk flops 36
+set synchronizer_pattern {u_stage[12]$}
+set scan_chains {
+  {clk scan_in[34] scan_out[34]}
+  {clk scan_in[35] scan_out[35]}
+  {reg_clk scan_in[36] scan_out[36]}
+}
+
+read_platform SS
+read_partition_views {sou_slice sou_admission}
+restrict_cells
