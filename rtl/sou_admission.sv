@@ -141,18 +141,18 @@ module sou_admission (
   logic [15:0] s1_conn;
   logic [6:0]  s1_set;
 
+  // in_valid is registered raw, so the record counts only if in_ready was high in its cycle
   assign s1_valid = in_valid_q & ready_d1;
   assign s1_conn = in_data_q[15:0];
   assign s1_set = s1_conn[6:0] ^ s1_conn[13:7] ^ {5'b00000, s1_conn[15:14]};
 
   cmd_state_t  cmd_state;
-  logic        cmd_read;
+  logic        cmd_read_q;
   logic        rd_en;
   logic [6:0]  rd_addr;
 
-  assign cmd_read = (cmd_state == CMD_ACT) & (cmd_op_q != OP_INSTALL);
-  assign rd_en = s1_valid | cmd_read;
-  assign rd_addr = cmd_read ? cmd_set_q : s1_set;
+  assign rd_en = s1_valid | cmd_read_q;
+  assign rd_addr = cmd_read_q ? cmd_set_q : s1_set;
 
   logic [1:0]  map_wr_en_q;
   logic [1:0]  base_wr_en_q;
@@ -311,15 +311,14 @@ module sou_admission (
   logic [23:0] s3_offset;
   logic        s3_stale;
   logic        s3_pass;
-  logic        clear_send;
+  logic        clear_send_q;
 
   assign s3_offset = s3_psn - s3_base;
   assign s3_stale = s3_offset[23];
   assign s3_pass = s3_valid & s3_hit & ~s3_stale;
-  assign clear_send = (cmd_state == CMD_ACT) & (cmd_op_q == OP_INSTALL);
 
   always_ff @(posedge clk) begin
-    if (clear_send) begin
+    if (clear_send_q) begin
       rec_kind <= KIND_CLEAR;
       rec_idx <= cmd_set_q;
       rec_conn <= cmd_conn_q;
@@ -350,7 +349,7 @@ module sou_admission (
       ev_stale <= 1'b0;
       drop_q <= 1'b0;
     end else begin
-      if (clear_send)
+      if (clear_send_q)
         rec_valid <= 4'b0001 << cmd_way_q;
       else if (s3_pass)
         rec_valid <= 4'b0001 << s3_way;
@@ -385,6 +384,9 @@ module sou_admission (
 
   // macro write register: clear, install, then base updates
 
+  // a base update is written one cycle after its input register, which is the
+  // round trip that sizes the slice's base history
+
   logic        upd_any;
   logic [1:0]  upd_way;
   logic [6:0]  upd_idx;
@@ -409,7 +411,7 @@ module sou_admission (
       wr_upper_q <= 1'b1;
       map_word_q <= 32'd0;
       base_word_q <= 24'd0;
-    end else if (clear_send) begin
+    end else if (clear_send_q) begin
       wr_addr_q <= cmd_set_q;
       wr_lower_q <= ~cmd_way_q[0];
       wr_upper_q <= cmd_way_q[0];
@@ -431,7 +433,7 @@ module sou_admission (
     end else if (!cleared_q) begin
       map_wr_en_q <= 2'b11;
       base_wr_en_q <= 2'b11;
-    end else if (clear_send) begin
+    end else if (clear_send_q) begin
       map_wr_en_q <= {cmd_way_q[1], ~cmd_way_q[1]};
       base_wr_en_q <= {cmd_way_q[1], ~cmd_way_q[1]};
     end else begin
@@ -464,7 +466,11 @@ module sou_admission (
       cmd_state <= CMD_IDLE;
       drain_count_q <= 5'd0;
       cmd_done <= 1'b0;
+      cmd_read_q <= 1'b0;
+      clear_send_q <= 1'b0;
     end else begin
+      cmd_read_q <= 1'b0;
+      clear_send_q <= 1'b0;
       case (cmd_state)
         CMD_IDLE: begin
           drain_count_q <= 5'd0;
@@ -473,8 +479,11 @@ module sou_admission (
         end
         CMD_DRAIN: begin
           drain_count_q <= drain_count_q + 5'd1;
-          if (drain_count_q == DRAIN_LAST)
+          if (drain_count_q == DRAIN_LAST) begin
             cmd_state <= CMD_ACT;
+            cmd_read_q <= cmd_op_q != OP_INSTALL;
+            clear_send_q <= cmd_op_q == OP_INSTALL;
+          end
         end
         CMD_ACT: begin
           drain_count_q <= 5'd0;
@@ -522,6 +531,7 @@ module sou_admission (
     end
   end
 
+  // the gate drops in_ready as soon as rst_n is asserted, before any clock edge
   assign in_ready = in_ready_q & rst_sync_n;
 
 endmodule

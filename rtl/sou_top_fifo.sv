@@ -55,9 +55,19 @@ module sou_top_fifo #(
     assign entry_q[i] = word_q;
   end
 
+  logic [WIDTH-1:0] head;
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (rd_ptr_q == PTR_BITS'(i))
+        head = entry_q[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_head)
-      out_data <= entry_q[rd_ptr_q];
+      out_data <= head;
     else if (bypass)
       out_data <= push_data;
   end

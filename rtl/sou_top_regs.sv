@@ -137,15 +137,17 @@ module sou_top_regs (
   assign is_map = acc_addr[15:9] == 7'h08;
   assign is_base = acc_addr[15:9] == 7'h10;
   assign is_install = acc_addr == 16'h0004;
-  assign is_counter = (acc_addr[15:3] == 13'h0002) & (acc_addr[2:0] != 3'd7);
+  assign is_counter = acc_addr[15:3] == 13'h0002;
   assign counter_index = acc_addr[2:0];
   assign start_cmd = acc_start & ((is_install & acc_write) | ((is_map | is_base) & ~acc_write));
 
   always_comb begin
     read_value = 32'd0;
-    if (is_counter)
-      read_value = count_q[counter_index];
-    else if (acc_addr == 16'h0000)
+    for (int c = 0; c < 7; c++) begin
+      if (is_counter && counter_index == 3'(c))
+        read_value = count_q[c];
+    end
+    if (acc_addr == 16'h0000)
       read_value = ID_VALUE;
     else if (acc_addr == 16'h0001)
       read_value = {31'd0, core_ready};
