@@ -1,8 +1,8 @@
 # developer benches of the admission and top logic, run from the repository root:
-#   make -f tests/top_dev/Makefile SLICE=path/to/sou_slice.sv
+#   make -f tests/top_dev/Makefile [SLICE="slice files"]
 
 BUILD := build/top_dev
-SLICE ?= rtl/sou_slice.sv
+SLICE ?= $(wildcard rtl/sou_slice*.sv)
 VERILATOR_FLAGS := --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
 
 MODELS := sim/DFFASRHQNx1_ASAP7_75t_R.sv sim/DFFHQNx1_ASAP7_75t_R.sv sim/ICGx1_ASAP7_75t_R.sv sim/fakeregfile_128x64.sv

@@ -275,6 +275,11 @@ module top_smoke_tb;
     completions.delete();
     completion_cycles.delete();
 
+    for (int c = 0; c < 7; c++) begin
+      reg_access(1'b0, 16'h0010 + 16'(c), 32'd0, rdata);
+      $display("counter %h: %0d", 16'h0010 + 16'(c), rdata);
+    end
+
     // sustained: a signal and its completing packet in every pair of cycles keep in_ready high
     ready_low_cycles = 0;
     for (int k = 0; k < 100; k++) begin
