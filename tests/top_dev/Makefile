@@ -11,7 +11,7 @@ TOP_RTL := $(WRAPPERS) rtl/sou_admission.sv $(SLICE) $(wildcard rtl/sou_top*.sv)
 
 BENCHES := bridge fifo top_smoke
 
-.PHONY: all $(BENCHES)
+.PHONY: all $(BENCHES) FORCE
 
 all: $(BENCHES)
 
@@ -28,5 +28,12 @@ $(BUILD)/bridge/Vbridge_tb: tests/top_dev/bridge_tb.sv rtl/sou_top_bridge_reg.sv
 $(BUILD)/fifo/Vfifo_tb: tests/top_dev/fifo_tb.sv rtl/sou_top_fifo.sv rtl/sou_clock_gate.sv $(MODELS)
 	verilator $(VERILATOR_FLAGS) --top-module fifo_tb --Mdir $(@D) -o Vfifo_tb $^ > $(@D).log 2>&1 || { tail -30 $(@D).log; exit 1; }
 
-$(BUILD)/top_smoke/Vtop_smoke_tb: tests/top_dev/top_smoke_tb.sv $(TOP_RTL) $(MODELS)
-	verilator $(VERILATOR_FLAGS) --top-module top_smoke_tb --Mdir $(@D) -o Vtop_smoke_tb $^ > $(@D).log 2>&1 || { tail -30 $(@D).log; exit 1; }
+# the slice files in use are kept in a list, so that another choice rebuilds the smoke run
+$(BUILD)/slice.list: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SLICE)" | cmp -s - $@ || echo "$(SLICE)" > $@
+
+$(BUILD)/top_smoke/Vtop_smoke_tb: tests/top_dev/top_smoke_tb.sv $(TOP_RTL) $(MODELS) $(BUILD)/slice.list
+	verilator $(VERILATOR_FLAGS) --top-module top_smoke_tb --Mdir $(@D) -o Vtop_smoke_tb $(filter %.sv,$^) > $(@D).log 2>&1 || { tail -30 $(@D).log; exit 1; }
+
+FORCE:

@@ -67,7 +67,15 @@ module top_smoke_tb;
     cycle <= cycle + 1;
 
   // completions are taken at the rising edge, records are offered at the falling edge
+  logic [27:0] progress [$];
+  int          progress_cycles [$];
+  int          accept_cycles [$];
+
   always @(posedge clk) begin
+    if (prg_valid) begin
+      progress.push_back(prg_data);
+      progress_cycles.push_back(cycle);
+    end
     if (cpl_valid && cpl_ready) begin
       completions.push_back(cpl_data);
       completion_cycles.push_back(cycle);
@@ -84,6 +92,7 @@ module top_smoke_tb;
       if (in_ready) begin
         accepted++;
         last_accept_cycle = cycle;
+        accept_cycles.push_back(cycle);
         void'(send_queue.pop_front());
       end
     end else begin
@@ -221,6 +230,23 @@ module top_smoke_tb;
       if (latency != 13) begin
         $error("latency %0d, expected 13", latency);
         errors++;
+      end
+    end
+    // progress: the oldest pending range after each of the first four records, in cycle 14
+    if (progress.size() != 4) begin
+      $error("%0d progress words, expected 4", progress.size());
+      errors++;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (progress[k] != {3'd0, 9'(4 - k), CONN}) begin
+          $error("progress word %0d is %h, expected %h", k, progress[k], {3'd0, 9'(4 - k), CONN});
+          errors++;
+        end
+        if (progress_cycles[k] - accept_cycles[accept_cycles.size() - 5 + k] != 14) begin
+          $error("progress word %0d after %0d cycles, expected 14", k,
+                 progress_cycles[k] - accept_cycles[accept_cycles.size() - 5 + k]);
+          errors++;
+        end
       end
     end
     completions.delete();
