@@ -344,7 +344,7 @@ class Checker:
         visited = set()
         while pending:
             current = pending.pop()
-            if current in visited or len(visited) > 64:
+            if current in visited or len(visited) > 4096:
                 continue
             visited.add(current)
             for owner, pin in self.design["nets"].get(current, []):

@@ -35,12 +35,12 @@ proc core_box {} {
   lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $units} }
 }
 
-# the register files in pairs along the north or south edge of the core: the
-# west one of a pair flipped (FN) so that both pin edges face a channel between
-# them, which opens onto the datapath; a partial blockage in front of each pin
-# edge keeps room for the hold buffers of the macro inputs
-proc place_macro_pairs {macros edge channel halo buffer_room} {
-  set db [ord::get_db]
+# the register files in pairs along the north or south edge of the core, back
+# to back: the west one of a pair stands N with its pins to the west, the east
+# one FN with its pins to the east, so that every pin edge faces a channel that
+# opens onto the datapath; a partial blockage in front of each pin edge keeps
+# room for the hold buffers of the macro inputs
+proc place_macro_pairs {macros edge halo buffer_room} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
   lassign [core_box] left bottom right top
@@ -52,24 +52,23 @@ proc place_macro_pairs {macros edge channel halo buffer_room} {
   set height [expr {double([$master getHeight]) / $units}]
   set pairs [expr {([llength $macros] + 1) / 2}]
   set slot [expr {($right - $left) / $pairs}]
-  if {$slot < 2 * $width + $channel} { error "floorplan: $pairs macro pairs do not fit across the core" }
+  if {$slot < 2 * ($width + $halo + $buffer_room)} { error "floorplan: $pairs macro pairs do not fit across the core" }
   set y [expr {$edge eq "north" ? $top - $height : $bottom}]
   set y [expr {$bottom + $row * floor(($y - $bottom) / $row)}]
 
   set index 0
   foreach {west east} $macros {
     set middle [expr {$left + ($index + 0.5) * $slot}]
-    set west_x [expr {$left + $site * round(($middle - $channel / 2 - $width - $left) / $site)}]
-    set east_x [expr {$left + $site * round(($middle + $channel / 2 - $left) / $site)}]
-    place_macro -macro_name $west -location [list $west_x $y] -orientation MY
-    if {$east ne ""} {
-      place_macro -macro_name $east -location [list $east_x $y] -orientation R0
-    }
-    # the blockage starts past the halo and its row-end taps
-    set room_left [expr {$west_x + $width + $halo + 0.5}]
-    set room_right [expr {($east ne "" ? $east_x : $west_x + $width + $channel) - $halo - 0.5}]
-    create_blockage -region [list $room_left $y [expr {$room_left + $buffer_room}] [expr {$y + $height}]] -max_density 50
+    set west_x [expr {$left + $site * round(($middle - $halo - $width - $left) / $site)}]
+    set east_x [expr {$left + $site * round(($middle + $halo - $left) / $site)}]
+    place_macro -macro_name $west -location [list $west_x $y] -orientation R0
+    set room_right [expr {$west_x - $halo - 0.5}]
     create_blockage -region [list [expr {$room_right - $buffer_room}] $y $room_right [expr {$y + $height}]] -max_density 50
+    if {$east ne ""} {
+      place_macro -macro_name $east -location [list $east_x $y] -orientation MY
+      set room_left [expr {$east_x + $width + $halo + 0.5}]
+      create_blockage -region [list $room_left $y [expr {$room_left + $buffer_room}] [expr {$y + $height}]] -max_density 50
+    }
     incr index
   }
   foreach name $macros { [$block findInst $name] setPlacementStatus FIRM }

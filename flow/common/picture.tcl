@@ -11,9 +11,8 @@ foreach view [glob -nocomplain build/*/*.lef] {
 }
 read_def $build/place.def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Layers/M7" visible true
-save_image -resolution 0.1 $build/place.png
+# cells, macros and pins, without the supply grid
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+  $build/place.png

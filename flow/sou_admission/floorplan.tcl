@@ -8,7 +8,7 @@ define_tracks
 swap_scan_flops scan_en $synchronizer_pattern
 
 # register files along the south edge, away from the ports on the other three
-place_macro_pairs [macro_names] $macro_edge $macro_channel $macro_halo 2.0
+place_macro_pairs [macro_names] $macro_edge $macro_halo 2.0
 
 place_taps $macro_halo
 build_partition_grid

@@ -14,7 +14,6 @@ set core_utilization 0.53
 set aspect_ratio 0.75
 set core_margin 1.08
 set macro_halo 2.0
-set macro_channel 12.0
 set macro_edge south
 
 # pins, each edge listed from its low end (south or west)

@@ -6,9 +6,9 @@ size_partition [expr {[starting_area $synchronizer_pattern] / $core_utilization}
 define_tracks
 swap_scan_flops scan_en $synchronizer_pattern
 
-# register files along the north edge, away from the ports, pin edges facing
-# the channels that lead south into the datapath
-place_macro_pairs [macro_names] $macro_edge $macro_channel $macro_halo 2.0
+# register files along the north edge, away from the ports, with their pin
+# edges facing the channels that lead south into the datapath
+place_macro_pairs [macro_names] $macro_edge $macro_halo 2.0
 
 place_taps $macro_halo
 build_partition_grid
