@@ -76,6 +76,11 @@ set_input_delay {*}$register -max 3200 $register_scan_input
 set_input_delay {*}$register -min 0 $register_scan_input
 set_output_delay {*}$register -max 3200 $register_scan_output
 set_output_delay {*}$register -min 0 $register_scan_output
+# in functional mode the scan multiplexers are closed, and the scan ports are
+# only used in shift mode, which times them
+set_false_path -from [get_ports scan_in*]
+# nothing samples scan_out outside shift mode
+set_false_path -to [get_ports scan_out*]
 
 # asynchronous resets
 set_input_delay 0 -clock clk [get_ports rst_n]
@@ -86,6 +91,12 @@ set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # an asynchronous assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# in_ready and reg_ack drop as soon as their reset is asserted, through the
+# synchronizer's asynchronous set or its test bypass, so those paths get one
+# core cycle on top of the port's own budget
+set_max_delay 1500 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports in_ready]
+# likewise for the register port
+set_max_delay 4200 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 
 # clock crossings in the register bridge
 # the request fields are held stable while the request level passes a

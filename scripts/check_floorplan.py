@@ -232,11 +232,29 @@ class Checker:
                         if self.is_block(component))
         for index, first in enumerate(blocks):
             for second in blocks[index + 1:]:
-                for gap in (second[0] - first[2], first[0] - second[2], second[1] - first[3], first[1] - second[3]):
-                    facing = (gap > 0 and (min(first[3], second[3]) > max(first[1], second[1])
-                                           or min(first[2], second[2]) > max(first[0], second[0])))
-                    if facing and gap > MAX_CHANNEL + 1e-6:
-                        self.fail("a channel of %.2f um between partitions" % gap)
+                channel = self.channel(first, second)
+                if channel is None:
+                    continue
+                gap, region = channel
+                if any(overlap(region, other) for other in blocks if other not in (first, second)):
+                    continue
+                if gap > MAX_CHANNEL + 1e-6:
+                    self.fail("a channel of %.2f um between partitions" % gap)
+
+    @staticmethod
+    def channel(first, second):
+        """The gap between two boxes that face each other, and the region between them."""
+        low_y, high_y = max(first[1], second[1]), min(first[3], second[3])
+        low_x, high_x = max(first[0], second[0]), min(first[2], second[2])
+        if high_y > low_y:
+            west, east = sorted((first, second))
+            if east[0] > west[2]:
+                return east[0] - west[2], (west[2], low_y, east[0], high_y)
+        if high_x > low_x:
+            south, north = sorted((first, second), key=lambda box: box[1])
+            if north[1] > south[3]:
+                return north[1] - south[3], (low_x, south[3], high_x, north[1])
+        return None
 
     def check_macros(self):
         halo = float(self.settings.get("macro_halo", self.settings.get("partition_halo", 0.0)))

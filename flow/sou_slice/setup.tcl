@@ -12,7 +12,7 @@ set_thread_count 4
 # floorplan: the height over width that lets two slice rows, the admission
 # column and the merge strip close the top's 2:1 outline
 set core_utilization 0.53
-set aspect_ratio 0.65
+set aspect_ratio 0.60
 set core_margin 1.08
 set macro_halo 2.0
 set macro_edge north
