@@ -81,3 +81,26 @@ proc macro_names {} {
   }
   lsort $names
 }
+
+# a region that holds the registers whose names match the patterns; their
+# logic follows them
+proc confine {name patterns box} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box { expr {round($value * $units)} }] left bottom right top
+  odb::dbBox_create $region $left $bottom $right $top
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {!$members} { error "floorplan: no register for region $name" }
+  return $members
+}

@@ -12,7 +12,8 @@ foreach view [glob -nocomplain build/*/*.lef] {
 read_def $build/place.def
 
 # cells, macros and pins, without the supply grid
-save_image -resolution 0.1 \
+set die [[ord::get_db_block] getDieArea]
+save_image -resolution [expr {[$die dx] / 1500000.0}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
   $build/place.png

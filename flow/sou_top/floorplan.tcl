@@ -39,6 +39,14 @@ foreach name {u_admission u_slice0 u_slice1 u_slice2 u_slice3} {
 }
 
 swap_scan_flops scan_en $synchronizer_pattern
+
+# the top's own logic beside the pins it serves
+set bridge_box [list $die_margin [expr {$admission_y + $admission_height + $partition_gap}] \
+  [expr {$west_column - $partition_gap}] [expr {$height - $die_margin}]]
+set merge_box [list [expr {$east_column + $slice_width + $partition_gap}] $die_margin \
+  [expr {$width - $die_margin}] [expr {$height - $die_margin}]]
+confine bridge [dict get $regions bridge] $bridge_box
+confine merge [dict get $regions merge] $merge_box
 place_taps $partition_halo
 build_top_grid {sou_slice sou_admission}
 

@@ -17,6 +17,14 @@ set die_margin 2.16
 set partition_halo 1.08
 set aspect_ratio 0.5
 
+# regions of the top's own registers: the register bridge and counters above
+# the admission by the register port, the merge and completion FIFO in the
+# strip east of the slices by the completion pins
+set regions {
+  bridge {u_bridge_reg.* u_bridge_core.* u_regs.* u_reg_reset_sync.*}
+  merge  {u_merge.* u_fifo.*}
+}
+
 # pins, each edge listed from its low end (south or west)
 set pin_edges {
   west  {in_data* in_valid in_ready}
