@@ -63,11 +63,6 @@ set_input_delay {*}$core -max 600 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 700 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-# in functional mode the scan multiplexers are closed, and the scan ports are
-# only used in shift mode, which times them
-set_false_path -from [get_ports scan_in*]
-# nothing samples scan_out outside shift mode
-set_false_path -to [get_ports scan_out*]
 
 # asynchronous reset
 set_input_delay 0 -clock clk [get_ports rst_n]

@@ -60,27 +60,19 @@ set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register -max 3200 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
-# scan ports, south edge: 40% of the period of the chain's clock; chain 36
-# holds the register bridge's reg_clk flops, the others clk flops
+# scan ports, south edge: chain 36 holds the register bridge's reg_clk flops,
+# the others clk flops; nothing drives or samples them in functional mode, so
+# they keep the whole cycle for the wires from the south edge to the partitions
 set core_scan_bits {}
 for {set bit 0} {$bit < 36} {incr bit} { lappend core_scan_bits $bit }
 set core_scan_inputs [get_ports [lmap bit $core_scan_bits { string cat scan_in\[ $bit \] }]]
 set core_scan_outputs [get_ports [lmap bit $core_scan_bits { string cat scan_out\[ $bit \] }]]
 set register_scan_input [get_ports {scan_in[36]}]
 set register_scan_output [get_ports {scan_out[36]}]
-set_input_delay {*}$core -max 400 $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 400 $core_scan_outputs
-set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$register -max 3200 $register_scan_input
-set_input_delay {*}$register -min 0 $register_scan_input
-set_output_delay {*}$register -max 3200 $register_scan_output
-set_output_delay {*}$register -min 0 $register_scan_output
-# in functional mode the scan multiplexers are closed, and the scan ports are
-# only used in shift mode, which times them
-set_false_path -from [get_ports scan_in*]
-# nothing samples scan_out outside shift mode
-set_false_path -to [get_ports scan_out*]
+set_input_delay {*}$core 0 $core_scan_inputs
+set_output_delay {*}$core 0 $core_scan_outputs
+set_input_delay {*}$register 0 $register_scan_input
+set_output_delay {*}$register 0 $register_scan_output
 
 # asynchronous resets
 set_input_delay 0 -clock clk [get_ports rst_n]

@@ -14,8 +14,10 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement
+require_supplies
 
 estimate_parasitics -placement
+require_constrained
 report_stage place
 report_paths place
 write_def $build/place.def

@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-proc read_platform {corner} {
+# one corner, or several for the steps that repair hold
+proc read_platform {corners} {
   global platform
 
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,16 +9,20 @@ proc read_platform {corner} {
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
   read_lef $platform/lef/fakeregfile_128x64.lef
 
+  if {[llength $corners] > 1} { define_corners {*}$corners }
   set library $platform/lib/NLDM
-  foreach vt {RVT LVT} {
-    read_liberty $library/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $library/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $library/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $library/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $library/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT} {
+      read_liberty {*}$scope $library/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty {*}$scope $library/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+      read_liberty {*}$scope $library/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty {*}$scope $library/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty {*}$scope $library/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    # typical view only, derated in the constraints
+    read_liberty {*}$scope $library/fakeregfile_128x64.lib
   }
-  # typical view only, derated in the constraints
-  read_liberty $library/fakeregfile_128x64.lib
 }
 
 proc read_partition_views {blocks} {
@@ -32,17 +37,25 @@ proc set_layer_parasitics {} {
   source $platform/setRC.tcl
 }
 
+# a constraint that matches nothing stops the flow
+proc read_constraints {} {
+  global block
+  with_output_to_variable messages { read_sdc constraints/$block.func.sdc }
+  puts -nonewline $messages
+  if {[regexp {not found} $messages]} { error "constraints: a name matches nothing" }
+}
+
 proc load_netlist {} {
   global block build
   read_verilog $build/synth.v
   link_design $block
-  read_sdc constraints/$block.func.sdc
+  read_constraints
 }
 
 proc load_stage {stage} {
   global block build signal_layers
   read_def $build/$stage.def
-  read_sdc constraints/$block.func.sdc
+  read_constraints
   set_routing_layers -signal $signal_layers
   set_layer_parasitics
 }

@@ -60,3 +60,23 @@ proc report_paths {stage} {
   report_checks -path_delay max -group_path_count 200 -format end > $build/$stage.ends.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$stage.drv.rpt
 }
+
+# an unconstrained endpoint or an unconnected supply pin stops the flow
+proc require_constrained {} {
+  with_output_to_variable messages { check_setup -verbose }
+  puts -nonewline $messages
+  if {[string match *Warning* $messages]} { error "constraints: check_setup is not clean" }
+}
+
+proc require_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} { error "supplies: $open supply pins are unconnected" }
+}

@@ -43,5 +43,7 @@ set scan_chains {
   {clk scan_in[7] scan_out[7]}
 }
 
-read_platform SS
+# the slow corner alone until the clock tree, which repairs hold at the fast one too
+if {![info exists corners]} { set corners SS }
+read_platform $corners
 restrict_cells

@@ -48,6 +48,8 @@ set scan_chains {
   {reg_clk scan_in[36] scan_out[36]}
 }
 
-read_platform SS
+# the slow corner alone until the clock tree, which repairs hold at the fast one too
+if {![info exists corners]} { set corners SS }
+read_platform $corners
 read_partition_views {sou_slice sou_admission}
 restrict_cells
