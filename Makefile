@@ -12,11 +12,12 @@ PARTITIONS := sou_slice sou_admission
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level)) $(foreach level,$(PARTITIONS),clock-$(level))
 
 $(foreach level,$(LEVELS),synth-$(level)): synth-%: build/%/synth.v
 $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%: build/%/floorplan.def
 $(foreach level,$(LEVELS),place-$(level)): place-%: build/%/place.def build/%/place.png
+$(foreach level,$(PARTITIONS),clock-$(level)): clock-%: build/%/clock.def
 
 # the top keeps both partitions as instances and times them by their placed views
 blocks_sou_top := $(PARTITIONS)
@@ -35,6 +36,10 @@ build/%/floorplan.def: build/%/synth.v flow/%/setup.tcl flow/%/floorplan.tcl $(F
 build/%/place.def: build/%/floorplan.def flow/%/setup.tcl $(FLOW_COMMON) constraints/%.func.sdc
 	FLOW_BLOCK=$* $(LAYOUT) flow/common/place.tcl > $(@D)/place.log 2>&1 \
 	  || { tail -30 $(@D)/place.log; exit 1; }
+
+build/%/clock.def: build/%/place.def flow/%/setup.tcl flow/%/clock.tcl $(FLOW_COMMON) constraints/%.func.sdc
+	FLOW_BLOCK=$* $(LAYOUT) flow/$*/clock.tcl > $(@D)/clock.log 2>&1 \
+	  || { tail -30 $(@D)/clock.log; exit 1; }
 
 build/%/views.done: build/%/place.def flow/common/views.tcl
 	FLOW_BLOCK=$* $(LAYOUT) flow/common/views.tcl > $(@D)/views.log 2>&1 \

@@ -6,7 +6,7 @@ load_stage place
 build_clock_tree
 repair_after_tree 5.0
 
-require_constrained
+check_setup -verbose
 report_stage clock
 report_paths clock
 report_checks -path_delay min -group_path_count 20 -digits 1 > $build/clock.hold.rpt
