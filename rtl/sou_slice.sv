@@ -53,10 +53,12 @@ module sou_slice #(
     .rst_sync_n (rst_sync_n)
   );
 
-  // stage 5: input register
+  // Stage 5: input register. The macro read address has a register of its
+  // own, because six macro pins per bit would load the compare logic.
   logic        r5_valid;
   logic [1:0]  r5_kind;
   logic [6:0]  r5_idx;
+  logic [6:0]  r5_read_idx;
   logic [15:0] r5_conn;
   logic [23:0] r5_psn;
   logic [7:0]  r5_lenm1;
@@ -74,6 +76,7 @@ module sou_slice #(
   always_ff @(posedge clk) begin
     r5_kind <= rec_kind;
     r5_idx <= rec_idx;
+    r5_read_idx <= rec_idx;
     r5_conn <= rec_conn;
     r5_psn <= rec_psn;
     r5_lenm1 <= rec_lenm1;
@@ -157,7 +160,7 @@ module sou_slice #(
     sou_sram_128x64 u_bitmap (
       .clk     (clk),
       .rd_en   (r5_valid),
-      .rd_addr (r5_idx),
+      .rd_addr (r5_read_idx),
       .rd_data (macro_bitmap[64 * m +: 64]),
       .wr_en   (write_enable),
       .wr_addr (write_addr),
@@ -170,7 +173,7 @@ module sou_slice #(
     sou_sram_128x64 u_slots (
       .clk     (clk),
       .rd_en   (r5_valid),
-      .rd_addr (r5_idx),
+      .rd_addr (r5_read_idx),
       .rd_data ({macro_slot_words[2 * m + 1], macro_slot_words[2 * m]}),
       .wr_en   (write_enable),
       .wr_addr (write_addr),
@@ -244,11 +247,13 @@ module sou_slice #(
   logic [13:0]            r7_tag;
   logic                   r7_quiet;
   logic                   r7_match_q;
+  logic [8:0]             r7_last;
   logic [255:0]           r7_bm;
   logic [SLOTS-1:0][1:0]  r7_slot_state;
   logic [SLOTS-1:0][7:0]  r7_slot_first;
   logic [SLOTS-1:0][7:0]  r7_slot_lenm1;
   logic [SLOTS-1:0][13:0] r7_slot_tag;
+  logic [SLOTS-1:0][8:0]  r7_slot_last;
   logic [23:0]            r7_base;
 
   sou_slice_capture #(
@@ -290,11 +295,13 @@ module sou_slice #(
     .r7_tag        (r7_tag),
     .r7_quiet      (r7_quiet),
     .r7_match_q    (r7_match_q),
+    .r7_last       (r7_last),
     .r7_bm         (r7_bm),
     .r7_slot_state (r7_slot_state),
     .r7_slot_first (r7_slot_first),
     .r7_slot_lenm1 (r7_slot_lenm1),
     .r7_slot_tag   (r7_slot_tag),
+    .r7_slot_last  (r7_slot_last),
     .r7_base       (r7_base)
   );
 
@@ -310,6 +317,7 @@ module sou_slice #(
   logic                        r8_match_q;
   logic [255:0]                r8_rmask;
   logic [7:0]                  r8_own_end;
+  logic [23:0]                 r8_offset;
   logic [255:0]                r8_bm;
   logic [SLOTS-1:0][1:0]       r8_slot_state;
   logic [SLOTS-1:0][7:0]       r8_slot_first;
@@ -338,11 +346,13 @@ module sou_slice #(
     .r7_tag        (r7_tag),
     .r7_quiet      (r7_quiet),
     .r7_match_q    (r7_match_q),
+    .r7_last       (r7_last),
     .r7_bm         (r7_bm),
     .r7_slot_state (r7_slot_state),
     .r7_slot_first (r7_slot_first),
     .r7_slot_lenm1 (r7_slot_lenm1),
     .r7_slot_tag   (r7_slot_tag),
+    .r7_slot_last  (r7_slot_last),
     .r7_base       (r7_base),
     .q_bm          (q_bm),
     .q_slot_state  (q_slot_state),
@@ -369,6 +379,7 @@ module sou_slice #(
     .r8_match_q    (r8_match_q),
     .r8_rmask      (r8_rmask),
     .r8_own_end    (r8_own_end),
+    .r8_offset     (r8_offset),
     .r8_bm         (r8_bm),
     .r8_slot_state (r8_slot_state),
     .r8_slot_first (r8_slot_first),
@@ -391,6 +402,9 @@ module sou_slice #(
   logic [13:0]                 r9_tag;
   logic                        r9_quiet;
   logic                        r9_same;
+  logic                        r9_same_state;
+  logic                        r9_same_fields;
+  logic                        r9_same_wide;
   logic [255:0]                r9_rmask;
   logic [7:0]                  r9_own_end;
   logic [255:0]                r9_bm;
@@ -416,6 +430,13 @@ module sou_slice #(
   logic                        r9_off_mid;
   logic [8:0]                  r9_off_low;
   logic [9:0]                  r9_end_low;
+  logic [SLOTS-1:0][8:0]       r9_amount;
+  logic [SLOTS-1:0]            r9_carry;
+  logic [SLOTS-1:0]            r9_link_own;
+  logic [SLOTS-1:0]            r9_link_pre;
+  logic                        r9_own_at_base;
+  logic [7:0]                  r9_own_gap;
+  logic                        r9_own_carry;
 
   sou_slice_screen #(
     .SLOTS (SLOTS)
@@ -434,6 +455,7 @@ module sou_slice #(
     .r8_match_q    (r8_match_q),
     .r8_rmask      (r8_rmask),
     .r8_own_end    (r8_own_end),
+    .r8_offset     (r8_offset),
     .r8_bm         (r8_bm),
     .r8_slot_state (r8_slot_state),
     .r8_slot_first (r8_slot_first),
@@ -467,6 +489,9 @@ module sou_slice #(
     .r9_tag        (r9_tag),
     .r9_quiet      (r9_quiet),
     .r9_same       (r9_same),
+    .r9_same_state (r9_same_state),
+    .r9_same_fields (r9_same_fields),
+    .r9_same_wide  (r9_same_wide),
     .r9_rmask      (r9_rmask),
     .r9_own_end    (r9_own_end),
     .r9_bm         (r9_bm),
@@ -491,7 +516,14 @@ module sou_slice #(
     .r9_off_top    (r9_off_top),
     .r9_off_mid    (r9_off_mid),
     .r9_off_low    (r9_off_low),
-    .r9_end_low    (r9_end_low)
+    .r9_end_low    (r9_end_low),
+    .r9_amount     (r9_amount),
+    .r9_carry      (r9_carry),
+    .r9_link_own   (r9_link_own),
+    .r9_link_pre   (r9_link_pre),
+    .r9_own_at_base (r9_own_at_base),
+    .r9_own_gap    (r9_own_gap),
+    .r9_own_carry  (r9_own_carry)
   );
 
   // stage 10: decision
@@ -510,6 +542,9 @@ module sou_slice #(
     .r9_tag           (r9_tag),
     .r9_quiet         (r9_quiet),
     .r9_same          (r9_same),
+    .r9_same_state    (r9_same_state),
+    .r9_same_fields   (r9_same_fields),
+    .r9_same_wide     (r9_same_wide),
     .r9_rmask         (r9_rmask),
     .r9_own_end       (r9_own_end),
     .r9_bm            (r9_bm),
@@ -535,6 +570,13 @@ module sou_slice #(
     .r9_off_mid       (r9_off_mid),
     .r9_off_low       (r9_off_low),
     .r9_end_low       (r9_end_low),
+    .r9_amount        (r9_amount),
+    .r9_carry         (r9_carry),
+    .r9_link_own      (r9_link_own),
+    .r9_link_pre      (r9_link_pre),
+    .r9_own_at_base   (r9_own_at_base),
+    .r9_own_gap       (r9_own_gap),
+    .r9_own_carry     (r9_own_carry),
     .q_valid          (q_valid),
     .q_kind           (q_kind),
     .q_idx            (q_idx),

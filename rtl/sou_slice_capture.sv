@@ -42,11 +42,13 @@ module sou_slice_capture #(
   output logic [13:0]              r7_tag,
   output logic                     r7_quiet,
   output logic                     r7_match_q,
+  output logic [8:0]               r7_last,
   output logic [255:0]             r7_bm,
   output logic [SLOTS-1:0][1:0]    r7_slot_state,
   output logic [SLOTS-1:0][7:0]    r7_slot_first,
   output logic [SLOTS-1:0][7:0]    r7_slot_lenm1,
   output logic [SLOTS-1:0][13:0]   r7_slot_tag,
+  output logic [SLOTS-1:0][8:0]    r7_slot_last,
   output logic [23:0]              r7_base
 );
 
@@ -59,6 +61,13 @@ module sou_slice_capture #(
   logic [SLOTS-1:0][7:0]  q1_slot_lenm1;
   logic [SLOTS-1:0][13:0] q1_slot_tag;
   logic [23:0]            q1_base;
+
+  logic [255:0]           bm;
+  logic [SLOTS-1:0][1:0]  slot_state;
+  logic [SLOTS-1:0][7:0]  slot_first;
+  logic [SLOTS-1:0][7:0]  slot_lenm1;
+  logic [SLOTS-1:0][13:0] slot_tag;
+  logic [23:0]            base;
 
   // decision delayed by one cycle, for the record whose read met its write
   sou_clock_gate u_q1_gate (
@@ -103,31 +112,48 @@ module sou_slice_capture #(
     r7_match_q <= r9_valid & (r9_idx == r6_idx);
   end
 
-  always_ff @(posedge r7_clk) begin
+  always_comb begin
     if (r6_match_q) begin
-      r7_bm <= q_bm;
-      r7_slot_state <= q_slot_state;
-      r7_slot_first <= q_slot_first;
-      r7_slot_lenm1 <= q_slot_lenm1;
-      r7_slot_tag <= q_slot_tag;
-      r7_base <= q_base;
+      bm = q_bm;
+      slot_state = q_slot_state;
+      slot_first = q_slot_first;
+      slot_lenm1 = q_slot_lenm1;
+      slot_tag = q_slot_tag;
+      base = q_base;
     end else if (r6_match_q1) begin
-      r7_bm <= q1_bm;
-      r7_slot_state <= q1_slot_state;
-      r7_slot_first <= q1_slot_first;
-      r7_slot_lenm1 <= q1_slot_lenm1;
-      r7_slot_tag <= q1_slot_tag;
-      r7_base <= q1_base;
+      bm = q1_bm;
+      slot_state = q1_slot_state;
+      slot_first = q1_slot_first;
+      slot_lenm1 = q1_slot_lenm1;
+      slot_tag = q1_slot_tag;
+      base = q1_base;
     end else begin
-      r7_bm <= macro_bitmap;
+      bm = macro_bitmap;
       for (int j = 0; j < SLOTS; j++) begin
-        r7_slot_state[j] <= macro_slots[j][31:30];
-        r7_slot_first[j] <= macro_slots[j][29:22];
-        r7_slot_lenm1[j] <= macro_slots[j][21:14];
-        r7_slot_tag[j] <= macro_slots[j][13:0];
+        slot_state[j] = macro_slots[j][31:30];
+        slot_first[j] = macro_slots[j][29:22];
+        slot_lenm1[j] = macro_slots[j][21:14];
+        slot_tag[j] = macro_slots[j][13:0];
       end
-      r7_base <= history_hit ? history_base : r6_base;
+      base = history_hit ? history_base : r6_base;
     end
+  end
+
+  // last positions, with the wrap past position 255 in the top bit
+  always_ff @(posedge r7_clk) begin
+    r7_bm <= bm;
+    r7_slot_state <= slot_state;
+    r7_slot_first <= slot_first;
+    r7_slot_lenm1 <= slot_lenm1;
+    r7_slot_tag <= slot_tag;
+    r7_base <= base;
+    for (int j = 0; j < SLOTS; j++) begin
+      r7_slot_last[j] <= {1'b0, slot_first[j]} + {1'b0, slot_lenm1[j]};
+    end
+    if (r6_kind == 2'd1)
+      r7_last <= {1'b0, r6_psn[7:0]} + {1'b0, r6_lenm1};
+    else
+      r7_last <= {1'b0, r6_psn[7:0]};
   end
 
 endmodule

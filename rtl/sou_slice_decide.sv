@@ -14,6 +14,9 @@ module sou_slice_decide #(
   input  logic [13:0]                  r9_tag,
   input  logic                         r9_quiet,
   input  logic                         r9_same,
+  input  logic                         r9_same_state,
+  input  logic                         r9_same_fields,
+  input  logic                         r9_same_wide,
   input  logic [255:0]                 r9_rmask,
   input  logic [7:0]                   r9_own_end,
   input  logic [255:0]                 r9_bm,
@@ -39,6 +42,13 @@ module sou_slice_decide #(
   input  logic                         r9_off_mid,
   input  logic [8:0]                   r9_off_low,
   input  logic [9:0]                   r9_end_low,
+  input  logic [SLOTS-1:0][8:0]        r9_amount,
+  input  logic [SLOTS-1:0]             r9_carry,
+  input  logic [SLOTS-1:0]             r9_link_own,
+  input  logic [SLOTS-1:0]             r9_link_pre,
+  input  logic                         r9_own_at_base,
+  input  logic [7:0]                   r9_own_gap,
+  input  logic                         r9_own_carry,
 
   output logic                         q_valid,
   output logic [1:0]                   q_kind,
@@ -93,7 +103,6 @@ module sou_slice_decide #(
   logic [SLOTS-1:0][SLOTS-1:0] run_next;
   logic [SLOTS-1:0]            at_base;
   logic [23:0]                 base;
-  logic [8:0]                  advance_ahead;
 
   logic [SLOTS-1:0]            valid;
   logic [SLOTS-1:0]            done;
@@ -103,8 +112,9 @@ module sou_slice_decide #(
   logic [SLOTS-1:0]            full;
   logic                        own_full;
 
-  logic [9:0]                  start_gap;
-  logic [9:0]                  end_gap;
+  logic                        below;
+  logic                        beyond;
+  logic                        end_beyond;
   logic                        stale;
   logic                        outside;
   logic                        range_reject;
@@ -134,6 +144,7 @@ module sou_slice_decide #(
   logic [SLOTS-1:0][8:0]       amount;
   logic [SLOTS-1:0]            carry;
   logic [7:0]                  own_end_gap;
+  logic                        own_end_carry;
 
   logic [SLOTS-1:0]            complete;
   logic                        advance;
@@ -145,15 +156,12 @@ module sou_slice_decide #(
   logic [SLOTS-1:0]            freed;
   logic [SLOTS-1:0]            extend;
   logic [15:0]                 base_high_next;
-  logic [255:0]                clear_bits;
 
-  logic [255:0]                bm_next;
   logic [SLOTS-1:0][1:0]       slot_state_next;
   logic [SLOTS-1:0][7:0]       slot_first_next;
   logic [SLOTS-1:0][7:0]       slot_lenm1_next;
   logic [SLOTS-1:0][13:0]      slot_tag_next;
   logic [SLOTS-1:0][7:0]       slot_end_next;
-  logic [SLOTS-1:0][255:0]     slot_mask_next;
   logic [SLOTS-1:0][7:0]       run_end_next;
   logic [SLOTS-1:0][SLOTS-1:0] run_set_next;
   logic [SLOTS-1:0][SLOTS-1:0] run_next_next;
@@ -170,19 +178,18 @@ module sou_slice_decide #(
   // State seen by the decision: the last decision when it was for the same
   // index, else the prepared state. Clears are kept apart from other records
   // of their index by the install sequence, so the shortcuts below ignore them.
-  assign bm = r9_same ? q_bm : r9_bm;
-  assign slot_state = r9_same ? q_slot_state : r9_slot_state;
-  assign slot_first = r9_same ? q_slot_first : r9_slot_first;
-  assign slot_lenm1 = r9_same ? q_slot_lenm1 : r9_slot_lenm1;
-  assign slot_tag = r9_same ? q_slot_tag : r9_slot_tag;
-  assign slot_end = r9_same ? q_slot_end : r9_slot_end;
-  assign slot_mask = r9_same ? q_slot_mask : r9_slot_mask;
-  assign run_end = r9_same ? q_run_end : r9_run_end;
-  assign run_set = r9_same ? q_run_set : r9_run_set;
-  assign run_next = r9_same ? q_run_next : r9_run_next;
-  assign at_base = r9_same ? q_at_base : r9_at_base;
-  assign base = r9_same ? q_base : r9_base;
-  assign advance_ahead = r9_same ? q_advance : 9'd0;
+  assign bm = r9_same_wide ? q_bm : r9_bm;
+  assign slot_mask = r9_same_wide ? q_slot_mask : r9_slot_mask;
+  assign slot_state = r9_same_state ? q_slot_state : r9_slot_state;
+  assign run_end = r9_same_state ? q_run_end : r9_run_end;
+  assign run_set = r9_same_state ? q_run_set : r9_run_set;
+  assign run_next = r9_same_state ? q_run_next : r9_run_next;
+  assign at_base = r9_same_state ? q_at_base : r9_at_base;
+  assign slot_first = r9_same_fields ? q_slot_first : r9_slot_first;
+  assign slot_lenm1 = r9_same_fields ? q_slot_lenm1 : r9_slot_lenm1;
+  assign slot_tag = r9_same_fields ? q_slot_tag : r9_slot_tag;
+  assign slot_end = r9_same_fields ? q_slot_end : r9_slot_end;
+  assign base = r9_same_fields ? q_base : r9_base;
 
   // Slot answers. After a same-index packet only its own position can have
   // changed in another slot's range, and after a same-index signal only its
@@ -205,19 +212,26 @@ module sou_slice_decide #(
 
   assign own_full = r9_own_full | (r9_same & q_wrote & r9_own_sub1);
 
-  // window checks against the newest base
-  assign start_gap = {1'b0, r9_off_low} - {1'b0, advance_ahead};
-  assign end_gap = r9_end_low - {1'b0, advance_ahead};
+  // window checks against the newest base: the prepared offsets, corrected
+  // by the advance of the same-index record just ahead
+  assign below = r9_off_low < q_advance;
+  assign beyond = {1'b0, r9_off_low} >= ({1'b0, q_advance} + 10'd256);
+  assign end_beyond = r9_end_low >= ({1'b0, q_advance} + 10'd256);
 
   always_comb begin
-    if (r9_off_top)
-      stale = r9_off_mid | ~start_gap[9];
-    else
-      stale = ~r9_off_mid & start_gap[9];
+    if (r9_same) begin
+      if (r9_off_top)
+        stale = r9_off_mid | ~below;
+      else
+        stale = ~r9_off_mid & below;
+      outside = ~stale & (r9_off_top | r9_off_mid | beyond);
+      range_reject = ~stale & (r9_off_top | r9_off_mid | end_beyond);
+    end else begin
+      stale = r9_off_top;
+      outside = ~r9_off_top & (r9_off_mid | r9_off_low[8]);
+      range_reject = ~r9_off_top & (r9_off_mid | (r9_end_low >= 10'd256));
+    end
   end
-
-  assign outside = ~stale & (r9_off_top | r9_off_mid | start_gap[8]);
-  assign range_reject = ~stale & (r9_off_top | r9_off_mid | end_gap[8] | end_gap[9]);
 
   // packet
   assign packet_ok = is_packet & ~stale & ~outside;
@@ -240,27 +254,40 @@ module sou_slice_decide #(
   assign alloc = {SLOTS{signal_ok}} & free_pick;
   assign own_done = signal_ok & own_full;
 
-  // neighbours of the new range, and the run that starts at it
+  // Neighbours of the new range, and the amount and carry of a run that
+  // starts at the base. The prepared state has them from stage 9, the last
+  // decision's state computes them here, straight from its registers.
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      link_own[k] = valid[k] & (slot_first[k] == r9_own_end);
-      link_pre[k] = valid[k] & (run_end[k] == own_first);
+      if (r9_same) begin
+        link_own[k] = valid[k] & (q_slot_first[k] == r9_own_end);
+        link_pre[k] = valid[k] & (q_run_end[k] == own_first);
+        amount[k][7:0] = q_run_end[k] - q_base[7:0];
+        amount[k][8] = q_run_end[k] == q_base[7:0];
+        carry[k] = q_run_end[k] <= q_base[7:0];
+      end else begin
+        link_own[k] = valid[k] & r9_link_own[k];
+        link_pre[k] = valid[k] & r9_link_pre[k];
+        amount[k] = r9_amount[k];
+        carry[k] = r9_carry[k];
+      end
       run_next_linked[k] = link_pre[k] ? free_pick : run_next[k];
     end
   end
 
-  assign link_done = |(link_own & done);
-  assign own_at_base = own_first == base[7:0];
-  assign own_end_gap = r9_own_end - base[7:0];
-
-  // advance amount and carry for a run that starts at the base
   always_comb begin
-    for (int j = 0; j < SLOTS; j++) begin
-      amount[j][7:0] = run_end[j] - base[7:0];
-      amount[j][8] = run_end[j] == base[7:0];
-      carry[j] = run_end[j] <= base[7:0];
+    if (r9_same) begin
+      own_at_base = own_first == q_base[7:0];
+      own_end_gap = r9_own_end - q_base[7:0];
+      own_end_carry = r9_own_end <= q_base[7:0];
+    end else begin
+      own_at_base = r9_own_at_base;
+      own_end_gap = r9_own_gap;
+      own_end_carry = r9_own_carry;
     end
   end
+
+  assign link_done = |(link_own & done);
 
   always_comb begin
     own_run_end = '0;
@@ -282,7 +309,7 @@ module sou_slice_decide #(
       own_run_end = r9_own_end;
       own_run_next = link_own;
       own_amount = {own_end_gap == 8'd0, own_end_gap};
-      own_carry = r9_own_end <= base[7:0];
+      own_carry = own_end_carry;
     end
   end
 
@@ -317,24 +344,7 @@ module sou_slice_decide #(
     end
   end
 
-  always_comb begin
-    clear_bits = own_done ? r9_rmask : '0;
-    for (int j = 0; j < SLOTS; j++) begin
-      if (packet_complete[j])
-        clear_bits = clear_bits | slot_mask[j];
-    end
-  end
-
   // next state
-  always_comb begin
-    if (is_clear)
-      bm_next = '0;
-    else if (wrote)
-      bm_next = (bm | r9_rmask) & ~clear_bits;
-    else
-      bm_next = bm & ~clear_bits;
-  end
-
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
       if (is_clear || freed[j])
@@ -362,19 +372,16 @@ module sou_slice_decide #(
 
       if (alloc[j]) begin
         slot_end_next[j] = r9_own_end;
-        slot_mask_next[j] = r9_rmask;
         run_end_next[j] = own_run_end;
         run_set_next[j] = own_run_set;
         run_next_next[j] = own_run_next & ~freed;
       end else if (extend[j]) begin
         slot_end_next[j] = slot_end[j];
-        slot_mask_next[j] = slot_mask[j];
         run_end_next[j] = done_run_end;
         run_set_next[j] = run_set[j] | done_run_set;
         run_next_next[j] = done_run_next & ~freed;
       end else begin
         slot_end_next[j] = slot_end[j];
-        slot_mask_next[j] = slot_mask[j];
         run_end_next[j] = run_end[j];
         run_set_next[j] = run_set[j];
         if (signal_ok)
@@ -437,13 +444,11 @@ module sou_slice_decide #(
     q_kind <= r9_kind;
     q_idx <= r9_idx;
     q_conn <= r9_conn;
-    q_bm <= bm_next;
     q_slot_state <= slot_state_next;
     q_slot_first <= slot_first_next;
     q_slot_lenm1 <= slot_lenm1_next;
     q_slot_tag <= slot_tag_next;
     q_slot_end <= slot_end_next;
-    q_slot_mask <= slot_mask_next;
     q_run_end <= run_end_next;
     q_run_set <= run_set_next;
     q_run_next <= run_next_next;
@@ -462,6 +467,45 @@ module sou_slice_decide #(
     q_outside <= is_packet & outside;
     q_sig_reject <= is_signal & ~stale & (range_reject | overlap);
     q_slot_full <= is_signal & ~stale & ~range_reject & ~overlap & ~(|free_pick);
+  end
+
+  // The wide state leaves as the state the decision saw plus its changes, and
+  // they are applied behind the register. This keeps the fan-out of the late
+  // completion and allocation signals out of the loop, and the wide copies of
+  // wrote and alloc keep that load off the copies that the loop reads.
+  logic [255:0]            q_bm_seen;
+  logic [SLOTS-1:0][255:0] q_slot_mask_seen;
+  logic [255:0]            q_rmask;
+  logic [SLOTS-1:0]        q_packet_complete;
+  logic                    q_own_done;
+  logic                    q_wrote_wide;
+  logic [SLOTS-1:0]        q_alloc_wide;
+  logic [255:0]            q_clear_bits;
+
+  always_ff @(posedge q_clk) begin
+    q_bm_seen <= is_clear ? '0 : bm;
+    q_slot_mask_seen <= slot_mask;
+    q_rmask <= r9_rmask;
+    q_packet_complete <= packet_complete;
+    q_own_done <= own_done;
+    q_wrote_wide <= wrote;
+    q_alloc_wide <= alloc;
+  end
+
+  always_comb begin
+    q_clear_bits = q_own_done ? q_rmask : '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (q_packet_complete[j])
+        q_clear_bits = q_clear_bits | q_slot_mask_seen[j];
+    end
+  end
+
+  assign q_bm = (q_bm_seen | (q_wrote_wide ? q_rmask : '0)) & ~q_clear_bits;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      q_slot_mask[j] = q_alloc_wide[j] ? q_rmask : q_slot_mask_seen[j];
+    end
   end
 
 endmodule

@@ -14,11 +14,13 @@ module sou_slice_prepare #(
   input  logic [13:0]                  r7_tag,
   input  logic                         r7_quiet,
   input  logic                         r7_match_q,
+  input  logic [8:0]                   r7_last,
   input  logic [255:0]                 r7_bm,
   input  logic [SLOTS-1:0][1:0]        r7_slot_state,
   input  logic [SLOTS-1:0][7:0]        r7_slot_first,
   input  logic [SLOTS-1:0][7:0]        r7_slot_lenm1,
   input  logic [SLOTS-1:0][13:0]       r7_slot_tag,
+  input  logic [SLOTS-1:0][8:0]        r7_slot_last,
   input  logic [23:0]                  r7_base,
 
   input  logic [255:0]                 q_bm,
@@ -48,6 +50,7 @@ module sou_slice_prepare #(
   output logic                         r8_match_q,
   output logic [255:0]                 r8_rmask,
   output logic [7:0]                   r8_own_end,
+  output logic [23:0]                  r8_offset,
   output logic [255:0]                 r8_bm,
   output logic [SLOTS-1:0][1:0]        r8_slot_state,
   output logic [SLOTS-1:0][7:0]        r8_slot_first,
@@ -63,7 +66,6 @@ module sou_slice_prepare #(
 );
 
   logic                        r8_clk;
-  logic [7:0]                  record_lenm1;
   logic [255:0]                rmask;
   logic [SLOTS-1:0][7:0]       slot_end;
   logic [SLOTS-1:0][255:0]     slot_mask;
@@ -73,22 +75,20 @@ module sou_slice_prepare #(
   logic [SLOTS-1:0]            at_base;
 
   // record mask: the packet's own position, or the signal's range
-  assign record_lenm1 = (r7_kind == 2'd1) ? r7_lenm1 : 8'd0;
-
   sou_slice_range u_record_range (
     .first (r7_psn[7:0]),
-    .lenm1 (record_lenm1),
+    .last  (r7_last),
     .mask  (rmask)
   );
 
   // slot ranges
   for (genvar j = 0; j < SLOTS; j++) begin : g_slot
-    assign slot_end[j] = r7_slot_first[j] + r7_slot_lenm1[j] + 8'd1;
+    assign slot_end[j] = r7_slot_last[j][7:0] + 8'd1;
     assign at_base[j] = (r7_slot_state[j] != 2'b00) & (r7_slot_first[j] == r7_base[7:0]);
 
     sou_slice_range u_slot_range (
       .first (r7_slot_first[j]),
-      .lenm1 (r7_slot_lenm1[j]),
+      .last  (r7_slot_last[j]),
       .mask  (slot_mask[j])
     );
   end
@@ -129,7 +129,8 @@ module sou_slice_prepare #(
     r8_quiet <= r7_quiet;
     r8_match_q <= r9_valid & (r9_idx == r7_idx);
     r8_rmask <= rmask;
-    r8_own_end <= r7_psn[7:0] + r7_lenm1 + 8'd1;
+    r8_own_end <= r7_last[7:0] + 8'd1;
+    r8_offset <= r7_match_q ? (r7_psn - q_base) : (r7_psn - r7_base);
   end
 
   // the decision three records ahead replaces the captured state

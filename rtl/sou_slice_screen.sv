@@ -16,6 +16,7 @@ module sou_slice_screen #(
   input  logic                         r8_match_q,
   input  logic [255:0]                 r8_rmask,
   input  logic [7:0]                   r8_own_end,
+  input  logic [23:0]                  r8_offset,
   input  logic [255:0]                 r8_bm,
   input  logic [SLOTS-1:0][1:0]        r8_slot_state,
   input  logic [SLOTS-1:0][7:0]        r8_slot_first,
@@ -51,6 +52,9 @@ module sou_slice_screen #(
   output logic [13:0]                  r9_tag,
   output logic                         r9_quiet,
   output logic                         r9_same,
+  output logic                         r9_same_state,
+  output logic                         r9_same_fields,
+  output logic                         r9_same_wide,
   output logic [255:0]                 r9_rmask,
   output logic [7:0]                   r9_own_end,
   output logic [255:0]                 r9_bm,
@@ -75,7 +79,14 @@ module sou_slice_screen #(
   output logic                         r9_off_top,
   output logic                         r9_off_mid,
   output logic [8:0]                   r9_off_low,
-  output logic [9:0]                   r9_end_low
+  output logic [9:0]                   r9_end_low,
+  output logic [SLOTS-1:0][8:0]        r9_amount,
+  output logic [SLOTS-1:0]             r9_carry,
+  output logic [SLOTS-1:0]             r9_link_own,
+  output logic [SLOTS-1:0]             r9_link_pre,
+  output logic                         r9_own_at_base,
+  output logic [7:0]                   r9_own_gap,
+  output logic                         r9_own_carry
 );
 
   logic                        r9_clk;
@@ -97,6 +108,11 @@ module sou_slice_screen #(
   logic [SLOTS-1:0]            hit;
   logic [255:0]                own_missing;
   logic [23:0]                 offset;
+  logic                        same;
+  logic [SLOTS-1:0][8:0]       amount;
+  logic [SLOTS-1:0]            carry;
+  logic [SLOTS-1:0]            link_own;
+  logic [SLOTS-1:0]            link_pre;
 
   // the decision two records ahead replaces the prepared state
   assign bm = r8_match_q ? q_bm : r8_bm;
@@ -127,7 +143,20 @@ module sou_slice_screen #(
   assign own_missing = r8_rmask & ~bm;
 
   // offset from the base, split for the correction by the advance ahead
-  assign offset = r8_psn - base;
+  assign offset = r8_match_q ? (r8_psn - q_base) : r8_offset;
+
+  // neighbours of a new range, and advance amounts of runs from the base
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      link_own[j] = slot_first[j] == r8_own_end;
+      link_pre[j] = run_end[j] == r8_psn[7:0];
+      amount[j][7:0] = run_end[j] - base[7:0];
+      amount[j][8] = run_end[j] == base[7:0];
+      carry[j] = run_end[j] <= base[7:0];
+    end
+  end
+
+  assign same = r9_valid & (r9_idx == r8_idx);
 
   sou_clock_gate u_r9_gate (
     .clk         (clk),
@@ -151,7 +180,11 @@ module sou_slice_screen #(
     r9_lenm1 <= r8_lenm1;
     r9_tag <= r8_tag;
     r9_quiet <= r8_quiet;
-    r9_same <= r9_valid & (r9_idx == r8_idx);
+    // copies of one flag, each selecting one group of the decision's inputs
+    r9_same <= same;
+    r9_same_state <= same;
+    r9_same_fields <= same;
+    r9_same_wide <= same;
     r9_rmask <= r8_rmask;
     r9_own_end <= r8_own_end;
   end
@@ -183,6 +216,13 @@ module sou_slice_screen #(
     r9_off_mid <= |offset[22:9];
     r9_off_low <= offset[8:0];
     r9_end_low <= {1'b0, offset[8:0]} + {2'b00, r8_lenm1};
+    r9_amount <= amount;
+    r9_carry <= carry;
+    r9_link_own <= link_own;
+    r9_link_pre <= link_pre;
+    r9_own_at_base <= r8_psn[7:0] == base[7:0];
+    r9_own_gap <= r8_own_end - base[7:0];
+    r9_own_carry <= r8_own_end <= base[7:0];
   end
 
 endmodule
