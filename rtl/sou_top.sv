@@ -147,9 +147,7 @@ module sou_top (
   logic [3:0]       slice_ev_slot_full;
   logic [3:0]       slice_ev_complete;
 
-  sou_slice #(
-    .SLOTS (4)
-  ) u_slice0 (
+  sou_slice u_slice0 (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
@@ -184,9 +182,7 @@ module sou_top (
     .ev_complete   (slice_ev_complete[0])
   );
 
-  sou_slice #(
-    .SLOTS (4)
-  ) u_slice1 (
+  sou_slice u_slice1 (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
@@ -221,9 +217,7 @@ module sou_top (
     .ev_complete   (slice_ev_complete[1])
   );
 
-  sou_slice #(
-    .SLOTS (4)
-  ) u_slice2 (
+  sou_slice u_slice2 (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
@@ -258,9 +252,7 @@ module sou_top (
     .ev_complete   (slice_ev_complete[2])
   );
 
-  sou_slice #(
-    .SLOTS (4)
-  ) u_slice3 (
+  sou_slice u_slice3 (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
