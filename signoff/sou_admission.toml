@@ -18,6 +18,15 @@ sdc = ["constraints/sou_admission.func.sdc"]
 name = "shift"
 sdc = ["constraints/sou_admission.shift.sdc"]
 
+# partition port budgets from the crossing budget: 270 ps launch (700 ps output
+# delay) and 370 ps capture (600 ps input delay), counted from the mean clock arrival
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
