@@ -88,22 +88,27 @@ module sou_slice #(
   // clear of every macro word after reset
   logic       clearing;
   logic [6:0] clear_addr;
+  logic       clearing_next;
+  logic [6:0] clear_addr_next;
+
+  assign clearing_next = clearing & (clear_addr != 7'd127);
+  assign clear_addr_next = clearing ? clear_addr + 7'd1 : clear_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       clearing <= 1'b1;
       clear_addr <= '0;
       ready <= 1'b0;
-    end else if (clearing) begin
-      clear_addr <= clear_addr + 7'd1;
-      if (clear_addr == 7'd127) begin
-        clearing <= 1'b0;
-        ready <= 1'b1;
-      end
+    end else begin
+      clearing <= clearing_next;
+      clear_addr <= clear_addr_next;
+      ready <= ~clearing_next;
     end
   end
 
-  // decision register, read back by the earlier stages
+  // decision register and the record ahead of it, read back by earlier stages
+  logic                        r9_valid;
+  logic [6:0]                  r9_idx;
   logic                        q_valid;
   logic [1:0]                  q_kind;
   logic [6:0]                  q_idx;
@@ -113,7 +118,7 @@ module sou_slice #(
   logic [SLOTS-1:0][7:0]       q_slot_first;
   logic [SLOTS-1:0][7:0]       q_slot_lenm1;
   logic [SLOTS-1:0][13:0]      q_slot_tag;
-  logic [SLOTS-1:0][7:0]       q_slot_end;
+  logic [SLOTS-1:0][8:0]       q_slot_last;
   logic [SLOTS-1:0][255:0]     q_slot_mask;
   logic [SLOTS-1:0][7:0]       q_run_end;
   logic [SLOTS-1:0][SLOTS-1:0] q_run_set;
@@ -151,10 +156,24 @@ module sou_slice #(
     end
   end
 
-  assign write_enable = clearing | (q_valid & q_changed);
-  assign write_addr = clearing ? clear_addr : q_idx;
-  assign write_bitmap = clearing ? '0 : q_bm;
-  assign write_slots = clearing ? '0 : write_slot_words;
+  // The write address has a register of its own, loaded with the index of
+  // the record that decides in this cycle, so that no multiplexer drives the
+  // macro pins.
+  logic write_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      write_clear <= 1'b1;
+      write_addr <= '0;
+    end else begin
+      write_clear <= clearing_next;
+      write_addr <= clearing_next ? clear_addr_next : r9_idx;
+    end
+  end
+
+  assign write_enable = write_clear | (q_valid & q_changed);
+  assign write_bitmap = write_clear ? '0 : q_bm;
+  assign write_slots = write_clear ? '0 : write_slot_words;
 
   for (genvar m = 0; m < 4; m++) begin : g_bitmap
     sou_sram_128x64 u_bitmap (
@@ -196,9 +215,6 @@ module sou_slice #(
   logic [23:0] r6_base;
   logic        r6_match_q;
   logic        r6_match_q1;
-
-  logic        r9_valid;
-  logic [6:0]  r9_idx;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n)
@@ -316,6 +332,7 @@ module sou_slice #(
   logic                        r8_quiet;
   logic                        r8_match_q;
   logic [255:0]                r8_rmask;
+  logic [8:0]                  r8_last;
   logic [7:0]                  r8_own_end;
   logic [23:0]                 r8_offset;
   logic [255:0]                r8_bm;
@@ -323,8 +340,7 @@ module sou_slice #(
   logic [SLOTS-1:0][7:0]       r8_slot_first;
   logic [SLOTS-1:0][7:0]       r8_slot_lenm1;
   logic [SLOTS-1:0][13:0]      r8_slot_tag;
-  logic [SLOTS-1:0][7:0]       r8_slot_end;
-  logic [SLOTS-1:0][255:0]     r8_slot_mask;
+  logic [SLOTS-1:0][8:0]       r8_slot_last;
   logic [SLOTS-1:0][7:0]       r8_run_end;
   logic [SLOTS-1:0][SLOTS-1:0] r8_run_set;
   logic [SLOTS-1:0][SLOTS-1:0] r8_run_next;
@@ -359,8 +375,7 @@ module sou_slice #(
     .q_slot_first  (q_slot_first),
     .q_slot_lenm1  (q_slot_lenm1),
     .q_slot_tag    (q_slot_tag),
-    .q_slot_end    (q_slot_end),
-    .q_slot_mask   (q_slot_mask),
+    .q_slot_last   (q_slot_last),
     .q_run_end     (q_run_end),
     .q_run_set     (q_run_set),
     .q_run_next    (q_run_next),
@@ -378,6 +393,7 @@ module sou_slice #(
     .r8_quiet      (r8_quiet),
     .r8_match_q    (r8_match_q),
     .r8_rmask      (r8_rmask),
+    .r8_last       (r8_last),
     .r8_own_end    (r8_own_end),
     .r8_offset     (r8_offset),
     .r8_bm         (r8_bm),
@@ -385,8 +401,7 @@ module sou_slice #(
     .r8_slot_first (r8_slot_first),
     .r8_slot_lenm1 (r8_slot_lenm1),
     .r8_slot_tag   (r8_slot_tag),
-    .r8_slot_end   (r8_slot_end),
-    .r8_slot_mask  (r8_slot_mask),
+    .r8_slot_last  (r8_slot_last),
     .r8_run_end    (r8_run_end),
     .r8_run_set    (r8_run_set),
     .r8_run_next   (r8_run_next),
@@ -406,14 +421,14 @@ module sou_slice #(
   logic                        r9_same_fields;
   logic                        r9_same_wide;
   logic [255:0]                r9_rmask;
+  logic [8:0]                  r9_last;
   logic [7:0]                  r9_own_end;
   logic [255:0]                r9_bm;
   logic [SLOTS-1:0][1:0]       r9_slot_state;
   logic [SLOTS-1:0][7:0]       r9_slot_first;
   logic [SLOTS-1:0][7:0]       r9_slot_lenm1;
   logic [SLOTS-1:0][13:0]      r9_slot_tag;
-  logic [SLOTS-1:0][7:0]       r9_slot_end;
-  logic [SLOTS-1:0][255:0]     r9_slot_mask;
+  logic [SLOTS-1:0][8:0]       r9_slot_last;
   logic [SLOTS-1:0][7:0]       r9_run_end;
   logic [SLOTS-1:0][SLOTS-1:0] r9_run_set;
   logic [SLOTS-1:0][SLOTS-1:0] r9_run_next;
@@ -454,6 +469,7 @@ module sou_slice #(
     .r8_quiet      (r8_quiet),
     .r8_match_q    (r8_match_q),
     .r8_rmask      (r8_rmask),
+    .r8_last       (r8_last),
     .r8_own_end    (r8_own_end),
     .r8_offset     (r8_offset),
     .r8_bm         (r8_bm),
@@ -461,8 +477,7 @@ module sou_slice #(
     .r8_slot_first (r8_slot_first),
     .r8_slot_lenm1 (r8_slot_lenm1),
     .r8_slot_tag   (r8_slot_tag),
-    .r8_slot_end   (r8_slot_end),
-    .r8_slot_mask  (r8_slot_mask),
+    .r8_slot_last  (r8_slot_last),
     .r8_run_end    (r8_run_end),
     .r8_run_set    (r8_run_set),
     .r8_run_next   (r8_run_next),
@@ -473,8 +488,7 @@ module sou_slice #(
     .q_slot_first  (q_slot_first),
     .q_slot_lenm1  (q_slot_lenm1),
     .q_slot_tag    (q_slot_tag),
-    .q_slot_end    (q_slot_end),
-    .q_slot_mask   (q_slot_mask),
+    .q_slot_last   (q_slot_last),
     .q_run_end     (q_run_end),
     .q_run_set     (q_run_set),
     .q_run_next    (q_run_next),
@@ -493,14 +507,14 @@ module sou_slice #(
     .r9_same_fields (r9_same_fields),
     .r9_same_wide  (r9_same_wide),
     .r9_rmask      (r9_rmask),
+    .r9_last       (r9_last),
     .r9_own_end    (r9_own_end),
     .r9_bm         (r9_bm),
     .r9_slot_state (r9_slot_state),
     .r9_slot_first (r9_slot_first),
     .r9_slot_lenm1 (r9_slot_lenm1),
     .r9_slot_tag   (r9_slot_tag),
-    .r9_slot_end   (r9_slot_end),
-    .r9_slot_mask  (r9_slot_mask),
+    .r9_slot_last  (r9_slot_last),
     .r9_run_end    (r9_run_end),
     .r9_run_set    (r9_run_set),
     .r9_run_next   (r9_run_next),
@@ -545,15 +559,14 @@ module sou_slice #(
     .r9_same_state    (r9_same_state),
     .r9_same_fields   (r9_same_fields),
     .r9_same_wide     (r9_same_wide),
-    .r9_rmask         (r9_rmask),
+    .r9_last          (r9_last),
     .r9_own_end       (r9_own_end),
     .r9_bm            (r9_bm),
     .r9_slot_state    (r9_slot_state),
     .r9_slot_first    (r9_slot_first),
     .r9_slot_lenm1    (r9_slot_lenm1),
     .r9_slot_tag      (r9_slot_tag),
-    .r9_slot_end      (r9_slot_end),
-    .r9_slot_mask     (r9_slot_mask),
+    .r9_slot_last     (r9_slot_last),
     .r9_run_end       (r9_run_end),
     .r9_run_set       (r9_run_set),
     .r9_run_next      (r9_run_next),
@@ -586,7 +599,7 @@ module sou_slice #(
     .q_slot_first     (q_slot_first),
     .q_slot_lenm1     (q_slot_lenm1),
     .q_slot_tag       (q_slot_tag),
-    .q_slot_end       (q_slot_end),
+    .q_slot_last      (q_slot_last),
     .q_slot_mask      (q_slot_mask),
     .q_run_end        (q_run_end),
     .q_run_set        (q_run_set),

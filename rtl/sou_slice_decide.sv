@@ -17,15 +17,14 @@ module sou_slice_decide #(
   input  logic                         r9_same_state,
   input  logic                         r9_same_fields,
   input  logic                         r9_same_wide,
-  input  logic [255:0]                 r9_rmask,
+  input  logic [8:0]                   r9_last,
   input  logic [7:0]                   r9_own_end,
   input  logic [255:0]                 r9_bm,
   input  logic [SLOTS-1:0][1:0]        r9_slot_state,
   input  logic [SLOTS-1:0][7:0]        r9_slot_first,
   input  logic [SLOTS-1:0][7:0]        r9_slot_lenm1,
   input  logic [SLOTS-1:0][13:0]       r9_slot_tag,
-  input  logic [SLOTS-1:0][7:0]        r9_slot_end,
-  input  logic [SLOTS-1:0][255:0]      r9_slot_mask,
+  input  logic [SLOTS-1:0][8:0]        r9_slot_last,
   input  logic [SLOTS-1:0][7:0]        r9_run_end,
   input  logic [SLOTS-1:0][SLOTS-1:0]  r9_run_set,
   input  logic [SLOTS-1:0][SLOTS-1:0]  r9_run_next,
@@ -59,7 +58,7 @@ module sou_slice_decide #(
   output logic [SLOTS-1:0][7:0]        q_slot_first,
   output logic [SLOTS-1:0][7:0]        q_slot_lenm1,
   output logic [SLOTS-1:0][13:0]       q_slot_tag,
-  output logic [SLOTS-1:0][7:0]        q_slot_end,
+  output logic [SLOTS-1:0][8:0]        q_slot_last,
   output logic [SLOTS-1:0][255:0]      q_slot_mask,
   output logic [SLOTS-1:0][7:0]        q_run_end,
   output logic [SLOTS-1:0][SLOTS-1:0]  q_run_set,
@@ -96,8 +95,7 @@ module sou_slice_decide #(
   logic [SLOTS-1:0][7:0]       slot_first;
   logic [SLOTS-1:0][7:0]       slot_lenm1;
   logic [SLOTS-1:0][13:0]      slot_tag;
-  logic [SLOTS-1:0][7:0]       slot_end;
-  logic [SLOTS-1:0][255:0]     slot_mask;
+  logic [SLOTS-1:0][8:0]       slot_last;
   logic [SLOTS-1:0][7:0]       run_end;
   logic [SLOTS-1:0][SLOTS-1:0] run_set;
   logic [SLOTS-1:0][SLOTS-1:0] run_next;
@@ -161,7 +159,7 @@ module sou_slice_decide #(
   logic [SLOTS-1:0][7:0]       slot_first_next;
   logic [SLOTS-1:0][7:0]       slot_lenm1_next;
   logic [SLOTS-1:0][13:0]      slot_tag_next;
-  logic [SLOTS-1:0][7:0]       slot_end_next;
+  logic [SLOTS-1:0][8:0]       slot_last_next;
   logic [SLOTS-1:0][7:0]       run_end_next;
   logic [SLOTS-1:0][SLOTS-1:0] run_set_next;
   logic [SLOTS-1:0][SLOTS-1:0] run_next_next;
@@ -179,7 +177,6 @@ module sou_slice_decide #(
   // index, else the prepared state. Clears are kept apart from other records
   // of their index by the install sequence, so the shortcuts below ignore them.
   assign bm = r9_same_wide ? q_bm : r9_bm;
-  assign slot_mask = r9_same_wide ? q_slot_mask : r9_slot_mask;
   assign slot_state = r9_same_state ? q_slot_state : r9_slot_state;
   assign run_end = r9_same_state ? q_run_end : r9_run_end;
   assign run_set = r9_same_state ? q_run_set : r9_run_set;
@@ -188,7 +185,7 @@ module sou_slice_decide #(
   assign slot_first = r9_same_fields ? q_slot_first : r9_slot_first;
   assign slot_lenm1 = r9_same_fields ? q_slot_lenm1 : r9_slot_lenm1;
   assign slot_tag = r9_same_fields ? q_slot_tag : r9_slot_tag;
-  assign slot_end = r9_same_fields ? q_slot_end : r9_slot_end;
+  assign slot_last = r9_same_fields ? q_slot_last : r9_slot_last;
   assign base = r9_same_fields ? q_base : r9_base;
 
   // Slot answers. After a same-index packet only its own position can have
@@ -371,17 +368,17 @@ module sou_slice_decide #(
       end
 
       if (alloc[j]) begin
-        slot_end_next[j] = r9_own_end;
+        slot_last_next[j] = r9_last;
         run_end_next[j] = own_run_end;
         run_set_next[j] = own_run_set;
         run_next_next[j] = own_run_next & ~freed;
       end else if (extend[j]) begin
-        slot_end_next[j] = slot_end[j];
+        slot_last_next[j] = slot_last[j];
         run_end_next[j] = done_run_end;
         run_set_next[j] = run_set[j] | done_run_set;
         run_next_next[j] = done_run_next & ~freed;
       end else begin
-        slot_end_next[j] = slot_end[j];
+        slot_last_next[j] = slot_last[j];
         run_end_next[j] = run_end[j];
         run_set_next[j] = run_set[j];
         if (signal_ok)
@@ -448,7 +445,7 @@ module sou_slice_decide #(
     q_slot_first <= slot_first_next;
     q_slot_lenm1 <= slot_lenm1_next;
     q_slot_tag <= slot_tag_next;
-    q_slot_end <= slot_end_next;
+    q_slot_last <= slot_last_next;
     q_run_end <= run_end_next;
     q_run_set <= run_set_next;
     q_run_next <= run_next_next;
@@ -469,43 +466,44 @@ module sou_slice_decide #(
     q_slot_full <= is_signal & ~stale & ~range_reject & ~overlap & ~(|free_pick);
   end
 
-  // The wide state leaves as the state the decision saw plus its changes, and
-  // they are applied behind the register. This keeps the fan-out of the late
-  // completion and allocation signals out of the loop, and the wide copies of
-  // wrote and alloc keep that load off the copies that the loop reads.
-  logic [255:0]            q_bm_seen;
-  logic [SLOTS-1:0][255:0] q_slot_mask_seen;
-  logic [255:0]            q_rmask;
-  logic [SLOTS-1:0]        q_packet_complete;
-  logic                    q_own_done;
-  logic                    q_wrote_wide;
-  logic [SLOTS-1:0]        q_alloc_wide;
-  logic [255:0]            q_clear_bits;
+  // The bitmap leaves as the bitmap the decision saw plus its changes, which
+  // are applied behind the register. This keeps the fan-out of the late
+  // completion signals out of the loop, and the wide copy of wrote keeps that
+  // load off the copy that the loop reads.
+  logic [255:0]     q_bm_seen;
+  logic [7:0]       q_position;
+  logic             q_wrote_wide;
+  logic [SLOTS-1:0] q_cleared;
+  logic [255:0]     q_position_bit;
+  logic [255:0]     q_clear_bits;
 
   always_ff @(posedge q_clk) begin
     q_bm_seen <= is_clear ? '0 : bm;
-    q_slot_mask_seen <= slot_mask;
-    q_rmask <= r9_rmask;
-    q_packet_complete <= packet_complete;
-    q_own_done <= own_done;
+    q_position <= own_first;
     q_wrote_wide <= wrote;
-    q_alloc_wide <= alloc;
+    q_cleared <= complete;
+  end
+
+  // slot ranges of the new state
+  for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+    sou_slice_range u_slot_range (
+      .first (q_slot_first[j]),
+      .last  (q_slot_last[j]),
+      .mask  (q_slot_mask[j])
+    );
   end
 
   always_comb begin
-    q_clear_bits = q_own_done ? q_rmask : '0;
+    q_clear_bits = '0;
     for (int j = 0; j < SLOTS; j++) begin
-      if (q_packet_complete[j])
-        q_clear_bits = q_clear_bits | q_slot_mask_seen[j];
+      if (q_cleared[j])
+        q_clear_bits = q_clear_bits | q_slot_mask[j];
+    end
+    for (int p = 0; p < 256; p++) begin
+      q_position_bit[p] = q_wrote_wide & (q_position == p[7:0]);
     end
   end
 
-  assign q_bm = (q_bm_seen | (q_wrote_wide ? q_rmask : '0)) & ~q_clear_bits;
-
-  always_comb begin
-    for (int j = 0; j < SLOTS; j++) begin
-      q_slot_mask[j] = q_alloc_wide[j] ? q_rmask : q_slot_mask_seen[j];
-    end
-  end
+  assign q_bm = (q_bm_seen | q_position_bit) & ~q_clear_bits;
 
 endmodule

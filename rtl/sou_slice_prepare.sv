@@ -28,8 +28,7 @@ module sou_slice_prepare #(
   input  logic [SLOTS-1:0][7:0]        q_slot_first,
   input  logic [SLOTS-1:0][7:0]        q_slot_lenm1,
   input  logic [SLOTS-1:0][13:0]       q_slot_tag,
-  input  logic [SLOTS-1:0][7:0]        q_slot_end,
-  input  logic [SLOTS-1:0][255:0]      q_slot_mask,
+  input  logic [SLOTS-1:0][8:0]        q_slot_last,
   input  logic [SLOTS-1:0][7:0]        q_run_end,
   input  logic [SLOTS-1:0][SLOTS-1:0]  q_run_set,
   input  logic [SLOTS-1:0][SLOTS-1:0]  q_run_next,
@@ -49,6 +48,7 @@ module sou_slice_prepare #(
   output logic                         r8_quiet,
   output logic                         r8_match_q,
   output logic [255:0]                 r8_rmask,
+  output logic [8:0]                   r8_last,
   output logic [7:0]                   r8_own_end,
   output logic [23:0]                  r8_offset,
   output logic [255:0]                 r8_bm,
@@ -56,8 +56,7 @@ module sou_slice_prepare #(
   output logic [SLOTS-1:0][7:0]        r8_slot_first,
   output logic [SLOTS-1:0][7:0]        r8_slot_lenm1,
   output logic [SLOTS-1:0][13:0]       r8_slot_tag,
-  output logic [SLOTS-1:0][7:0]        r8_slot_end,
-  output logic [SLOTS-1:0][255:0]      r8_slot_mask,
+  output logic [SLOTS-1:0][8:0]        r8_slot_last,
   output logic [SLOTS-1:0][7:0]        r8_run_end,
   output logic [SLOTS-1:0][SLOTS-1:0]  r8_run_set,
   output logic [SLOTS-1:0][SLOTS-1:0]  r8_run_next,
@@ -68,7 +67,6 @@ module sou_slice_prepare #(
   logic                        r8_clk;
   logic [255:0]                rmask;
   logic [SLOTS-1:0][7:0]       slot_end;
-  logic [SLOTS-1:0][255:0]     slot_mask;
   logic [SLOTS-1:0][7:0]       run_end;
   logic [SLOTS-1:0][SLOTS-1:0] run_set;
   logic [SLOTS-1:0][SLOTS-1:0] run_next;
@@ -81,16 +79,12 @@ module sou_slice_prepare #(
     .mask  (rmask)
   );
 
-  // slot ranges
-  for (genvar j = 0; j < SLOTS; j++) begin : g_slot
-    assign slot_end[j] = r7_slot_last[j][7:0] + 8'd1;
-    assign at_base[j] = (r7_slot_state[j] != 2'b00) & (r7_slot_first[j] == r7_base[7:0]);
-
-    sou_slice_range u_slot_range (
-      .first (r7_slot_first[j]),
-      .last  (r7_slot_last[j]),
-      .mask  (slot_mask[j])
-    );
+  // slot ends
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      slot_end[j] = r7_slot_last[j][7:0] + 8'd1;
+      at_base[j] = (r7_slot_state[j] != 2'b00) & (r7_slot_first[j] == r7_base[7:0]);
+    end
   end
 
   // runs of done slots behind each slot
@@ -129,6 +123,7 @@ module sou_slice_prepare #(
     r8_quiet <= r7_quiet;
     r8_match_q <= r9_valid & (r9_idx == r7_idx);
     r8_rmask <= rmask;
+    r8_last <= r7_last;
     r8_own_end <= r7_last[7:0] + 8'd1;
     r8_offset <= r7_match_q ? (r7_psn - q_base) : (r7_psn - r7_base);
   end
@@ -141,8 +136,7 @@ module sou_slice_prepare #(
       r8_slot_first <= q_slot_first;
       r8_slot_lenm1 <= q_slot_lenm1;
       r8_slot_tag <= q_slot_tag;
-      r8_slot_end <= q_slot_end;
-      r8_slot_mask <= q_slot_mask;
+      r8_slot_last <= q_slot_last;
       r8_run_end <= q_run_end;
       r8_run_set <= q_run_set;
       r8_run_next <= q_run_next;
@@ -154,8 +148,7 @@ module sou_slice_prepare #(
       r8_slot_first <= r7_slot_first;
       r8_slot_lenm1 <= r7_slot_lenm1;
       r8_slot_tag <= r7_slot_tag;
-      r8_slot_end <= slot_end;
-      r8_slot_mask <= slot_mask;
+      r8_slot_last <= r7_slot_last;
       r8_run_end <= run_end;
       r8_run_set <= run_set;
       r8_run_next <= run_next;

@@ -32,7 +32,6 @@ module sou_slice_progress #(
   logic [15:0]             p11_conn;
   logic [255:0]            p11_missing;
 
-  logic [8:0][255:0][8:0]  count;
 
   // oldest pending slot: nearest to the base, since ranges never overlap
   always_comb begin
@@ -83,14 +82,13 @@ module sou_slice_progress #(
   end
 
   // stage 12: population count as a tree of adders
-  always_comb begin
-    count = '0;
-    for (int i = 0; i < 256; i++) begin
-      count[0][i] = {8'd0, p11_missing[i]};
-    end
-    for (int level = 1; level <= 8; level++) begin
-      for (int i = 0; i < (256 >> level); i++) begin
-        count[level][i] = count[level - 1][2 * i] + count[level - 1][2 * i + 1];
+  for (genvar level = 0; level <= 8; level++) begin : g_level
+    logic [level:0] sum [256 >> level];
+    for (genvar i = 0; i < (256 >> level); i++) begin : g_sum
+      if (level == 0) begin : g_leaf
+        assign sum[i] = p11_missing[i];
+      end else begin : g_node
+        assign sum[i] = g_level[level - 1].sum[2 * i] + g_level[level - 1].sum[2 * i + 1];
       end
     end
   end
@@ -105,7 +103,7 @@ module sou_slice_progress #(
   always_ff @(posedge clk) begin
     prg_slot <= p11_slot;
     prg_conn <= p11_conn;
-    prg_missing <= count[8][0];
+    prg_missing <= g_level[8].sum[0];
   end
 
 endmodule

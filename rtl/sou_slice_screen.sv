@@ -15,6 +15,7 @@ module sou_slice_screen #(
   input  logic                         r8_quiet,
   input  logic                         r8_match_q,
   input  logic [255:0]                 r8_rmask,
+  input  logic [8:0]                   r8_last,
   input  logic [7:0]                   r8_own_end,
   input  logic [23:0]                  r8_offset,
   input  logic [255:0]                 r8_bm,
@@ -22,8 +23,7 @@ module sou_slice_screen #(
   input  logic [SLOTS-1:0][7:0]        r8_slot_first,
   input  logic [SLOTS-1:0][7:0]        r8_slot_lenm1,
   input  logic [SLOTS-1:0][13:0]       r8_slot_tag,
-  input  logic [SLOTS-1:0][7:0]        r8_slot_end,
-  input  logic [SLOTS-1:0][255:0]      r8_slot_mask,
+  input  logic [SLOTS-1:0][8:0]        r8_slot_last,
   input  logic [SLOTS-1:0][7:0]        r8_run_end,
   input  logic [SLOTS-1:0][SLOTS-1:0]  r8_run_set,
   input  logic [SLOTS-1:0][SLOTS-1:0]  r8_run_next,
@@ -35,8 +35,7 @@ module sou_slice_screen #(
   input  logic [SLOTS-1:0][7:0]        q_slot_first,
   input  logic [SLOTS-1:0][7:0]        q_slot_lenm1,
   input  logic [SLOTS-1:0][13:0]       q_slot_tag,
-  input  logic [SLOTS-1:0][7:0]        q_slot_end,
-  input  logic [SLOTS-1:0][255:0]      q_slot_mask,
+  input  logic [SLOTS-1:0][8:0]        q_slot_last,
   input  logic [SLOTS-1:0][7:0]        q_run_end,
   input  logic [SLOTS-1:0][SLOTS-1:0]  q_run_set,
   input  logic [SLOTS-1:0][SLOTS-1:0]  q_run_next,
@@ -56,14 +55,14 @@ module sou_slice_screen #(
   output logic                         r9_same_fields,
   output logic                         r9_same_wide,
   output logic [255:0]                 r9_rmask,
+  output logic [8:0]                   r9_last,
   output logic [7:0]                   r9_own_end,
   output logic [255:0]                 r9_bm,
   output logic [SLOTS-1:0][1:0]        r9_slot_state,
   output logic [SLOTS-1:0][7:0]        r9_slot_first,
   output logic [SLOTS-1:0][7:0]        r9_slot_lenm1,
   output logic [SLOTS-1:0][13:0]       r9_slot_tag,
-  output logic [SLOTS-1:0][7:0]        r9_slot_end,
-  output logic [SLOTS-1:0][255:0]      r9_slot_mask,
+  output logic [SLOTS-1:0][8:0]        r9_slot_last,
   output logic [SLOTS-1:0][7:0]        r9_run_end,
   output logic [SLOTS-1:0][SLOTS-1:0]  r9_run_set,
   output logic [SLOTS-1:0][SLOTS-1:0]  r9_run_next,
@@ -95,7 +94,7 @@ module sou_slice_screen #(
   logic [SLOTS-1:0][7:0]       slot_first;
   logic [SLOTS-1:0][7:0]       slot_lenm1;
   logic [SLOTS-1:0][13:0]      slot_tag;
-  logic [SLOTS-1:0][7:0]       slot_end;
+  logic [SLOTS-1:0][8:0]       slot_last;
   logic [SLOTS-1:0][255:0]     slot_mask;
   logic [SLOTS-1:0][7:0]       run_end;
   logic [SLOTS-1:0][SLOTS-1:0] run_set;
@@ -120,13 +119,21 @@ module sou_slice_screen #(
   assign slot_first = r8_match_q ? q_slot_first : r8_slot_first;
   assign slot_lenm1 = r8_match_q ? q_slot_lenm1 : r8_slot_lenm1;
   assign slot_tag = r8_match_q ? q_slot_tag : r8_slot_tag;
-  assign slot_end = r8_match_q ? q_slot_end : r8_slot_end;
-  assign slot_mask = r8_match_q ? q_slot_mask : r8_slot_mask;
+  assign slot_last = r8_match_q ? q_slot_last : r8_slot_last;
   assign run_end = r8_match_q ? q_run_end : r8_run_end;
   assign run_set = r8_match_q ? q_run_set : r8_run_set;
   assign run_next = r8_match_q ? q_run_next : r8_run_next;
   assign at_base = r8_match_q ? q_at_base : r8_at_base;
   assign base = r8_match_q ? q_base : r8_base;
+
+  // slot ranges
+  for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+    sou_slice_range u_slot_range (
+      .first (slot_first[j]),
+      .last  (slot_last[j]),
+      .mask  (slot_mask[j])
+    );
+  end
 
   // The record now in R9 decides one cycle ahead of this one. Each slot also
   // gets its answer with that record's position set (sub1), and this record
@@ -186,6 +193,7 @@ module sou_slice_screen #(
     r9_same_fields <= same;
     r9_same_wide <= same;
     r9_rmask <= r8_rmask;
+    r9_last <= r8_last;
     r9_own_end <= r8_own_end;
   end
 
@@ -195,8 +203,7 @@ module sou_slice_screen #(
     r9_slot_first <= slot_first;
     r9_slot_lenm1 <= slot_lenm1;
     r9_slot_tag <= slot_tag;
-    r9_slot_end <= slot_end;
-    r9_slot_mask <= slot_mask;
+    r9_slot_last <= slot_last;
     r9_run_end <= run_end;
     r9_run_set <= run_set;
     r9_run_next <= run_next;
