@@ -106,7 +106,7 @@ module sou_slice #(
     end
   end
 
-  // decision register and the record ahead of it, read back by earlier stages
+  // the deciding record and the decision register, read back by earlier stages
   logic                        r9_valid;
   logic [6:0]                  r9_idx;
   logic                        q_valid;
@@ -236,7 +236,11 @@ module sou_slice #(
     r6_match_q1 <= q_valid & (q_idx == r5_idx);
   end
 
-  // bases issued since the admission read the carried one
+  // Bases issued since the admission read the carried one. The admission
+  // writes an advance to its base macro at the end of the fourth cycle after
+  // the decision, so a carried base can miss the twelve records ahead. The
+  // decision, stages 8 and 9, Q and Q1 cover five, and entries 1 to 7 of the
+  // history the rest.
   logic        history_hit;
   logic [23:0] history_base;
 
@@ -321,7 +325,7 @@ module sou_slice #(
     .r7_base       (r7_base)
   );
 
-  // stage 8: ranges and runs
+  // stage 8: record range and runs of done slots
   logic                        r8_valid;
   logic [1:0]                  r8_kind;
   logic [6:0]                  r8_idx;
@@ -409,7 +413,7 @@ module sou_slice #(
     .r8_base       (r8_base)
   );
 
-  // stage 9: reductions and offsets
+  // stage 9: slot ranges, reductions and offsets
   logic [1:0]                  r9_kind;
   logic [15:0]                 r9_conn;
   logic [23:0]                 r9_psn;

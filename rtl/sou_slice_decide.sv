@@ -357,28 +357,28 @@ module sou_slice_decide #(
         slot_first_next[j] = '0;
         slot_lenm1_next[j] = '0;
         slot_tag_next[j] = '0;
+        slot_last_next[j] = '0;
       end else if (alloc[j]) begin
         slot_first_next[j] = own_first;
         slot_lenm1_next[j] = r9_lenm1;
         slot_tag_next[j] = r9_tag;
+        slot_last_next[j] = r9_last;
       end else begin
         slot_first_next[j] = slot_first[j];
         slot_lenm1_next[j] = slot_lenm1[j];
         slot_tag_next[j] = slot_tag[j];
+        slot_last_next[j] = slot_last[j];
       end
 
       if (alloc[j]) begin
-        slot_last_next[j] = r9_last;
         run_end_next[j] = own_run_end;
         run_set_next[j] = own_run_set;
         run_next_next[j] = own_run_next & ~freed;
       end else if (extend[j]) begin
-        slot_last_next[j] = slot_last[j];
         run_end_next[j] = done_run_end;
         run_set_next[j] = run_set[j] | done_run_set;
         run_next_next[j] = done_run_next & ~freed;
       end else begin
-        slot_last_next[j] = slot_last[j];
         run_end_next[j] = run_end[j];
         run_set_next[j] = run_set[j];
         if (signal_ok)
