@@ -1,0 +1,1715 @@
+module sou_tb;
+
+  import sou_reference_pkg::*;
+
+  localparam int MAX_CONNS = 64;
+  localparam int CREDITS = 24;
+  localparam int LATENCY_BOUND = 15;
+  localparam int COMPLETION_LATENCY = 13;
+  localparam int PROGRESS_LATENCY = 14;
+  localparam int ACCESS_LIMIT = 600;
+  localparam bit [31:0] ID_VALUE = 32'h534F_0001;
+
+  localparam bit [15:0] ADDR_ID = 16'h0000;
+  localparam bit [15:0] ADDR_STATUS = 16'h0001;
+  localparam bit [15:0] ADDR_INSTALL_CONN = 16'h0002;
+  localparam bit [15:0] ADDR_INSTALL_BASE = 16'h0003;
+  localparam bit [15:0] ADDR_INSTALL = 16'h0004;
+  localparam bit [15:0] ADDR_COUNTERS = 16'h0010;
+  localparam bit [15:0] ADDR_MAP = 16'h1000;
+  localparam bit [15:0] ADDR_BASE = 16'h2000;
+
+  // ports
+
+  logic        clk = 1'b0;
+  logic        reg_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        reg_rst_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [36:0] scan_in = '0;
+  logic [36:0] scan_out;
+  logic        in_valid = 1'b0;
+  logic [71:0] in_data = '0;
+  logic        in_ready;
+  logic        cpl_valid;
+  logic [31:0] cpl_data;
+  logic        cpl_ready = 1'b1;
+  logic        prg_valid;
+  logic [27:0] prg_data;
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+
+  sou_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .in_valid  (in_valid),
+    .in_data   (in_data),
+    .in_ready  (in_ready),
+    .cpl_valid (cpl_valid),
+    .cpl_data  (cpl_data),
+    .cpl_ready (cpl_ready),
+    .prg_valid (prg_valid),
+    .prg_data  (prg_data),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // clocks
+
+  real period_ns = 1.0;
+  real reg_period_ns = 8.0;
+  string test_name = "workload";
+  int seed = 1;
+  bit trace = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
+  end
+
+  initial begin
+    #0.001;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // the register clock starts off the core clock's edges, so edges never coincide
+  initial begin
+    #0.371;
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // bench state
+
+  int cycle = 0;
+  int errors = 0;
+  int reported = 0;
+  bit [31:0] rng_state = 32'h2545_F491;
+
+  bit [71:0] record_queue [$];
+  bit        holding = 1'b0;
+  bit [71:0] held_record = '0;
+  int        valid_percent = 100;
+  bit        flush_input = 1'b0;
+
+  typedef struct {
+    bit [31:0] word;
+    int        cycle;
+    int        number;
+  } expect_t;
+
+  expect_t   expected_completions [$];
+  expect_t   expected_progress [$];
+  bit [71:0] accepted_log [$];
+  int        accepted_cycles [$];
+  int        accepted_total = 0;
+
+  int  cpl_ready_percent = 100;
+  bit  cpl_ready_always = 1'b1;
+  bit  head_seen = 1'b0;
+  int  head_cycle = 0;
+  int  latency_max = 0;
+  int  latency_min = 1 << 30;
+  int  completions_seen = 0;
+  int  progress_seen = 0;
+
+  bit  measuring = 1'b0;
+  int  measure_first_cycle = 0;
+  int  measure_last_cycle = 0;
+  int  measure_accepted = 0;
+  int  measure_stalls = 0;
+  int  stall_count = 0;
+
+  int  reset_edges = 0;
+  bit  outputs_checked = 1'b0;
+  real core_release_ns = 0.0;
+  real core_assert_ns = 0.0;
+
+  int  reg_reset_count = 0;
+  int  register_reset_edges = 0;
+  bit  reg_req_seen = 1'b0;
+  bit  reg_ack_seen = 1'b0;
+
+  typedef enum int {COMMAND_NONE, COMMAND_INSTALL, COMMAND_READ_MAP, COMMAND_READ_BASE} command_t;
+  command_t  command_pending = COMMAND_NONE;
+  bit [15:0] command_conn = '0;
+  bit        command_valid = 1'b0;
+  bit [23:0] command_base = '0;
+  int        command_way = 0;
+  int        command_set = 0;
+  bit [31:0] command_snapshot = '0;
+  bit        command_taken = 1'b0;
+
+  bit        staged_known = 1'b0;
+  bit [16:0] staged_conn = '0;
+  bit [23:0] staged_base = '0;
+  bit traffic_on = 1'b0;
+  int traffic_first = 0;
+  int traffic_count = 0;
+  bit conn_active [MAX_CONNS];
+  int noise_first = 0;
+  int noise_count = 0;
+  int noise_percent = 0;
+  int unmapped_percent = 0;
+  int hold_after_ack = 0;
+  int hazard_conn [WAYS];
+  int filler_conn [WAYS];
+  int filler_count = 0;
+  int order_percent [5] = '{50, 90, 10, 97, 70};
+  bit [15:0] unknown_addresses [8] = '{16'h0005, 16'h000F, 16'h0017, 16'h0FFF,
+                                       16'h1200, 16'h2200, 16'h3000, 16'hFFFF};
+
+  int        conn_count = 0;
+  bit [15:0] conn_id [MAX_CONNS];
+  int        conn_way [MAX_CONNS];
+  bit        entry_taken [WAYS][SETS];
+
+  bit [23:0] gen_base [MAX_CONNS];
+  bit [23:0] gen_next [MAX_CONNS];
+  int        gen_open [MAX_CONNS];
+  bit [23:0] range_first [MAX_CONNS][SLOTS];
+  int        range_length [MAX_CONNS][SLOTS];
+  bit [13:0] range_tag [MAX_CONNS][SLOTS];
+  bit        range_quiet [MAX_CONNS][SLOTS];
+  bit        range_signalled [MAX_CONNS][SLOTS];
+  bit [255:0] range_unsent [MAX_CONNS][SLOTS];
+  int        range_left [MAX_CONNS][SLOTS];
+  int        gen_max_length = 24;
+  int        gen_quiet_percent = 5;
+  int        gen_duplicate_percent = 5;
+  int        gen_stale_percent = 1;
+
+  function automatic bit [31:0] random32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  function automatic string describe(bit [71:0] data);
+    if (data[40])
+      return $sformatf("signal conn 0x%04h first 0x%06h length %0d tag 0x%04h%s", data[15:0],
+                       data[39:16], int'(data[48:41]) + 1, data[62:49], data[63] ? " quiet" : "");
+    return $sformatf("packet conn 0x%04h psn 0x%06h", data[15:0], data[39:16]);
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (reported < 40) begin
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, text);
+      reported++;
+    end
+  endfunction
+
+  function automatic string record_at(int when);
+    for (int n = accepted_cycles.size() - 1; n >= 0 && n >= accepted_cycles.size() - 64; n--)
+      if (accepted_cycles[n] == when)
+        return $sformatf("%0d cycles after record %0d, %s", cycle - when, n, describe(accepted_log[n]));
+    return $sformatf("with no record taken %0d cycles before", cycle - when);
+  endfunction
+
+  function automatic bit [71:0] packet_record(bit [15:0] conn, bit [23:0] psn);
+    bit [71:0] data = '0;
+    data[15:0] = conn;
+    data[39:16] = psn;
+    data[71:64] = 8'(random32());
+    return data;
+  endfunction
+
+  function automatic bit [71:0] signal_record(bit [15:0] conn, bit [23:0] first, int length,
+                                              bit [13:0] tag, bit quiet);
+    bit [71:0] data = '0;
+    data[15:0] = conn;
+    data[39:16] = first;
+    data[40] = 1'b1;
+    data[48:41] = 8'(length - 1);
+    data[62:49] = tag;
+    data[63] = quiet;
+    data[71:64] = 8'(random32());
+    return data;
+  endfunction
+
+  // ingress, outputs and the reference, one step per core clock edge
+
+  always @(posedge clk) begin : core_edge
+    result_t result;
+    expect_t entry;
+    int match;
+
+    cycle++;
+
+    // before the first reset has reached the synchronizers the outputs may be unknown
+    if (!rst_n) begin
+      if (in_ready !== 1'b0 && (reset_edges > 0 || outputs_checked))
+        fail("in_ready is not low while rst_n is asserted");
+      if (reset_edges > 0 && (cpl_valid === 1'b1 || prg_valid === 1'b1))
+        fail("cpl_valid or prg_valid high during the core reset");
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
+    end
+
+    if (rst_n && outputs_checked) begin
+      if ($isunknown(in_ready) || $isunknown(cpl_valid) || $isunknown(prg_valid))
+        fail("unknown value on in_ready, cpl_valid or prg_valid");
+    end
+
+    // ingress transfer
+    if (rst_n && holding && in_valid === 1'b1 && in_ready === 1'b1) begin
+      result = apply(held_record);
+      accepted_log.push_back(held_record);
+      accepted_cycles.push_back(cycle);
+      if (trace)
+        $display("%0d: record %0d %s: %s%s%s", cycle, accepted_total, describe(held_record),
+                 outcome_name(result.outcome),
+                 result.has_completion ? $sformatf(", completion 0x%08h", result.completion) : "",
+                 result.has_progress ? $sformatf(", progress 0x%07h", result.progress) : "");
+      if (result.has_completion) begin
+        entry.word = result.completion;
+        entry.cycle = cycle;
+        entry.number = accepted_total;
+        expected_completions.push_back(entry);
+        if (expected_completions.size() > CREDITS)
+          fail($sformatf("%0d completions outstanding, more than the %0d credits",
+                         expected_completions.size(), CREDITS));
+      end
+      if (result.has_progress) begin
+        entry.word = {4'b0, result.progress};
+        entry.cycle = cycle;
+        entry.number = accepted_total;
+        expected_progress.push_back(entry);
+      end
+      accepted_total++;
+      holding = 1'b0;
+      if (measuring) begin
+        if (measure_accepted == 0)
+          measure_first_cycle = cycle;
+        measure_last_cycle = cycle;
+        measure_accepted++;
+      end
+    end else if (rst_n && in_valid === 1'b1 && in_ready !== 1'b1) begin
+      stall_count++;
+      if (measuring && measure_accepted > 0)
+        measure_stalls++;
+    end
+
+    // completion port, in order; a word that is not the next one expected is sought among the
+    // following few, so that one lost or extra completion is reported once
+    if (rst_n && outputs_checked && cpl_valid === 1'b1) begin
+      if (!head_seen) begin
+        head_seen = 1'b1;
+        head_cycle = cycle;
+      end
+      if (cpl_ready === 1'b1) begin
+        match = -1;
+        head_seen = 1'b0;
+        completions_seen++;
+        for (int k = 0; k < expected_completions.size() && k < 8 && match < 0; k++)
+          if (expected_completions[k].word == cpl_data)
+            match = k;
+        if (match < 0) begin
+          if (expected_completions.size() == 0)
+            fail($sformatf("unexpected completion 0x%08h (conn 0x%04h tag 0x%04h), none outstanding",
+                           cpl_data, cpl_data[29:14], cpl_data[13:0]));
+          else
+            fail($sformatf("unexpected completion 0x%08h (conn 0x%04h tag 0x%04h), the next expected is 0x%08h from record %0d, %s",
+                           cpl_data, cpl_data[29:14], cpl_data[13:0], expected_completions[0].word,
+                           expected_completions[0].number, describe(accepted_log[expected_completions[0].number])));
+        end else begin
+          for (int k = 0; k < match; k++) begin
+            entry = expected_completions.pop_front();
+            fail($sformatf("completion 0x%08h (conn 0x%04h tag 0x%04h) of record %0d, %s, never came",
+                           entry.word, entry.word[29:14], entry.word[13:0], entry.number,
+                           describe(accepted_log[entry.number])));
+          end
+          entry = expected_completions.pop_front();
+          if (cpl_ready_always) begin
+            if (head_cycle - entry.cycle > latency_max)
+              latency_max = head_cycle - entry.cycle;
+            if (head_cycle - entry.cycle < latency_min)
+              latency_min = head_cycle - entry.cycle;
+            if (head_cycle - entry.cycle != COMPLETION_LATENCY)
+              fail($sformatf("completion 0x%08h of record %0d, %s, came after %0d cycles, expected %0d",
+                             entry.word, entry.number, describe(accepted_log[entry.number]),
+                             head_cycle - entry.cycle, COMPLETION_LATENCY));
+          end
+        end
+      end
+    end
+
+    // progress port: every word leaves a fixed number of cycles after its record
+    if (rst_n && outputs_checked) begin
+      while (expected_progress.size() > 0 && expected_progress[0].cycle + PROGRESS_LATENCY < cycle) begin
+        entry = expected_progress.pop_front();
+        fail($sformatf("progress word 0x%07h (slot %0d missing %0d conn 0x%04h) of record %0d, %s, never came",
+                       entry.word[27:0], entry.word[27:25], entry.word[24:16], entry.word[15:0],
+                       entry.number, describe(accepted_log[entry.number])));
+      end
+      if (prg_valid === 1'b1) begin
+        progress_seen++;
+        if (expected_progress.size() > 0 && expected_progress[0].cycle + PROGRESS_LATENCY == cycle) begin
+          entry = expected_progress.pop_front();
+          if (prg_data !== entry.word[27:0])
+            fail($sformatf("progress expected 0x%07h (slot %0d missing %0d conn 0x%04h) from record %0d, %s, got 0x%07h (slot %0d missing %0d conn 0x%04h)",
+                           entry.word[27:0], entry.word[27:25], entry.word[24:16], entry.word[15:0],
+                           entry.number, describe(accepted_log[entry.number]), prg_data,
+                           prg_data[27:25], prg_data[24:16], prg_data[15:0]));
+        end else begin
+          fail($sformatf("unexpected progress word 0x%07h (slot %0d missing %0d conn 0x%04h), %s",
+                         prg_data, prg_data[27:25], prg_data[24:16], prg_data[15:0],
+                         record_at(cycle - PROGRESS_LATENCY)));
+        end
+      end
+    end
+
+    // a command takes effect in the first cycle in which it holds the ingress
+    if (rst_n && command_pending != COMMAND_NONE && in_ready === 1'b0) begin
+      case (command_pending)
+        COMMAND_INSTALL: install(command_conn, command_valid, command_base, command_way);
+        COMMAND_READ_MAP: command_snapshot = {map_valid[command_way][command_set], 15'b0,
+                                              map_conn[command_way][command_set]};
+        COMMAND_READ_BASE: command_snapshot = {8'b0, base[command_way][command_set]};
+        default: ;
+      endcase
+      command_pending = COMMAND_NONE;
+      command_taken = 1'b1;
+    end
+
+    // next ingress record
+    if (flush_input) begin
+      flush_input = 1'b0;
+      record_queue.delete();
+    end
+    if (!holding && record_queue.size() > 0 && chance(valid_percent)) begin
+      held_record = record_queue.pop_front();
+      holding = 1'b1;
+    end
+    in_valid <= holding;
+    in_data <= holding ? held_record : {72{1'b0}};
+    cpl_ready <= chance(cpl_ready_percent);
+    if (cpl_ready_percent < 100)
+      cpl_ready_always = 1'b0;
+  end
+
+  // register port rules
+
+  always @(posedge reg_clk) begin : register_edge
+    if (!reg_rst_n) begin
+      if (reg_ack !== 1'b0 && (register_reset_edges > 0 || outputs_checked))
+        fail("reg_ack is not low while reg_rst_n is asserted");
+      register_reset_edges++;
+    end else if (outputs_checked) begin
+      if ($isunknown(reg_ack))
+        fail("unknown value on reg_ack");
+      if (reg_ack === 1'b1 && !reg_ack_seen && !reg_req_seen)
+        fail("reg_ack rose without a request");
+      if (reg_ack === 1'b0 && reg_ack_seen && reg_req_seen)
+        fail("reg_ack fell while the request was still held");
+    end
+    if (reg_rst_n)
+      register_reset_edges = 0;
+    reg_ack_seen = reg_ack === 1'b1;
+    reg_req_seen = reg_req === 1'b1;
+  end
+
+  // register accesses, driven and sampled on the falling edge of reg_clk
+
+  task automatic access(input bit write, input bit [15:0] addr, input bit [31:0] wdata,
+                        output bit [31:0] rdata, output bit completed);
+    int waited;
+    int resets = reg_reset_count;
+    real raised_ns;
+
+    completed = 1'b0;
+    rdata = '0;
+    @(negedge reg_clk);
+    if (!reg_rst_n)
+      return;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    raised_ns = $realtime;
+
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      if (reg_reset_count != resets)
+        return;
+      waited++;
+      if (waited > ACCESS_LIMIT) begin
+        fail($sformatf("no reg_ack for the access to 0x%04h", addr));
+        reg_req = 1'b0;
+        return;
+      end
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    if (!rst_n || $realtime < core_release_ns) begin
+      if (raised_ns > core_assert_ns + 3.0 * reg_period_ns)
+        fail($sformatf("reg_ack for the access to 0x%04h while the core is in reset", addr));
+    end else if (raised_ns > core_assert_ns + 3.0 * reg_period_ns &&
+                 $realtime < core_release_ns + 128.0 * period_ns) begin
+      fail($sformatf("reg_ack for the access to 0x%04h before the core cleared its memories", addr));
+    end
+    repeat (hold_after_ack) begin
+      @(negedge reg_clk);
+      if (reg_reset_count != resets)
+        return;
+    end
+
+    reg_req = 1'b0;
+    reg_wdata = 32'(random32());
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      if (reg_reset_count != resets)
+        return;
+      waited++;
+      if (waited > ACCESS_LIMIT) begin
+        fail($sformatf("reg_ack stayed high after the access to 0x%04h", addr));
+        return;
+      end
+    end while (reg_ack !== 1'b0);
+    completed = 1'b1;
+  endtask
+
+  task automatic reg_write_word(bit [15:0] addr, bit [31:0] wdata);
+    bit [31:0] rdata;
+    bit completed;
+    access(1'b1, addr, wdata, rdata, completed);
+    if (!completed)
+      fail($sformatf("write to 0x%04h not completed", addr));
+  endtask
+
+  task automatic reg_read_check(bit [15:0] addr, bit [31:0] expected, string what);
+    bit [31:0] rdata;
+    bit completed;
+    access(1'b0, addr, '0, rdata, completed);
+    if (!completed)
+      fail($sformatf("read of %s not completed", what));
+    else if (rdata !== expected)
+      fail($sformatf("read of %s at 0x%04h expected 0x%08h, got 0x%08h", what, addr, expected, rdata));
+  endtask
+
+  task automatic install_entry(bit [15:0] conn, bit valid, bit [23:0] base_psn, int way);
+    if (!staged_known || staged_conn != {valid, conn}) begin
+      reg_write_word(ADDR_INSTALL_CONN, {15'b0, valid, conn});
+      staged_conn = {valid, conn};
+    end
+    if (!staged_known || staged_base != base_psn) begin
+      reg_write_word(ADDR_INSTALL_BASE, {8'b0, base_psn});
+      staged_base = base_psn;
+    end
+    staged_known = 1'b1;
+    command_conn = conn;
+    command_valid = valid;
+    command_base = base_psn;
+    command_way = way;
+    command_taken = 1'b0;
+    command_pending = COMMAND_INSTALL;
+    reg_write_word(ADDR_INSTALL, 32'(way));
+    if (!command_taken)
+      fail($sformatf("install of conn 0x%04h never held the ingress", conn));
+    command_pending = COMMAND_NONE;
+  endtask
+
+  task automatic read_entry_check(bit [15:0] conn, int way, bit read_base);
+    bit [31:0] rdata;
+    bit completed;
+    int set_index = int'(fold(conn));
+    bit [15:0] addr = (read_base ? ADDR_BASE : ADDR_MAP) + 16'(set_index * 4 + way);
+
+    command_way = way;
+    command_set = set_index;
+    command_taken = 1'b0;
+    command_pending = read_base ? COMMAND_READ_BASE : COMMAND_READ_MAP;
+    access(1'b0, addr, '0, rdata, completed);
+    if (!completed || !command_taken) begin
+      fail($sformatf("read of entry %0d/%0d not completed or never held the ingress", set_index, way));
+    end else if (rdata !== command_snapshot) begin
+      fail($sformatf("read of %s set %0d way %0d expected 0x%08h, got 0x%08h",
+                     read_base ? "BASE" : "MAP", set_index, way, command_snapshot, rdata));
+    end
+    command_pending = COMMAND_NONE;
+  endtask
+
+  // connections and their traffic
+
+  function automatic void generator_reset(int index, bit [23:0] base_psn);
+    gen_base[index] = base_psn;
+    gen_next[index] = base_psn;
+    gen_open[index] = 0;
+  endfunction
+
+  function automatic int add_connection(bit [15:0] hint, int way, bit [23:0] base_psn);
+    bit [15:0] conn = hint;
+    int index = conn_count;
+    while (1) begin
+      bit clash = entry_taken[way][int'(fold(conn))];
+      for (int i = 0; i < conn_count; i++)
+        if (conn_id[i] == conn)
+          clash = 1'b1;
+      if (!clash)
+        break;
+      conn = conn + 16'h0105;
+    end
+    entry_taken[way][int'(fold(conn))] = 1'b1;
+    conn_id[index] = conn;
+    conn_way[index] = way;
+    generator_reset(index, base_psn);
+    conn_count++;
+    return index;
+  endfunction
+
+  task automatic install_connections(int first, int count, bit [23:0] base_psn);
+    for (int i = first; i < first + count; i++) begin
+      install_entry(conn_id[i], 1'b1, base_psn, conn_way[i]);
+      generator_reset(i, base_psn);
+    end
+  endtask
+
+  task automatic create_connections(int count, bit [15:0] start, bit [23:0] base_psn);
+    int first = conn_count;
+    for (int i = 0; i < count; i++)
+      void'(add_connection(start + 16'(i * 16'h0A37), i % WAYS, base_psn));
+    install_connections(first, count, base_psn);
+  endtask
+
+  function automatic void retire_ranges(int index);
+    while (gen_open[index] > 0 && range_signalled[index][0] && range_left[index][0] == 0) begin
+      gen_base[index] = range_first[index][0] + 24'(range_length[index][0]);
+      for (int r = 1; r < gen_open[index]; r++) begin
+        range_first[index][r - 1] = range_first[index][r];
+        range_length[index][r - 1] = range_length[index][r];
+        range_tag[index][r - 1] = range_tag[index][r];
+        range_quiet[index][r - 1] = range_quiet[index][r];
+        range_signalled[index][r - 1] = range_signalled[index][r];
+        range_unsent[index][r - 1] = range_unsent[index][r];
+        range_left[index][r - 1] = range_left[index][r];
+      end
+      gen_open[index]--;
+    end
+  endfunction
+
+  function automatic void open_range(int index, int length, bit quiet);
+    int r = gen_open[index];
+    range_first[index][r] = gen_next[index];
+    range_length[index][r] = length;
+    range_tag[index][r] = 14'(random32());
+    range_quiet[index][r] = quiet;
+    range_signalled[index][r] = 1'b0;
+    range_unsent[index][r] = '0;
+    for (int i = 0; i < length; i++)
+      range_unsent[index][r][i] = 1'b1;
+    range_left[index][r] = length;
+    gen_next[index] = gen_next[index] + 24'(length);
+    gen_open[index]++;
+  endfunction
+
+  function automatic bit [71:0] range_signal(int index, int r);
+    range_signalled[index][r] = 1'b1;
+    return signal_record(conn_id[index], range_first[index][r], range_length[index][r],
+                         range_tag[index][r], range_quiet[index][r]);
+  endfunction
+
+  function automatic bit [71:0] range_packet(int index, int r, int offset);
+    range_unsent[index][r][offset] = 1'b0;
+    range_left[index][r]--;
+    return packet_record(conn_id[index], range_first[index][r] + 24'(offset));
+  endfunction
+
+  // the next record of a connection that keeps its ranges covering the PSN space
+  function automatic bit [71:0] generate_record(int index);
+    bit [71:0] data;
+    int r;
+    int room = 256 - int'(24'(gen_next[index] - gen_base[index]));
+
+    if (gen_open[index] < SLOTS && room > 0 && (gen_open[index] == 0 || chance(25))) begin
+      int length = 1 + below(gen_max_length < room ? gen_max_length : room);
+      open_range(index, length, chance(gen_quiet_percent));
+    end
+
+    if (chance(gen_stale_percent))
+      return packet_record(conn_id[index], gen_base[index] - 24'(1 + below(300)));
+
+    r = below(gen_open[index]);
+    while (range_signalled[index][r] && range_left[index][r] == 0)
+      r = (r + 1) % gen_open[index];
+
+    if (range_left[index][r] < range_length[index][r] && chance(gen_duplicate_percent)) begin
+      int offset = below(range_length[index][r]);
+      while (range_unsent[index][r][offset])
+        offset = (offset + 1) % range_length[index][r];
+      return packet_record(conn_id[index], range_first[index][r] + 24'(offset));
+    end
+
+    if (!range_signalled[index][r] && (range_left[index][r] == 0 || below(range_left[index][r] + 1) == 0)) begin
+      data = range_signal(index, r);
+    end else begin
+      int offset = below(range_length[index][r]);
+      while (!range_unsent[index][r][offset])
+        offset = (offset + 1) % range_length[index][r];
+      data = range_packet(index, r, offset);
+    end
+    retire_ranges(index);
+    return data;
+  endfunction
+
+  // the remaining records of every open range, in a random order
+  task automatic close_ranges(int first, int count);
+    bit any;
+    do begin
+      any = 1'b0;
+      for (int i = first; i < first + count; i++) begin
+        if (gen_open[i] > 0) begin
+          int r = 0;
+          any = 1'b1;
+          while (r < gen_open[i] && range_signalled[i][r] && range_left[i][r] == 0)
+            r++;
+          if (r < gen_open[i]) begin
+            if (!range_signalled[i][r] && (range_left[i][r] == 0 || chance(30))) begin
+              record_queue.push_back(range_signal(i, r));
+            end else begin
+              int offset = 0;
+              while (!range_unsent[i][r][offset])
+                offset++;
+              record_queue.push_back(range_packet(i, r, offset));
+            end
+          end
+          retire_ranges(i);
+        end
+      end
+    end while (any);
+  endtask
+
+  // traffic and waits
+
+  task automatic keep_fed(int cycles, int first, int count);
+    repeat (cycles) begin
+      @(negedge clk);
+      while (record_queue.size() < 2)
+        record_queue.push_back(generate_record(first + below(count)));
+    end
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_input_drained();
+    int waited = 0;
+    while ((record_queue.size() > 0 || holding) && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail("ingress never took the queued records");
+  endtask
+
+  task automatic wait_outputs_drained();
+    int waited = 0;
+    wait_input_drained();
+    while ((expected_completions.size() > 0 || expected_progress.size() > 0) && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic push(bit [71:0] data);
+    record_queue.push_back(data);
+  endtask
+
+  // resets
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    core_assert_ns = $realtime;
+    reset_all();
+    expected_completions.delete();
+    expected_progress.delete();
+    head_seen = 1'b0;
+    command_pending = COMMAND_NONE;
+    staged_known = 1'b0;
+    for (int i = 0; i < conn_count; i++)
+      gen_open[i] = 0;
+    #0.002;
+    if (in_ready !== 1'b0)
+      fail("in_ready still high just after rst_n was asserted");
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    core_release_ns = $realtime;
+  endtask
+
+  task automatic register_reset_assert();
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_reset_count++;
+    #0.002;
+    if (reg_ack !== 1'b0)
+      fail("reg_ack still high just after reg_rst_n was asserted");
+  endtask
+
+  task automatic register_reset_release();
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reset_all();
+    core_assert_ns = 0.0;
+    repeat (4) @(posedge reg_clk);
+    #(reg_period_ns * 0.3);
+    core_reset_release();
+    register_reset_release();
+    wait_cycles(4);
+    outputs_checked = 1'b1;
+    reg_read_check(ADDR_ID, ID_VALUE, "ID");
+    reg_read_check(ADDR_STATUS, 32'h1, "STATUS");
+    if (in_ready !== 1'b1)
+      fail("in_ready low once the core reports ready");
+  endtask
+
+  // end of a run
+
+  task automatic check_counters();
+    string names [7] = '{"UNMAPPED", "STALE", "OUTSIDE", "SIG_REJECT", "SLOT_FULL", "COMPLETIONS", "RECORDS"};
+    for (int c = 0; c < 7; c++)
+      reg_read_check(ADDR_COUNTERS + 16'(c), counters[c], names[c]);
+  endtask
+
+  task automatic finish_run();
+    valid_percent = 100;
+    cpl_ready_percent = 100;
+    wait_outputs_drained();
+    if (expected_completions.size() > 0)
+      fail($sformatf("%0d completions never came, the first 0x%08h from record %0d, %s",
+                     expected_completions.size(), expected_completions[0].word,
+                     expected_completions[0].number, describe(accepted_log[expected_completions[0].number])));
+    if (expected_progress.size() > 0)
+      fail($sformatf("%0d progress words never came, the first 0x%07h from record %0d, %s",
+                     expected_progress.size(), expected_progress[0].word[27:0],
+                     expected_progress[0].number, describe(accepted_log[expected_progress[0].number])));
+    check_counters();
+    for (int i = 0; i < conn_count && i < 6; i++)
+      if (lookup(conn_id[i]) == conn_way[i])
+        read_entry_check(conn_id[i], conn_way[i], 1'b1);
+
+    $display("records %0d, completions %0d, progress words %0d", accepted_total, completions_seen, progress_seen);
+    $display("reference counters: unmapped %0d, stale %0d, outside %0d, signals rejected %0d, slots full %0d, ranges completed %0d",
+             counters[UNMAPPED], counters[STALE], counters[OUTSIDE], counters[SIG_REJECT], counters[SLOT_FULL],
+             counters[COMPLETIONS]);
+    if (latency_max > 0)
+      $display("completion latency %0d to %0d cycles", latency_min, latency_max);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // background traffic
+
+  function automatic bit [15:0] unmapped_conn();
+    bit [15:0] conn = 16'(random32());
+    while (lookup(conn) >= 0)
+      conn = conn + 16'd1;
+    return conn;
+  endfunction
+
+  function automatic bit [71:0] noise_record();
+    int index = noise_first + below(noise_count);
+    bit [15:0] conn = conn_id[index];
+    bit [23:0] start = base_of(conn);
+    int offset;
+    bit [71:0] data;
+
+    case (below(10))
+      0: offset = -(1 + below(4000));
+      1: offset = 256 + below(4000);
+      2, 3: offset = below(256);
+      default: offset = below(48);
+    endcase
+    if (chance(35)) begin
+      int length = chance(5) ? 256 - below(3) : 1 + below(8);
+      data = signal_record(conn, start + 24'(offset), length, 14'(random32()), chance(15));
+    end else begin
+      data = packet_record(conn, start + 24'(offset));
+      data[63:41] = 23'(random32());
+    end
+    return data;
+  endfunction
+
+  function automatic bit [71:0] traffic_record();
+    int index;
+    if (noise_count > 0 && chance(noise_percent))
+      return noise_record();
+    if (chance(unmapped_percent))
+      return packet_record(unmapped_conn(), 24'(random32()));
+    index = traffic_first + below(traffic_count);
+    for (int tries = 0; tries < traffic_count && !conn_active[index]; tries++)
+      index = traffic_first + (index - traffic_first + 1) % traffic_count;
+    if (!conn_active[index])
+      return packet_record(unmapped_conn(), 24'(random32()));
+    return generate_record(index);
+  endfunction
+
+  task automatic feeder();
+    forever begin
+      @(negedge clk);
+      if (traffic_on)
+        while (record_queue.size() < 2)
+          record_queue.push_back(traffic_record());
+    end
+  endtask
+
+  task automatic start_traffic(int first, int count);
+    traffic_first = first;
+    traffic_count = count;
+    for (int i = first; i < first + count; i++)
+      conn_active[i] = 1'b1;
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    wait_input_drained();
+  endtask
+
+  // a reinstall while the other connections keep their traffic
+  task automatic reinstall_live(int index, bit [15:0] conn, bit valid, bit [23:0] base_psn);
+    conn_active[index] = 1'b0;
+    wait_cycles(4);
+    install_entry(conn, valid, base_psn, conn_way[index]);
+    conn_id[index] = conn;
+    generator_reset(index, base_psn);
+    conn_active[index] = valid;
+  endtask
+
+  // sustained workload
+
+  task automatic burst(int first, int count, bit signals_first);
+    close_ranges(first, count);
+    for (int k = 0; k < SLOTS; k++) begin
+      for (int i = first; i < first + count; i++) begin
+        open_range(i, 1, 1'b0);
+        if (signals_first)
+          push(range_signal(i, gen_open[i] - 1));
+        else
+          push(range_packet(i, gen_open[i] - 1, 0));
+      end
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      for (int i = first; i < first + count; i++) begin
+        if (signals_first)
+          push(range_packet(i, k, 0));
+        else
+          push(range_signal(i, k));
+      end
+    end
+    for (int i = first; i < first + count; i++)
+      retire_ranges(i);
+  endtask
+
+  task automatic run_workload();
+    real rate;
+    create_connections(24, 16'h0101, 24'h000000);
+    create_connections(24, 16'hC4B3, 24'hFFFF40);
+
+    start_traffic(0, 48);
+    wait_cycles(100);
+    measuring = 1'b1;
+    wait_cycles(2000);
+    @(negedge clk);
+    burst(0, 48, 1'b1);
+    wait_cycles(1000);
+    @(negedge clk);
+    burst(0, 48, 1'b0);
+    wait_cycles(2000);
+    traffic_on = 1'b0;
+    wait_input_drained();
+    measuring = 1'b0;
+
+    rate = real'(measure_accepted) / real'(measure_last_cycle - measure_first_cycle + 1);
+    $display("measured %0d records in %0d cycles, %0d stalled cycles", measure_accepted,
+             measure_last_cycle - measure_first_cycle + 1, measure_stalls);
+    wait_outputs_drained();
+    $display("FIGURE records_per_cycle %0.4f", rate);
+    $display("FIGURE latency_max_cycles %0d", latency_max);
+    if (measure_stalls > 0)
+      fail($sformatf("in_ready low in %0d cycles of the sustained workload", measure_stalls));
+  endtask
+
+  // back-to-back records of one connection
+
+  function automatic bit [71:0] filler(int scenario_index, int kind, int number);
+    int way = conn_way[scenario_index];
+    int other;
+    case (kind)
+      0: other = filler_conn[way];
+      1: other = filler_conn[(way + 1) % WAYS];
+      default: other = -1;
+    endcase
+    filler_count++;
+    if (other < 0)
+      return packet_record(conn_id[scenario_index], base_of(conn_id[scenario_index]) + 24'd230 + 24'(number));
+    return packet_record(conn_id[other], gen_base[other] + 24'(filler_count % 256));
+  endfunction
+
+  // kind 0: same slice, 1: next slice, 2: same connection; 3 alternates 0 and 1
+  task automatic push_fillers(int index, int kind, int count, bit [23:0] start);
+    for (int n = 0; n < count; n++) begin
+      int k = kind == 3 ? n % 2 : kind;
+      if (k == 2)
+        push(packet_record(conn_id[index], start + 24'd230 + 24'(n)));
+      else
+        push(filler(index, k, n));
+    end
+  endtask
+
+  task automatic fresh(int index, bit [23:0] base_psn);
+    wait_input_drained();
+    install_entry(conn_id[index], 1'b1, base_psn, conn_way[index]);
+  endtask
+
+  task automatic run_hazards();
+    bit [15:0] c;
+    bit [23:0] b;
+    int h;
+    for (int w = 0; w < WAYS; w++)
+      hazard_conn[w] = add_connection(16'h1234 + 16'(w * 16'h0311), w, 24'h0);
+    for (int w = 0; w < WAYS; w++)
+      filler_conn[w] = add_connection(16'h5A5A + 16'(w * 16'h0213), w, 24'h000100);
+    install_connections(filler_conn[0], WAYS, 24'h000100);
+
+    // R1: a signal, then its last packet 1 to 10 records later
+    h = hazard_conn[0];
+    c = conn_id[h];
+    for (int kind = 2; kind <= 3; kind++) begin
+      for (int d = 1; d <= 10; d++) begin
+        b = 24'h000040;
+        fresh(h, b);
+        for (int i = 0; i < d % 3; i++)
+          push(packet_record(c, b + 24'(i)));
+        push(signal_record(c, b, d % 3 + 1, 14'h0100 + 14'(d), 1'b0));
+        push_fillers(h, kind, d - 1, b);
+        push(packet_record(c, b + 24'(d % 3)));
+      end
+    end
+
+    // R1: two signals, one free slot
+    for (int d = 1; d <= 3; d++) begin
+      b = 24'h000040;
+      fresh(h, b);
+      for (int i = 0; i < 3; i++)
+        push(signal_record(c, b + 24'(10 * i + 10), 1, 14'(i), 1'b0));
+      push(signal_record(c, b + 24'd40, 1, 14'h0140, 1'b0));
+      push_fillers(h, 3, d - 1, b);
+      push(signal_record(c, b + 24'd50, 1, 14'h0150, 1'b0));
+      push(packet_record(c, b + 24'd40));
+      push(packet_record(c, b + 24'd50));
+      push(packet_record(c, b + 24'd10));
+    end
+
+    // R2: duplicate of the completing packet, then reuse of its position
+    h = hazard_conn[1];
+    c = conn_id[h];
+    for (int kind = 2; kind <= 3; kind++) begin
+      for (int d = 1; d <= 10; d++) begin
+        b = 24'hFFFFFE;
+        fresh(h, b);
+        push(signal_record(c, b, 4, 14'h0200 + 14'(d), 1'b0));
+        for (int i = 0; i < 4; i++)
+          push(packet_record(c, b + 24'(i)));
+        push_fillers(h, kind, d - 1, b + 24'd4);
+        push(packet_record(c, b + 24'd3));
+        push(signal_record(c, b + 24'd256, 4, 14'h0280 + 14'(d), 1'b0));
+        for (int i = 0; i < 4; i++)
+          push(packet_record(c, b + 24'd256 + 24'(i)));
+      end
+    end
+
+    // R3: repeated signal behind the completing packet, retired or behind a gap
+    h = hazard_conn[2];
+    c = conn_id[h];
+    for (int gap = 0; gap <= 1; gap++) begin
+      for (int kind = 2; kind <= 3; kind++) begin
+        for (int d = 1; d <= 10; d++) begin
+          bit [23:0] first;
+          b = 24'h7FFF00;
+          first = b + (gap != 0 ? 24'd10 : 24'd0);
+          fresh(h, b);
+          push(signal_record(c, first, 4, 14'h0300 + 14'(d), 1'b0));
+          for (int i = 0; i < 4; i++)
+            push(packet_record(c, first + 24'(i)));
+          push_fillers(h, kind, d - 1, first + 24'd4);
+          push(signal_record(c, first, 4, 14'h0300 + 14'(d), 1'b0));
+          if (gap != 0) begin
+            for (int i = 0; i < 10; i++)
+              push(packet_record(c, b + 24'(i)));
+            push(signal_record(c, b, 10, 14'h0340 + 14'(d), 1'b1));
+          end
+          push(signal_record(c, b + 24'd256, 4, 14'h0380 + 14'(d), 1'b0));
+          for (int i = 0; i < 4; i++)
+            push(packet_record(c, b + 24'd256 + 24'(i)));
+        end
+      end
+    end
+
+    // second review case 1: a freed slot taken again at once
+    h = hazard_conn[3];
+    c = conn_id[h];
+    for (int d = 1; d <= 10; d++) begin
+      b = 24'h000000;
+      fresh(h, b);
+      push(signal_record(c, b, 4, 14'h0400 + 14'(d), 1'b0));
+      for (int i = 0; i < 4; i++)
+        push(packet_record(c, b + 24'(i)));
+      push_fillers(h, d % 2 != 0 ? 3 : 2, d - 1, b + 24'd4);
+      push(signal_record(c, b + 24'd4, 4, 14'h0480 + 14'(d), 1'b0));
+      for (int i = 4; i < 8; i++)
+        push(packet_record(c, b + 24'(i)));
+      push(packet_record(c, b + 24'd9));
+      push(signal_record(c, b + 24'd8, 2, 14'h04C0 + 14'(d), 1'b0));
+      push(packet_record(c, b + 24'd8));
+    end
+
+    // second review case 2: the slice alone checks the window's upper end
+    h = hazard_conn[0];
+    c = conn_id[h];
+    for (int d = 1; d <= 10; d++) begin
+      b = 24'h001000;
+      fresh(h, b);
+      push(signal_record(c, b, 64, 14'h0500 + 14'(d), 1'b0));
+      for (int i = 0; i < 64; i++)
+        push(packet_record(c, b + 24'(i)));
+      push_fillers(h, 3, d - 1, b + 24'd64);
+      push(packet_record(c, b + 24'd300));
+      push(packet_record(c, b + 24'd320));
+      push(signal_record(c, b + 24'd300, 1, 14'h0580 + 14'(d), 1'b0));
+    end
+
+    // second review case 4: a stale duplicate never counts
+    h = hazard_conn[1];
+    c = conn_id[h];
+    for (int d = 1; d <= 10; d++) begin
+      b = 24'h000020;
+      fresh(h, b);
+      push(signal_record(c, b, 1, 14'h0600 + 14'(d), 1'b0));
+      push(packet_record(c, b));
+      push_fillers(h, d % 2 != 0 ? 3 : 2, d - 1, b + 24'd1);
+      push(packet_record(c, b));
+      push(signal_record(c, b + 24'd256, 1, 14'h0680 + 14'(d), 1'b0));
+      push(packet_record(c, b + 24'd256));
+    end
+
+    // second review case 5: one decision never fills two slots
+    h = hazard_conn[2];
+    c = conn_id[h];
+    for (int d = 1; d <= 10; d++) begin
+      b = 24'h000000;
+      fresh(h, b);
+      push(signal_record(c, b + 24'd5, 1, 14'h0700 + 14'(d), 1'b0));
+      push(signal_record(c, b + 24'd6, 1, 14'h0740 + 14'(d), 1'b0));
+      push_fillers(h, 3, d - 1, b);
+      push(packet_record(c, b + 24'd5));
+      push(packet_record(c, b + 24'd6));
+      push(packet_record(c, b + 24'd0));
+      push(packet_record(c, b + 24'd1));
+      push(signal_record(c, b + 24'd2, 1, 14'h0780 + 14'(d), 1'b0));
+      push(signal_record(c, b, 2, 14'h07C0 + 14'(d), 1'b0));
+      push(packet_record(c, b + 24'd2));
+      push(packet_record(c, b + 24'd3));
+      push(packet_record(c, b + 24'd4));
+      push(signal_record(c, b + 24'd3, 2, 14'h07E0 + 14'(d), 1'b0));
+    end
+
+    // slot chains: every slot of one connection done in consecutive records
+    h = hazard_conn[3];
+    c = conn_id[h];
+    for (int d = 1; d <= 4; d++) begin
+      b = 24'h000100;
+      fresh(h, b);
+      for (int i = 0; i < SLOTS; i++)
+        push(signal_record(c, b + 24'(i), 1, 14'h0800 + 14'(i), 1'b0));
+      for (int i = SLOTS - 1; i >= 0; i--) begin
+        push(packet_record(c, b + 24'(i)));
+        push_fillers(h, 3, d - 1, b);
+      end
+      for (int i = 0; i < SLOTS; i++)
+        push(signal_record(c, b + 24'(SLOTS + i), 1, 14'h0840 + 14'(i), 1'b0));
+      for (int i = 0; i < SLOTS; i++)
+        push(packet_record(c, b + 24'(SLOTS + i)));
+    end
+    wait_input_drained();
+  endtask
+
+  // window rules
+
+  task automatic run_window();
+    bit [15:0] c;
+    bit [23:0] b;
+    int h;
+    int order [16];
+    h = add_connection(16'h2222, 0, 24'h0);
+    c = conn_id[h];
+    for (int w = 0; w < WAYS; w++)
+      filler_conn[w] = add_connection(16'h6B6B + 16'(w * 16'h0213), w, 24'h000100);
+    install_connections(filler_conn[0], WAYS, 24'h000100);
+
+    // edges of the window, with a settled base
+    b = 24'hFFFF80;
+    fresh(h, b);
+    wait_cycles(30);
+    push(packet_record(c, b - 24'd1));
+    push(packet_record(c, b));
+    push(packet_record(c, b + 24'd255));
+    push(packet_record(c, b + 24'd256));
+    push(packet_record(c, b + 24'h7FFFFF));
+    push(packet_record(c, b + 24'h800000));
+    push(packet_record(c, b + 24'h800001));
+    push(signal_record(c, b + 24'd1, 256, 14'h1001, 1'b0));
+    push(signal_record(c, b - 24'd1, 1, 14'h1002, 1'b0));
+    push(signal_record(c, b + 24'h7FFFFF, 1, 14'h1003, 1'b0));
+    push(signal_record(c, b + 24'h800000, 1, 14'h1004, 1'b0));
+    push(signal_record(c, b + 24'd255, 1, 14'h1005, 1'b0));
+    push(signal_record(c, b + 24'd1, 254, 14'h1006, 1'b0));
+    push(signal_record(c, b, 1, 14'h1007, 1'b0));
+    push(packet_record(c, b + 24'd254));
+    push(packet_record(c, b + 24'd256));
+    push(packet_record(c, b));
+    push(unmapped_record_near(c));
+
+    // a range across the PSN wrap, in shuffled order
+    b = 24'hFFFFF8;
+    fresh(h, b);
+    for (int i = 0; i < 16; i++)
+      order[i] = i;
+    for (int i = 15; i > 0; i--) begin
+      int j = below(i + 1);
+      int t = order[i];
+      order[i] = order[j];
+      order[j] = t;
+    end
+    for (int i = 0; i < 8; i++)
+      push(packet_record(c, b + 24'(order[i])));
+    push(signal_record(c, b, 16, 14'h1101, 1'b0));
+    for (int i = 8; i < 16; i++)
+      push(packet_record(c, b + 24'(order[i])));
+    push(signal_record(c, b + 24'd16, 250, 14'h1102, 1'b0));
+    push(packet_record(c, b + 24'd16));
+
+    // every slot taken
+    b = 24'h000300;
+    fresh(h, b);
+    for (int i = 0; i < SLOTS; i++)
+      push(signal_record(c, b + 24'(8 * i), 8, 14'h1200 + 14'(i), 1'b0));
+    push(signal_record(c, b + 24'd40, 1, 14'h1210, 1'b0));
+    for (int i = 0; i < 8; i++)
+      push(packet_record(c, b + 24'(i)));
+    push(signal_record(c, b + 24'd40, 1, 14'h1211, 1'b0));
+    push(packet_record(c, b + 24'd40));
+
+    // overlaps with pending and done ranges
+    b = 24'h000400;
+    fresh(h, b);
+    push(signal_record(c, b + 24'd10, 10, 14'h1301, 1'b0));
+    push(signal_record(c, b + 24'd19, 1, 14'h1302, 1'b0));
+    push(signal_record(c, b + 24'd20, 1, 14'h1303, 1'b0));
+    push(packet_record(c, b + 24'd20));
+    push(signal_record(c, b + 24'd20, 1, 14'h1304, 1'b0));
+    push(signal_record(c, b + 24'd5, 6, 14'h1305, 1'b0));
+    push(signal_record(c, b + 24'd5, 5, 14'h1306, 1'b0));
+    push(signal_record(c, b + 24'd21, 235, 14'h1307, 1'b0));
+    push(signal_record(c, b + 24'd21, 236, 14'h1308, 1'b0));
+
+    // quiet ranges retire packets without a completion
+    b = 24'h000500;
+    fresh(h, b);
+    for (int i = 0; i < 10; i++)
+      push(packet_record(c, b + 24'(i)));
+    push(signal_record(c, b, 10, 14'h1401, 1'b1));
+    push(signal_record(c, b + 24'd10, 5, 14'h1402, 1'b1));
+    push(packet_record(c, b + 24'd12));
+    push(signal_record(c, b + 24'd15, 2, 14'h1403, 1'b0));
+    push(packet_record(c, b + 24'd15));
+    push(packet_record(c, b + 24'd16));
+    for (int i = 10; i < 15; i++)
+      push(packet_record(c, b + 24'(i)));
+
+    // gaps: done ranges wait for the base, then retire in one decision
+    b = 24'h000600;
+    fresh(h, b);
+    for (int r = 1; r < SLOTS; r++) begin
+      push(signal_record(c, b + 24'(5 * r + 5), 5, 14'h1500 + 14'(r), 1'b0));
+      for (int i = 0; i < 5; i++)
+        push(packet_record(c, b + 24'(5 * r + 5 + i)));
+    end
+    push(packet_record(c, b + 24'd12));
+    push(signal_record(c, b + 24'd40, 1, 14'h1510, 1'b0));
+    for (int i = 0; i < 10; i++)
+      push(packet_record(c, b + 24'(i)));
+    push(signal_record(c, b, 10, 14'h1511, 1'b0));
+    push(signal_record(c, b + 24'd25, 1, 14'h1512, 1'b0));
+    push(packet_record(c, b + 24'd25));
+
+    // late duplicates inside a done range, then reuse of their positions
+    b = 24'h000700;
+    fresh(h, b);
+    push(signal_record(c, b + 24'd50, 4, 14'h1601, 1'b0));
+    for (int i = 0; i < 4; i++)
+      push(packet_record(c, b + 24'd50 + 24'(i)));
+    push(packet_record(c, b + 24'd51));
+    push(packet_record(c, b + 24'd53));
+    for (int i = 0; i < 50; i++)
+      push(packet_record(c, b + 24'(i)));
+    push(signal_record(c, b, 50, 14'h1602, 1'b1));
+    push(packet_record(c, b + 24'd51));
+    push(signal_record(c, b + 24'd307, 1, 14'h1603, 1'b0));
+    push(packet_record(c, b + 24'd306));
+    push(packet_record(c, b + 24'd307));
+
+    // the whole window as one range
+    b = 24'hFFFF00;
+    fresh(h, b);
+    push(signal_record(c, b, 256, 14'h1701, 1'b0));
+    for (int i = 255; i >= 0; i--)
+      push(packet_record(c, b + 24'(i)));
+    push(packet_record(c, b + 24'd255));
+    push(signal_record(c, b + 24'd256, 256, 14'h1702, 1'b1));
+    for (int i = 0; i < 256; i++)
+      push(packet_record(c, b + 24'd256 + 24'(i)));
+    push(signal_record(c, b + 24'd512, 1, 14'h1703, 1'b0));
+    push(packet_record(c, b + 24'd512));
+
+    // positions of a retired range taken again, right behind it or after a pause
+    for (int variant = 0; variant < 8; variant++) begin
+      bit quiet = variant % 4 >= 2;
+      bit at_allocation = variant % 2 != 0;
+      b = 24'h000800 + 24'(variant * 3);
+      fresh(h, b);
+      if (at_allocation) begin
+        for (int i = 0; i < 8; i++)
+          push(packet_record(c, b + 24'(i)));
+        push(signal_record(c, b, 8, 14'h1900 + 14'(variant), quiet));
+      end else begin
+        push(signal_record(c, b, 8, 14'h1900 + 14'(variant), quiet));
+        for (int i = 0; i < 8; i++)
+          push(packet_record(c, b + 24'(i)));
+      end
+      if (variant >= 4) begin
+        wait_input_drained();
+        wait_cycles(20);
+      end
+      push(signal_record(c, b + 24'd256, 8, 14'h1940 + 14'(variant), 1'b0));
+      for (int i = 0; i < 8; i++)
+        push(packet_record(c, b + 24'd256 + 24'(i)));
+    end
+
+    // records of unknown connections, one sharing the set of an installed one
+    for (int i = 0; i < 8; i++) begin
+      push(unmapped_record_near(c));
+      push(packet_record(c ^ 16'h0081, base_of(c)));
+      push(signal_record(c ^ 16'h0081, base_of(c), 1, 14'h1800, 1'b0));
+    end
+    wait_input_drained();
+  endtask
+
+  function automatic bit [71:0] unmapped_record_near(bit [15:0] conn);
+    bit [15:0] other = conn ^ 16'h0102;
+    while (lookup(other) >= 0)
+      other = other + 16'h0081;
+    return packet_record(other, 24'h000010);
+  endfunction
+
+  // completion backpressure and credits
+
+  task automatic run_backpressure();
+    int taken_before;
+    create_connections(12, 16'h0707, 24'h000000);
+
+    // every record completes a range while cpl_ready is low
+    for (int i = 0; i < 12; i++)
+      for (int k = 0; k < 3; k++) begin
+        open_range(i, 1, 1'b0);
+        push(range_signal(i, k));
+      end
+    wait_outputs_drained();
+    @(negedge clk);
+    cpl_ready_percent = 0;
+    wait_cycles(30);
+    taken_before = accepted_total;
+    for (int k = 0; k < 3; k++)
+      for (int i = 0; i < 12; i++)
+        push(range_packet(i, k, 0));
+    wait_cycles(150);
+    if (accepted_total - taken_before != CREDITS)
+      fail($sformatf("%0d completing records taken with cpl_ready low, expected %0d",
+                     accepted_total - taken_before, CREDITS));
+    if (in_ready !== 1'b0)
+      fail("in_ready high with every credit held");
+    @(negedge clk);
+    cpl_ready_percent = 100;
+    wait_outputs_drained();
+    for (int i = 0; i < 12; i++)
+      retire_ranges(i);
+
+    // records without a completion keep their pace with cpl_ready low
+    @(negedge clk);
+    cpl_ready_percent = 0;
+    wait_cycles(20);
+    taken_before = accepted_total;
+    for (int n = 0; n < 200; n++) begin
+      int i = n % 12;
+      case (n % 4)
+        0: push(packet_record(conn_id[i], gen_base[i] - 24'd5));
+        1: push(packet_record(conn_id[i], gen_base[i] + 24'd300));
+        2: push(packet_record(unmapped_conn(), 24'd7));
+        default: push(packet_record(conn_id[i], gen_base[i] + 24'd200 + 24'(n % 50)));
+      endcase
+    end
+    wait_cycles(230);
+    if (accepted_total - taken_before != 200)
+      fail($sformatf("%0d of 200 records without a completion taken with cpl_ready low",
+                     accepted_total - taken_before));
+    @(negedge clk);
+    cpl_ready_percent = 100;
+    wait_outputs_drained();
+
+    // long stops and random pauses of the completion bus under traffic
+    for (int i = 0; i < 12; i++) begin
+      install_entry(conn_id[i], 1'b1, 24'h000000, conn_way[i]);
+      generator_reset(i, 24'h000000);
+    end
+    gen_max_length = 4;
+    start_traffic(0, 12);
+    wait_cycles(200);
+    cpl_ready_percent = 0;
+    wait_cycles(600);
+    cpl_ready_percent = 100;
+    wait_cycles(300);
+    cpl_ready_percent = 0;
+    wait_cycles(100);
+    foreach (order_percent[n]) begin
+      cpl_ready_percent = order_percent[n];
+      wait_cycles(500);
+    end
+    cpl_ready_percent = 100;
+    traffic_on = 1'b0;
+    wait_input_drained();
+  endtask
+
+  // installs and reads during traffic
+
+  task automatic run_installs();
+    bit [31:0] rdata;
+    bit completed;
+    int extra;
+    int moved;
+    create_connections(16, 16'h0909, 24'h000000);
+    start_traffic(0, 16);
+    unmapped_percent = 3;
+    wait_cycles(300);
+
+    // new connections
+    for (int i = 0; i < 4; i++) begin
+      extra = add_connection(16'hA000 + 16'(i * 16'h0123), i, 24'h0);
+      conn_active[extra] = 1'b0;
+      install_entry(conn_id[extra], 1'b1, 24'h123400 + 24'(i), conn_way[extra]);
+      generator_reset(extra, 24'h123400 + 24'(i));
+      traffic_count = extra + 1;
+      conn_active[extra] = 1'b1;
+      read_entry_check(conn_id[extra], conn_way[extra], 1'b0);
+      wait_cycles(150);
+    end
+
+    // map and base reads during traffic
+    for (int i = 0; i < 8; i++) begin
+      read_entry_check(conn_id[i], conn_way[i], i % 2 != 0);
+      wait_cycles(20);
+    end
+
+    // reinstall of a live connection, removal, replacement in the same entry
+    reinstall_live(1, conn_id[1], 1'b1, 24'h00F000);
+    wait_cycles(200);
+    reinstall_live(2, conn_id[2], 1'b0, 24'h000000);
+    moved = 3;
+    reinstall_live(moved, conn_id[moved] ^ 16'h0081, 1'b1, 24'h555500);
+    wait_cycles(100);
+    push(packet_record(conn_id[2], 24'h000001));
+    push(packet_record(conn_id[moved] ^ 16'h0081, 24'h555501));
+    read_entry_check(conn_id[2], conn_way[2], 1'b0);
+    read_entry_check(conn_id[moved], conn_way[moved], 1'b0);
+    read_entry_check(conn_id[moved], conn_way[moved], 1'b1);
+    wait_cycles(300);
+
+    // register map details
+    reg_read_check(ADDR_ID, ID_VALUE, "ID");
+    reg_read_check(ADDR_STATUS, 32'h1, "STATUS");
+    reg_write_word(ADDR_INSTALL_CONN, 32'h0001_BEEF);
+    reg_write_word(ADDR_INSTALL_BASE, 32'hFF65_4321);
+    staged_known = 1'b0;
+    reg_read_check(ADDR_INSTALL_CONN, 32'h0001_BEEF, "INSTALL_CONN");
+    reg_read_check(ADDR_INSTALL_BASE, 32'h0065_4321, "INSTALL_BASE");
+    reg_read_check(ADDR_INSTALL, 32'h0, "INSTALL");
+    reg_write_word(ADDR_ID, 32'h0);
+    reg_read_check(ADDR_ID, ID_VALUE, "ID after a write");
+    foreach (unknown_addresses[n])
+      reg_read_check(unknown_addresses[n], 32'h0, $sformatf("unknown address 0x%04h", unknown_addresses[n]));
+    reg_write_word(16'h3000, 32'hFFFF_FFFF);
+    read_entry_check(16'h0000 ^ 16'h7F7F, 3, 1'b0);
+
+    // counters clear on a write, with the ingress quiet
+    traffic_on = 1'b0;
+    wait_outputs_drained();
+    check_counters();
+    for (int n = 0; n < 7; n++) begin
+      reg_write_word(ADDR_COUNTERS + 16'(n), 32'(random32()));
+      counters[n] = '0;
+    end
+    check_counters();
+    traffic_on = 1'b1;
+    wait_cycles(400);
+    traffic_on = 1'b0;
+    wait_input_drained();
+    access(1'b0, ADDR_STATUS, '0, rdata, completed);
+  endtask
+
+  // resets of each domain alone
+
+  task automatic interrupted_access(int phase, bit core);
+    bit [31:0] rdata;
+    bit completed;
+    fork
+      begin
+        access(1'b0, ADDR_ID, '0, rdata, completed);
+        if (completed && rdata !== ID_VALUE)
+          fail($sformatf("ID read across a %s reset returned 0x%08h", core ? "core" : "register", rdata));
+        if (core && !completed)
+          fail("ID read held across a core reset never completed");
+      end
+      begin
+        case (phase)
+          0: begin
+            @(posedge reg_clk);
+            @(posedge reg_clk);
+            #(reg_period_ns * 0.4);
+          end
+          1: begin
+            wait (reg_ack === 1'b1);
+            #(reg_period_ns * 0.5);
+          end
+          default: begin
+            wait (reg_ack === 1'b1);
+            wait (reg_req === 1'b0);
+            #(reg_period_ns * 0.2);
+          end
+        endcase
+        if (core) begin
+          core_reset_assert();
+          wait_cycles(3 + phase);
+          #(period_ns * 0.3);
+          core_reset_release();
+        end else begin
+          register_reset_assert();
+          repeat (2 + phase) @(posedge reg_clk);
+          #(reg_period_ns * 0.3 * (phase + 1));
+          register_reset_release();
+        end
+      end
+    join
+  endtask
+
+  task automatic restore_connections(int count);
+    wait_cycles(140);
+    for (int i = 0; i < count; i++) begin
+      install_entry(conn_id[i], 1'b1, 24'h000000, conn_way[i]);
+      generator_reset(i, 24'h000000);
+    end
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] rdata;
+    bit completed;
+    real phases [3] = '{0.1, 0.5, 0.9};
+    int lengths [3] = '{1, 3, 10};
+    int stalls;
+
+    create_connections(8, 16'h3101, 24'h000000);
+    reg_write_word(ADDR_INSTALL_BASE, 32'h00AB_CDEF);
+    staged_known = 1'b0;
+    start_traffic(0, 8);
+    wait_cycles(200);
+    stalls = stall_count;
+
+    // register reset alone, after odd and even numbers of accesses and inside a handshake
+    for (int k = 0; k < 6; k++) begin
+      for (int n = 0; n <= k % 2; n++)
+        reg_read_check(n % 2 != 0 ? ADDR_INSTALL_BASE : ADDR_ID, n % 2 != 0 ? 32'h00AB_CDEF : ID_VALUE, "register before reset");
+      if (k < 3) begin
+        interrupted_access(k, 1'b0);
+      end else begin
+        @(posedge reg_clk);
+        #(reg_period_ns * 0.2 * (k - 2));
+        register_reset_assert();
+        repeat (k - 1) @(posedge reg_clk);
+        #(reg_period_ns * 0.7);
+        register_reset_release();
+      end
+      // an access in the first cycle after the reset ends
+      reg_read_check(ADDR_INSTALL_BASE, 32'h00AB_CDEF, "INSTALL_BASE after a register reset");
+      reg_read_check(ADDR_ID, ID_VALUE, "ID after a register reset");
+      wait_cycles(50);
+    end
+    if (stall_count != stalls)
+      fail($sformatf("register resets and reads stalled the ingress for %0d cycles", stall_count - stalls));
+
+    // core reset alone, in mid-traffic, at several phases of the clock
+    for (int k = 0; k < 3; k++) begin
+      wait_cycles(100 + 7 * k);
+      @(posedge clk);
+      #(period_ns * phases[k]);
+      traffic_on = 1'b0;
+      flush_input = 1'b1;
+      core_reset_assert();
+      push(packet_record(conn_id[k], 24'h000001));
+      push(signal_record(conn_id[k], 24'h000001, 1, 14'h2000, 1'b0));
+      wait_cycles(lengths[k]);
+      #(period_ns * phases[2 - k]);
+      fork
+        core_reset_release();
+        if (k != 1)
+          reg_read_check(ADDR_STATUS, 32'h1, "STATUS in the first cycle after a core reset");
+      join
+      if (k == 1)
+        reg_read_check(ADDR_ID, ID_VALUE, "ID after a core reset");
+      restore_connections(8);
+      start_traffic(0, 8);
+      wait_cycles(150);
+    end
+
+    // core reset inside a register handshake, the acknowledge held high included
+    for (int phase = 0; phase < 3; phase++) begin
+      hold_after_ack = phase == 1 ? 4 : 0;
+      traffic_on = 1'b0;
+      flush_input = 1'b1;
+      interrupted_access(phase, 1'b1);
+      hold_after_ack = 0;
+      reg_read_check(ADDR_ID, ID_VALUE, "ID in the first cycle after a core reset");
+      reg_read_check(ADDR_STATUS, 32'h1, "STATUS after a core reset");
+      restore_connections(phase == 2 ? 8 : 2);
+      start_traffic(0, phase == 2 ? 8 : 2);
+      wait_cycles(200);
+    end
+
+    // both resets, one after the other, odd and even access counts
+    reg_read_check(ADDR_ID, ID_VALUE, "ID");
+    traffic_on = 1'b0;
+    wait_input_drained();
+    wait_outputs_drained();
+    access(1'b0, ADDR_STATUS, '0, rdata, completed);
+  endtask
+
+  // random mix
+
+  task automatic run_random();
+    int generators = 16;
+    create_connections(16, 16'(random32()), 24'(random32()));
+    noise_first = conn_count;
+    create_connections(8, 16'(random32()), 24'(random32()));
+    noise_count = 8;
+    start_traffic(0, generators);
+    for (int phase = 0; phase < 14; phase++) begin
+      @(negedge clk);
+      gen_max_length = 1 + below(40);
+      gen_duplicate_percent = below(20);
+      gen_quiet_percent = below(15);
+      noise_percent = below(30);
+      unmapped_percent = below(5);
+      valid_percent = chance(50) ? 100 : 20 + below(80);
+      cpl_ready_percent = chance(40) ? 100 : below(101);
+      wait_cycles(150 + below(350));
+      if (phase % 3 == 2) begin
+        int index = below(generators);
+        cpl_ready_percent = 100;
+        wait_cycles(40);
+        case (below(3))
+          0: reinstall_live(index, conn_id[index], 1'b1, 24'(random32()));
+          1: read_entry_check(conn_id[index], conn_way[index], 1'b1);
+          default: read_entry_check(conn_id[index], conn_way[index], 1'b0);
+        endcase
+      end
+    end
+    traffic_on = 1'b0;
+    wait_input_drained();
+  endtask
+
+  initial begin : watchdog
+    #2000000.0;
+    fail("watchdog: the run did not end");
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+  initial begin : main
+    #0.01;
+    rng_state = rng_state ^ (32'(seed) * 32'h9E37_79B9);
+    if (rng_state == 0)
+      rng_state = 32'h1;
+    reset_all();
+    for (int w = 0; w < WAYS; w++)
+      for (int set_index = 0; set_index < SETS; set_index++)
+        entry_taken[w][set_index] = 1'b0;
+    for (int i = 0; i < MAX_CONNS; i++) begin
+      conn_active[i] = 1'b0;
+      gen_open[i] = 0;
+    end
+    fork
+      feeder();
+    join_none
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "hazards": run_hazards();
+      "window": run_window();
+      "backpressure": run_backpressure();
+      "installs": run_installs();
+      "resets": run_resets();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
