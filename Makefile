@@ -10,16 +10,23 @@ include tools/tools.mk
 LEVELS := sou_slice sou_admission sou_top
 PARTITIONS := sou_slice sou_admission
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+# the procedures that every stage sources through the level's setup
+FLOW_COMMON := $(addprefix flow/common/,platform.tcl floorplan.tcl power.tcl pins.tcl scan.tcl report.tcl)
+PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level)) $(foreach level,$(PARTITIONS),clock-$(level))
+STAGES := synth floorplan place clock groute route final views
+.PHONY: $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(stage)-$(level)))
 
 $(foreach level,$(LEVELS),synth-$(level)): synth-%: build/%/synth.v
 $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%: build/%/floorplan.def
 $(foreach level,$(LEVELS),place-$(level)): place-%: build/%/place.def build/%/place.png
-$(foreach level,$(PARTITIONS),clock-$(level)): clock-%: build/%/clock.def
+$(foreach level,$(LEVELS),clock-$(level)): clock-%: build/%/clock.def
+$(foreach level,$(LEVELS),groute-$(level)): groute-%: build/%/groute.def
+$(foreach level,$(LEVELS),route-$(level)): route-%: build/%/route.def
+$(foreach level,$(LEVELS),final-$(level)): final-%: build/%/final.gds
+$(foreach level,$(PARTITIONS),views-$(level)): views-%: build/%/views.done
 
-# the top keeps both partitions as instances and times them by their placed views
+# the top keeps both partitions as instances and times them by their routed views
 blocks_sou_top := $(PARTITIONS)
 build/sou_top/synth.v: $(foreach block,$(PARTITIONS),build/$(block)/views.done)
 build/sou_top/floorplan.def: $(foreach block,$(PARTITIONS),build/$(block)/views.done)
@@ -33,19 +40,60 @@ build/%/floorplan.def: build/%/synth.v flow/%/setup.tcl flow/%/floorplan.tcl $(F
 	FLOW_BLOCK=$* $(LAYOUT) flow/$*/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
 	  || { tail -30 $(@D)/floorplan.log; exit 1; }
 
-build/%/place.def: build/%/floorplan.def flow/%/setup.tcl $(FLOW_COMMON) constraints/%.func.sdc
+build/%/place.def: build/%/floorplan.def flow/common/place.tcl flow/%/setup.tcl $(FLOW_COMMON) constraints/%.func.sdc
 	FLOW_BLOCK=$* $(LAYOUT) flow/common/place.tcl > $(@D)/place.log 2>&1 \
 	  || { tail -30 $(@D)/place.log; exit 1; }
 
-build/%/clock.def: build/%/place.def flow/%/setup.tcl flow/%/clock.tcl $(FLOW_COMMON) constraints/%.func.sdc
+build/%/clock.def: build/%/place.def flow/%/setup.tcl flow/%/clock.tcl flow/common/clock.tcl $(FLOW_COMMON) constraints/%.func.sdc
 	FLOW_BLOCK=$* $(LAYOUT) flow/$*/clock.tcl > $(@D)/clock.log 2>&1 \
 	  || { tail -30 $(@D)/clock.log; exit 1; }
 
-build/%/views.done: build/%/place.def flow/common/views.tcl
-	FLOW_BLOCK=$* $(LAYOUT) flow/common/views.tcl > $(@D)/views.log 2>&1 \
-	  || { tail -30 $(@D)/views.log; exit 1; }
+ROUTE_SCRIPTS := flow/common/route.tcl
+
+build/%/groute.def: build/%/clock.def flow/common/groute.tcl $(ROUTE_SCRIPTS) flow/%/setup.tcl $(FLOW_COMMON) constraints/%.func.sdc
+	FLOW_BLOCK=$* $(LAYOUT) flow/common/groute.tcl > $(@D)/groute.log 2>&1 \
+	  || { tail -30 $(@D)/groute.log; exit 1; }
+
+build/%/route.def: build/%/groute.def flow/common/droute.tcl $(ROUTE_SCRIPTS) flow/%/setup.tcl $(FLOW_COMMON) constraints/%.func.sdc
+	FLOW_BLOCK=$* $(LAYOUT) flow/common/droute.tcl > $(@D)/route.log 2>&1 \
+	  || { tail -30 $(@D)/route.log; exit 1; }
+
+build/%/final.def: build/%/route.def flow/common/final.tcl $(ROUTE_SCRIPTS) flow/%/setup.tcl $(FLOW_COMMON) constraints/%.func.sdc
+	FLOW_BLOCK=$* $(LAYOUT) flow/common/final.tcl > $(@D)/final.log 2>&1 \
+	  || { tail -30 $(@D)/final.log; exit 1; }
+build/%/final.v build/%/final.spef: build/%/final.def ;
+
+# GDS: the routed DEF with the cells' layouts merged in by KLayout, under the
+# platform's layer map; the register files have no layout and stay empty
+CELL_LEFS := $(addprefix $(PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_128x64.lef)
+CELL_GDS := $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
+lefs_sou_top := $(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef)
+gds_sou_top := $(foreach block,$(PARTITIONS),build/$(block)/final.gds)
+build/sou_top/final.gds: $(gds_sou_top)
+
+build/%/final.gds: build/%/final.def flow/common/stream.py
+	klayout -zz -r flow/common/stream.py -rd design=$* -rd placed=$< \
+	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(abspath $(CELL_LEFS) $(lefs_$*))" \
+	  -rd cells="$(abspath $(CELL_GDS) $(gds_$*))" -rd allow_empty='fakeregfile_.*' -rd out=$@ \
+	  > $(@D)/stream.log 2>&1 || { tail -30 $(@D)/stream.log; exit 1; }
+
+# abstracts of a routed partition: the LEF, and a Liberty view for each corner
+# written in a session of its own
+VIEW_CORNERS := SS TT FF
+build/%/views.done: build/%/final.def flow/common/views.tcl flow/%/setup.tcl $(FLOW_COMMON) constraints/%.func.sdc
+	@mkdir -p $(@D)/views
+	for corner in $(VIEW_CORNERS); do \
+	  FLOW_BLOCK=$* FLOW_CORNER=$$corner $(LAYOUT) flow/common/views.tcl > $(@D)/views/$$corner.log 2>&1 \
+	    || { tail -30 $(@D)/views/$$corner.log; exit 1; }; \
+	done
 	touch $@
 
 build/%/place.png: build/%/place.def flow/common/picture.tcl
-	FLOW_BLOCK=$* $(PICTURE) flow/common/picture.tcl > $(@D)/picture.log 2>&1 \
+	FLOW_BLOCK=$* FLOW_STAGE=place FLOW_PICTURE=$@ $(PICTURE) flow/common/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -30 $(@D)/picture.log; exit 1; }
+
+# pictures of the routed levels for the documents
+doc/images/%.png: build/%/final.def flow/common/picture.tcl
+	@mkdir -p $(@D)
+	FLOW_BLOCK=$* FLOW_STAGE=final FLOW_PICTURE=$@ $(PICTURE) flow/common/picture.tcl > build/$*/picture.log 2>&1 \
+	  || { tail -30 build/$*/picture.log; exit 1; }

@@ -35,6 +35,31 @@ proc core_box {} {
   lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $units} }
 }
 
+# an M5 and V4 blockage over the pin edge of a register file: a net that
+# reaches several of its pins (the write masks) otherwise runs on M5 along the
+# edge and drops its vias onto the pins, where they come too close to the ends
+# of the macro's M4 supply bars; so each pin leaves on M4 and its via lands
+# outside the macro
+proc keep_pins_on_m4 {name} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set units [$block getDefUnits]
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set inside [expr {round(0.1 * $units)}]
+  set outside [expr {round(0.03 * $units)}]
+  if {[$inst getOrient] eq "R0"} {
+    set left [expr {[$box xMin] - $outside}]
+    set right [expr {[$box xMin] + $inside}]
+  } else {
+    set left [expr {[$box xMax] - $inside}]
+    set right [expr {[$box xMax] + $outside}]
+  }
+  foreach layer {V4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] $left [$box yMin] $right [$box yMax]
+  }
+}
+
 # the register files in pairs along the north or south edge of the core, back
 # to back: the west one of a pair stands N with its pins to the west, the east
 # one FN with its pins to the east, so that every pin edge faces a channel that
@@ -62,10 +87,12 @@ proc place_macro_pairs {macros edge halo buffer_room} {
     set west_x [expr {$left + $site * round(($middle - $halo - $width - $left) / $site)}]
     set east_x [expr {$left + $site * round(($middle + $halo - $left) / $site)}]
     place_macro -macro_name $west -location [list $west_x $y] -orientation R0
+    keep_pins_on_m4 $west
     set room_right [expr {$west_x - $halo - 0.5}]
     create_blockage -region [list [expr {$room_right - $buffer_room}] $y $room_right [expr {$y + $height}]] -max_density 50
     if {$east ne ""} {
       place_macro -macro_name $east -location [list $east_x $y] -orientation MY
+      keep_pins_on_m4 $east
       set room_left [expr {$east_x + $width + $halo + 0.5}]
       create_blockage -region [list $room_left $y [expr {$room_left + $buffer_room}] [expr {$y + $height}]] -max_density 50
     }

@@ -6,14 +6,16 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
-foreach view [glob -nocomplain build/*/*.lef] {
+foreach view [glob -nocomplain build/*/views/*.lef] {
   if {[file rootname [file tail $view]] ne $block} { read_lef $view }
 }
-read_def $build/place.def
+read_def $build/$::env(FLOW_STAGE).def
 
-# cells, macros and pins, without the supply grid
+# cells, macros, pins and signal wires, without the supply grid, at most 1000
+# pixels wide
 set die [[ord::get_db_block] getDieArea]
-save_image -resolution [expr {[$die dx] / 1500000.0}] \
+set units [[ord::get_db_block] getDefUnits]
+save_image -resolution [expr {double([$die dx]) / $units / 1000.0}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
-  $build/place.png
+  $::env(FLOW_PICTURE)

@@ -1,5 +1,5 @@
 # figures of a stage, as name value lines in build/<level>/<stage>.metrics
-proc report_stage {stage} {
+proc report_stage {stage {extra {}}} {
   global build
   set block [ord::get_db_block]
   set units [$block getDefUnits]
@@ -21,6 +21,8 @@ proc report_stage {stage} {
     if {[$master isBlock]} {
       incr macros
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match FILLER* $name]} {
+      continue
     } elseif {[string match TAPCELL* $name]} {
       set tap_area [expr {$tap_area + $area}]
     } else {
@@ -46,7 +48,9 @@ proc report_stage {stage} {
   if {[llength [all_clocks]]} {
     dict set figures worst_slack_ps [format %.1f [sta::worst_slack -max]]
     dict set figures tns_ps [format %.1f [sta::total_negative_slack -max]]
+    dict set figures hold_slack_ps [format %.1f [sta::worst_slack -min]]
   }
+  set figures [dict merge $figures $extra]
 
   set out [open $build/$stage.metrics w]
   dict for {name value} $figures { puts $out "$name $value" }
@@ -59,6 +63,7 @@ proc report_paths {stage} {
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/$stage.paths.rpt
   report_checks -path_delay max -group_path_count 200 -format end > $build/$stage.ends.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$stage.drv.rpt
+  report_checks -path_delay min -group_path_count 20 -digits 1 > $build/$stage.hold.rpt
 }
 
 # an unconstrained endpoint or an unconnected supply pin stops the flow

@@ -24,8 +24,14 @@ set pin_edges {
   south {clk rst_n test_mode scan_en scan_in* scan_out*}
 }
 
-# routing
+# routing: M1 carries only the rails, the tree stays on M4 and above, and M6
+# is the top layer, since the top routes over the partition on M7
 set signal_layers M2-M6
+set clock_layers M4-M6
+
+# hold margin for flat timing, where the partition's hold reads a few ps worse
+# than alone
+set hold_margin 8.0
 
 # placement
 set place_density 0.65

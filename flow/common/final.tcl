@@ -1,0 +1,27 @@
+set corners {SS FF}
+source flow/$::env(FLOW_BLOCK)/setup.tcl
+source flow/common/route.tcl
+set_thread_count 8
+load_stage route
+time_after_tree
+
+# every gap of every row filled; decap cells are left out, since they can
+# break spacing to the wires already there
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+connect_supplies
+check_placement
+require_supplies
+detailed_route -check_only -output_drc $build/final.drc.rpt
+set markers [drt::detailed_route_num_drvs]
+
+# the DEF first: extraction drops the router's patches
+write_def $build/final.def
+write_verilog -remove_cells {FILLER*} $build/final.v
+extract_parasitics -ext_model_file [extraction_rules]
+write_spef $build/final.spef
+foreach corner $corners { read_spef -corner $corner $build/final.spef }
+
+report_stage final [dict create drc $markers]
+report_paths final
+report_corners final
+report_clock_skew > $build/final.skew.rpt
