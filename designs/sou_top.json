@@ -69,10 +69,17 @@
   "spec": "doc/interface.rst",
   "model": "model/sou_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "sou_slice",
+    "sou_admission"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sou_top.func.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",
