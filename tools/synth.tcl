@@ -1,6 +1,6 @@
 # gatesyn tools/synth.tcl TOP OUT_DIR SDC [BLOCK ...]
-# BLOCK names a hardened partition that stays an instance; its Liberty is read
-# from OUT_DIR/../BLOCK/BLOCK.lib when that file exists.
+# BLOCK names a hardened partition that stays an instance; its routed view at
+# the slow corner is read from OUT_DIR/../BLOCK/views/BLOCK_SS.lib.
 
 lassign $argv top out sdc
 set blocks [lrange $argv 3 end]
@@ -19,8 +19,7 @@ foreach vt {R L} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 foreach block $blocks {
-  set view [file join [file dirname $out] $block $block.lib]
-  if {[file exists $view]} { read_liberty $view }
+  read_liberty [file join [file dirname $out] $block views ${block}_$corner.lib]
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
