@@ -97,3 +97,4 @@ doc/images/%.png: build/%/final.def flow/common/picture.tcl
 	@mkdir -p $(@D)
 	FLOW_BLOCK=$* FLOW_STAGE=final FLOW_PICTURE=$@ $(PICTURE) flow/common/picture.tcl > build/$*/picture.log 2>&1 \
 	  || { tail -30 build/$*/picture.log; exit 1; }
+include ci.mk

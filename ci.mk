@@ -1,0 +1,113 @@
+include tools/checks.mk
+
+# netlists of a placed level, with its scan ports for the shift simulation
+# and without its scan outputs for the equivalence check
+
+build/ci/netlist/scan/%.v: build/%/place.def scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$< NETLIST_OUT=$@ $(LAYOUT) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+build/ci/netlist/functional/%.v: build/%/place.def scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_DROP='scan_out*' $(LAYOUT) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+# scan shift through every chain of a placed partition, with cell models
+# written from the slow corner's Liberty
+
+SCAN_LIBS := $(wildcard $(foreach vt,RVT LVT SLVT,$(KIT_LIBRARY)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+build/ci/scan/%/cells.v: build/ci/netlist/scan/%.v scripts/liberty_models.py
+	@mkdir -p $(@D)
+	python3 scripts/liberty_models.py $(addprefix --lib ,$(SCAN_LIBS)) --netlist $< --skip fakeregfile_128x64 -o $@
+
+.PHONY: $(foreach level,$(PARTITIONS),scan-shift-$(level))
+$(foreach level,$(PARTITIONS),scan-shift-$(level)): scan-shift-%: build/ci/netlist/scan/%.v build/ci/scan/%/cells.v \
+    build/%/scan_chains.txt scripts/scan_shift_sim.py
+	python3 scripts/scan_shift_sim.py $* --netlist build/ci/netlist/scan/$*.v --chains build/$*/scan_chains.txt \
+	  --model build/ci/scan/$*/cells.v --model sim/fakeregfile_128x64.sv --reset rst_n --out build/ci/scan/$*
+
+# floorplan and targets of the placed levels
+
+.PHONY: $(foreach level,$(LEVELS),floorplan-check-$(level)) targets
+$(foreach level,$(LEVELS),floorplan-check-$(level)): floorplan-check-%: build/%/place.def
+	python3 scripts/check_floorplan.py $*
+
+targets: $(foreach level,$(LEVELS),build/$(level)/place.def)
+	python3 scripts/check_targets.py --top sou_top --partition sou_slice=4 --partition sou_admission=1 \
+	  $(foreach block,$(PARTITIONS),--lef build/$(block)/views/$(block).lef)
+
+# continuous integration: every step runs and leaves its log and result in
+# build/ci/results; a step whose inputs come from a failed step fails unrun,
+# and the summary fails when any step failed
+
+CI_RESULTS := build/ci/results
+CI_JOBS ?= 4
+CI_STEP = python3 scripts/ci_steps.py run --results $(CI_RESULTS)
+CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) \
+  place-sou_slice place-sou_admission synth-sou_top place-sou_top \
+  equivalence-sou_slice $(foreach level,$(LEVELS),early-$(level)) \
+  floorplan-check-sou_slice scan-shift-sou_slice scan-shift-sou_admission xcheck targets pytest
+
+.PHONY: ci ci-steps
+ci:
+	@rm -rf $(CI_RESULTS)
+	@mkdir -p $(CI_RESULTS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps; \
+	python3 scripts/ci_steps.py summary --results $(CI_RESULTS) $(CI_STEPS); status=$$?; \
+	echo "ci took $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci-steps: $(addprefix $(CI_RESULTS)/,$(addsuffix .result,$(CI_STEPS)))
+
+# sign-off of the function on the RTL: design description and testbench
+$(CI_RESULTS)/function-%.result:
+	@$(CI_STEP) --name function-$* -- signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/ci-$*-function
+
+# the flow through placement: the slice is the main partition; the top is
+# synthesized against the partitions' views, which the flow takes from their
+# routed layouts, and placed for its channels and its early check
+$(CI_RESULTS)/place-sou_slice.result:
+	+@$(CI_STEP) --name place-sou_slice -- $(MAKE) --no-print-directory place-sou_slice
+
+$(CI_RESULTS)/place-sou_admission.result:
+	+@$(CI_STEP) --name place-sou_admission -- $(MAKE) --no-print-directory place-sou_admission
+
+$(CI_RESULTS)/synth-sou_top.result: | $(CI_RESULTS)/place-sou_slice.result $(CI_RESULTS)/place-sou_admission.result
+	+@$(CI_STEP) --name synth-sou_top --after place-sou_slice --after place-sou_admission \
+	  -- $(MAKE) --no-print-directory synth-sou_top
+
+$(CI_RESULTS)/place-sou_top.result: | $(CI_RESULTS)/synth-sou_top.result
+	+@$(CI_STEP) --name place-sou_top --after synth-sou_top -- $(MAKE) --no-print-directory place-sou_top
+
+$(CI_RESULTS)/equivalence-sou_slice.result: | $(CI_RESULTS)/place-sou_slice.result
+	+@$(CI_STEP) --name equivalence-sou_slice --after place-sou_slice -- $(MAKE) --no-print-directory equivalence-sou_slice
+
+# early sign-off of each level's constraints on its placed DEF
+$(CI_RESULTS)/early-sou_slice.result: | $(CI_RESULTS)/place-sou_slice.result
+	@$(CI_STEP) --name early-sou_slice --after place-sou_slice \
+	  -- signoff run signoff/sou_slice.toml --early build/sou_slice/place.def --out build/signoff/ci-sou_slice-early
+
+$(CI_RESULTS)/early-sou_admission.result: | $(CI_RESULTS)/place-sou_admission.result
+	@$(CI_STEP) --name early-sou_admission --after place-sou_admission \
+	  -- signoff run signoff/sou_admission.toml --early build/sou_admission/place.def --out build/signoff/ci-sou_admission-early
+
+$(CI_RESULTS)/early-sou_top.result: | $(CI_RESULTS)/place-sou_top.result
+	@$(CI_STEP) --name early-sou_top --after place-sou_top \
+	  -- signoff run signoff/sou_top.toml --early build/sou_top/place.def --out build/signoff/ci-sou_top-early
+
+$(CI_RESULTS)/floorplan-check-sou_slice.result: | $(CI_RESULTS)/place-sou_slice.result
+	@$(CI_STEP) --name floorplan-check-sou_slice --after place-sou_slice -- python3 scripts/check_floorplan.py sou_slice
+
+$(CI_RESULTS)/scan-shift-%.result: | $(CI_RESULTS)/place-%.result
+	+@$(CI_STEP) --name scan-shift-$* --after place-$* -- $(MAKE) --no-print-directory scan-shift-$*
+
+$(CI_RESULTS)/xcheck.result:
+	+@$(CI_STEP) --name xcheck -- $(MAKE) --no-print-directory xcheck
+
+$(CI_RESULTS)/targets.result: | $(foreach level,$(LEVELS),$(CI_RESULTS)/place-$(level).result)
+	+@$(CI_STEP) --name targets $(foreach level,$(LEVELS),--after place-$(level)) -- $(MAKE) --no-print-directory targets
+
+$(CI_RESULTS)/pytest.result:
+	@$(CI_STEP) --name pytest -- python3 -m pytest -q -p no:cacheprovider tests

@@ -1,0 +1,27 @@
+# netlist of a placed level: NETLIST_DEF in, NETLIST_OUT out; NETLIST_BLOCKS
+# names the partitions that the level instantiates, read from their LEF views,
+# and NETLIST_DROP the output ports that go, with nothing else changed
+source flow/common/platform.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+foreach block [expr {[info exists ::env(NETLIST_BLOCKS)] ? $::env(NETLIST_BLOCKS) : ""}] {
+  read_lef build/$block/$block.lef
+}
+read_def $::env(NETLIST_DEF)
+
+set dropped 0
+foreach pattern [expr {[info exists ::env(NETLIST_DROP)] ? $::env(NETLIST_DROP) : ""}] {
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$port getName]] && [$port getIoType] eq "OUTPUT"} {
+      odb::dbBTerm_destroy $port
+      incr dropped
+    }
+  }
+  if {!$dropped} { error "netlist: no output port matches $pattern" }
+}
+
+# tap cells carry no signal and no function
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(NETLIST_OUT)

@@ -1,0 +1,38 @@
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def check(case):
+    folder = os.path.join(CASES, "targets_%s" % case)
+    return subprocess.run(
+        [sys.executable, os.path.join(ROOT, "scripts", "check_targets.py"), "--build", folder,
+         "--partition", "sou_slice=2", "--lef", os.path.join(folder, "sou_slice", "sou_slice.lef")],
+        cwd=ROOT, capture_output=True, text=True)
+
+
+def test_targets_met_pass():
+    result = check("good")
+    assert result.returncode == 0, result.stdout
+    assert "block slvt_pct 13.3" in result.stdout
+    assert "sou_top widest_channel_um 10.80" in result.stdout
+
+
+def test_wide_channel_slvt_and_small_start_fail():
+    result = check("bad")
+    assert result.returncode == 1, result.stdout
+    assert "sou_top: a channel of 14.00 um between u_slice0 and u_slice1" in result.stdout
+    assert "sou_slice: starting utilization 28.8%, not 53%" in result.stdout
+    assert "block: SLVT is 46.2% of 13 cells, above 25%" in result.stdout
+
+
+def test_missing_level_fails():
+    result = subprocess.run(
+        [sys.executable, os.path.join(ROOT, "scripts", "check_targets.py"), "--build",
+         os.path.join(CASES, "absent")],
+        cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 1, result.stdout
+    assert "could not run" in result.stdout
