@@ -56,8 +56,8 @@ ci:
 	@mkdir -p $(CI_RESULTS)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps; \
-	python3 scripts/ci_steps.py summary --results $(CI_RESULTS) $(CI_STEPS); status=$$?; \
-	echo "ci took $$(( $$(date +%s) - start )) s"; exit $$status
+	echo "steps took $$(( $$(date +%s) - start )) s"
+	@python3 scripts/ci_steps.py summary --results $(CI_RESULTS) $(CI_STEPS)
 
 ci-steps: $(addprefix $(CI_RESULTS)/,$(addsuffix .result,$(CI_STEPS)))
 

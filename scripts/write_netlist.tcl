@@ -1,19 +1,17 @@
-# netlist of a placed level: NETLIST_DEF in, NETLIST_OUT out; NETLIST_BLOCKS
-# names the partitions that the level instantiates, read from their LEF views,
-# and NETLIST_DROP the output ports that go, with nothing else changed
+# netlist of a placed partition: NETLIST_DEF in, NETLIST_OUT out, and the
+# output ports that match NETLIST_DROP taken off with nothing else changed
 source flow/common/platform.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
-foreach block [expr {[info exists ::env(NETLIST_BLOCKS)] ? $::env(NETLIST_BLOCKS) : ""}] {
-  read_lef build/$block/$block.lef
-}
 read_def $::env(NETLIST_DEF)
 
-set dropped 0
-foreach pattern [expr {[info exists ::env(NETLIST_DROP)] ? $::env(NETLIST_DROP) : ""}] {
+set patterns [expr {[info exists ::env(NETLIST_DROP)] ? $::env(NETLIST_DROP) : ""}]
+foreach pattern $patterns {
+  set dropped 0
   foreach port [[ord::get_db_block] getBTerms] {
     if {[string match $pattern [$port getName]] && [$port getIoType] eq "OUTPUT"} {
       odb::dbBTerm_destroy $port
