@@ -108,6 +108,7 @@ module sou_slice_decide #(
   logic [SLOTS-1:0]            pending;
   logic [SLOTS-1:0]            hit;
   logic [SLOTS-1:0]            full;
+  logic                        own_cleared;
   logic                        own_full;
 
   logic                        below;
@@ -167,6 +168,7 @@ module sou_slice_decide #(
   logic [23:0]                 base_next;
   logic                        completion;
   logic [13:0]                 completion_tag;
+  logic [SLOTS-1:0]            q_completed;
 
   assign is_packet = r9_kind == 2'd0;
   assign is_signal = r9_kind == 2'd1;
@@ -207,7 +209,11 @@ module sou_slice_decide #(
     end
   end
 
-  assign own_full = r9_own_full | (r9_same & q_wrote & r9_own_sub1);
+  // The prepared answer predates the clears of the decision just ahead. A
+  // range that decision completed and retired can share positions with this
+  // signal's range, so any overlap with it means not full.
+  assign own_cleared = r9_same & (|(q_completed & hit));
+  assign own_full = (r9_own_full | (r9_same & q_wrote & r9_own_sub1)) & ~own_cleared;
 
   // window checks against the newest base: the prepared offsets, corrected
   // by the advance of the same-index record just ahead
@@ -454,6 +460,7 @@ module sou_slice_decide #(
     q_advance <= advance ? done_amount : 9'd0;
     q_wrote <= wrote;
     q_alloc <= alloc;
+    q_completed <= complete;
     q_changed <= wrote | signal_ok | is_clear;
     q_base_changed <= advance | is_clear;
     q_accept <= packet_ok | signal_ok;

@@ -693,6 +693,65 @@ module slice_tb;
     idle(12);
   endtask
 
+  task automatic case_retired_positions();
+    int idx;
+    int unsigned start;
+    int unsigned retired;
+    bit at_allocation;
+    bit quiet;
+    bit behind_gap;
+    // positions of a retired range taken again, right behind the advance or a
+    // few records later. The range completes by its last packet or at
+    // allocation, quiet or not, alone or with a done range waiting past it.
+    for (int variant = 0; variant < 8; variant++) begin
+      at_allocation = variant % 2 != 0;
+      quiet = variant % 4 >= 2;
+      behind_gap = variant >= 4;
+      for (int gap = 0; gap <= 2; gap++) begin
+        idx = 100 + 3 * variant + gap;
+        clear(idx, 24'hFF_FFF0 + 5 * variant + gap);
+        start = m_base[idx];
+        retired = 8;
+        if (behind_gap) begin
+          signal(idx, start + 8, 4, 800 + variant);
+          for (int i = 8; i < 12; i++) begin
+            packet(idx, start + i);
+          end
+          retired = 12;
+        end
+        if (at_allocation) begin
+          for (int i = 0; i < 8; i++) begin
+            packet(idx, start + i);
+          end
+          signal(idx, start, 8, 810 + variant, quiet);
+        end else begin
+          signal(idx, start, 8, 810 + variant, quiet);
+          for (int i = 0; i < 8; i++) begin
+            packet(idx, start + i);
+          end
+        end
+        for (int i = 0; i < gap; i++) begin
+          packet(60, 7);
+        end
+        signal(idx, start + 256, 8, 820 + variant);
+        for (int i = 0; i < 7; i++) begin
+          packet(idx, start + 256 + i);
+        end
+        idle(12);
+        if (m_base[idx] != ((start + retired) & PSN_MASK) || last_outcome.cpl) begin
+          $display("retired positions, variant %0d gap %0d: unexpected reference state", variant, gap);
+          errors++;
+        end
+        packet(idx, start + 256 + 7);
+        idle(12);
+        if (!last_outcome.cpl) begin
+          $display("retired positions, variant %0d gap %0d: range taken again was not released", variant, gap);
+          errors++;
+        end
+      end
+    end
+  endtask
+
   // random traffic from a few senders that covering the PSN space with ranges
 
   function automatic int unsigned span(int idx);
@@ -846,6 +905,7 @@ module slice_tb;
       case_repeated_signal();
       case_reused_slot();
       case_runs();
+      case_retired_positions();
       $display("directed cases done, %0d mismatches", errors);
     end
 
