@@ -120,6 +120,14 @@ module sou_tb;
   bit [71:0] accepted_log [$];
   int        accepted_cycles [$];
   int        accepted_total = 0;
+  bit [15:0] last_conn = '0;
+  bit        last_advanced = 1'b0;
+  int        behind_same = 0;
+  int        behind_advance = 0;
+  int        behind_reuse = 0;
+  bit [23:0] base_before = '0;
+  bit [23:0] last_retired_first = '0;
+  bit [23:0] last_retired_end = '0;
 
   int  cpl_ready_percent = 100;
   bit  cpl_ready_always = 1'b1;
@@ -140,6 +148,7 @@ module sou_tb;
   int  reset_edges = 0;
   bit  outputs_checked = 1'b0;
   real core_release_ns = 0.0;
+  int  core_release_cycle = 0;
   real core_assert_ns = 0.0;
 
   int  reg_reset_count = 0;
@@ -160,6 +169,7 @@ module sou_tb;
   bit        staged_known = 1'b0;
   bit [16:0] staged_conn = '0;
   bit [23:0] staged_base = '0;
+
   bit traffic_on = 1'b0;
   int traffic_first = 0;
   int traffic_count = 0;
@@ -169,6 +179,7 @@ module sou_tb;
   int noise_percent = 0;
   int unmapped_percent = 0;
   int hold_after_ack = 0;
+
   int hazard_conn [WAYS];
   int filler_conn [WAYS];
   int filler_count = 0;
@@ -195,6 +206,9 @@ module sou_tb;
   int        gen_quiet_percent = 5;
   int        gen_duplicate_percent = 5;
   int        gen_stale_percent = 1;
+  int        gen_fill_percent = 0;
+  int        gen_follow_percent = 0;
+  bit        gen_retired [MAX_CONNS];
 
   function automatic bit [31:0] random32();
     rng_state ^= rng_state << 13;
@@ -226,6 +240,14 @@ module sou_tb;
       $display("ERROR %s cycle %0d: %s", test_name, cycle, text);
       reported++;
     end
+  endfunction
+
+  // whether a record lies on the positions that the advance just ahead retired
+  function automatic bit touches_retired(bit [71:0] data);
+    bit [23:0] reused = last_retired_first + 24'd256;
+    bit [23:0] amount = last_retired_end - last_retired_first;
+    bit [23:0] length_minus_one = data[40] ? 24'(data[48:41]) : 24'd0;
+    return 24'(data[39:16] - reused) < amount || 24'(reused - data[39:16]) <= length_minus_one;
   endfunction
 
   function automatic string record_at(int when);
@@ -283,7 +305,23 @@ module sou_tb;
 
     // ingress transfer
     if (rst_n && holding && in_valid === 1'b1 && in_ready === 1'b1) begin
+      if (cycle - core_release_cycle < 128)
+        fail($sformatf("record taken %0d cycles after the core reset ended, before the memories were cleared",
+                       cycle - core_release_cycle));
+      base_before = base_of(held_record[15:0]);
+      if (lookup(held_record[15:0]) >= 0 && held_record[15:0] == last_conn) begin
+        behind_same++;
+        if (last_advanced) begin
+          behind_advance++;
+          if (touches_retired(held_record))
+            behind_reuse++;
+        end
+      end
       result = apply(held_record);
+      last_conn = held_record[15:0];
+      last_advanced = result.advanced;
+      last_retired_first = base_before;
+      last_retired_end = base_of(held_record[15:0]);
       accepted_log.push_back(held_record);
       accepted_cycles.push_back(cycle);
       if (trace)
@@ -605,6 +643,7 @@ module sou_tb;
   function automatic void retire_ranges(int index);
     while (gen_open[index] > 0 && range_signalled[index][0] && range_left[index][0] == 0) begin
       gen_base[index] = range_first[index][0] + 24'(range_length[index][0]);
+      gen_retired[index] = 1'b1;
       for (int r = 1; r < gen_open[index]; r++) begin
         range_first[index][r - 1] = range_first[index][r];
         range_length[index][r - 1] = range_length[index][r];
@@ -651,8 +690,20 @@ module sou_tb;
     int r;
     int room = 256 - int'(24'(gen_next[index] - gen_base[index]));
 
+    // a range on the positions that the record just ahead retired
+    if (gen_retired[index] && gen_open[index] < SLOTS && room > 0 && chance(gen_follow_percent)) begin
+      gen_retired[index] = 1'b0;
+      open_range(index, chance(gen_fill_percent) ? room : 1 + below(gen_max_length < room ? gen_max_length : room),
+                 chance(gen_quiet_percent));
+      r = gen_open[index] - 1;
+      data = chance(50) ? range_signal(index, r) : range_packet(index, r, below(range_length[index][r]));
+      retire_ranges(index);
+      return data;
+    end
+    gen_retired[index] = 1'b0;
+
     if (gen_open[index] < SLOTS && room > 0 && (gen_open[index] == 0 || chance(25))) begin
-      int length = 1 + below(gen_max_length < room ? gen_max_length : room);
+      int length = chance(gen_fill_percent) ? room : 1 + below(gen_max_length < room ? gen_max_length : room);
       open_range(index, length, chance(gen_quiet_percent));
     end
 
@@ -768,6 +819,7 @@ module sou_tb;
   task automatic core_reset_release();
     rst_n = 1'b1;
     core_release_ns = $realtime;
+    core_release_cycle = cycle;
   endtask
 
   task automatic register_reset_assert();
@@ -826,6 +878,8 @@ module sou_tb;
         read_entry_check(conn_id[i], conn_way[i], 1'b1);
 
     $display("records %0d, completions %0d, progress words %0d", accepted_total, completions_seen, progress_seen);
+    $display("records right behind one of the same connection %0d, right behind a base advance %0d, on the positions it retired %0d",
+             behind_same, behind_advance, behind_reuse);
     $display("reference counters: unmapped %0d, stale %0d, outside %0d, signals rejected %0d, slots full %0d, ranges completed %0d",
              counters[UNMAPPED], counters[STALE], counters[OUTSIDE], counters[SIG_REJECT], counters[SLOT_FULL],
              counters[COMPLETIONS]);
@@ -950,13 +1004,17 @@ module sou_tb;
     start_traffic(0, 48);
     wait_cycles(100);
     measuring = 1'b1;
-    wait_cycles(2000);
+    wait_cycles(4000);
     @(negedge clk);
     burst(0, 48, 1'b1);
-    wait_cycles(1000);
+    wait_cycles(3000);
     @(negedge clk);
     burst(0, 48, 1'b0);
-    wait_cycles(2000);
+    gen_max_length = 64;
+    wait_cycles(3000);
+    gen_max_length = 4;
+    gen_duplicate_percent = 15;
+    wait_cycles(3000);
     traffic_on = 1'b0;
     wait_input_drained();
     measuring = 1'b0;
@@ -1013,7 +1071,7 @@ module sou_tb;
       filler_conn[w] = add_connection(16'h5A5A + 16'(w * 16'h0213), w, 24'h000100);
     install_connections(filler_conn[0], WAYS, 24'h000100);
 
-    // R1: a signal, then its last packet 1 to 10 records later
+    // a signal, then its last packet 1 to 10 records later
     h = hazard_conn[0];
     c = conn_id[h];
     for (int kind = 2; kind <= 3; kind++) begin
@@ -1028,7 +1086,7 @@ module sou_tb;
       end
     end
 
-    // R1: two signals, one free slot
+    // two signals, one free slot
     for (int d = 1; d <= 3; d++) begin
       b = 24'h000040;
       fresh(h, b);
@@ -1042,7 +1100,7 @@ module sou_tb;
       push(packet_record(c, b + 24'd10));
     end
 
-    // R2: duplicate of the completing packet, then reuse of its position
+    // duplicate of the completing packet, then reuse of its position
     h = hazard_conn[1];
     c = conn_id[h];
     for (int kind = 2; kind <= 3; kind++) begin
@@ -1060,7 +1118,7 @@ module sou_tb;
       end
     end
 
-    // R3: repeated signal behind the completing packet, retired or behind a gap
+    // repeated signal behind the completing packet, retired or behind a gap
     h = hazard_conn[2];
     c = conn_id[h];
     for (int gap = 0; gap <= 1; gap++) begin
@@ -1087,7 +1145,7 @@ module sou_tb;
       end
     end
 
-    // second review case 1: a freed slot taken again at once
+    // a freed slot taken again at once
     h = hazard_conn[3];
     c = conn_id[h];
     for (int d = 1; d <= 10; d++) begin
@@ -1105,7 +1163,7 @@ module sou_tb;
       push(packet_record(c, b + 24'd8));
     end
 
-    // second review case 2: the slice alone checks the window's upper end
+    // the slice alone checks the window's upper end
     h = hazard_conn[0];
     c = conn_id[h];
     for (int d = 1; d <= 10; d++) begin
@@ -1120,7 +1178,7 @@ module sou_tb;
       push(signal_record(c, b + 24'd300, 1, 14'h0580 + 14'(d), 1'b0));
     end
 
-    // second review case 4: a stale duplicate never counts
+    // a stale duplicate never counts
     h = hazard_conn[1];
     c = conn_id[h];
     for (int d = 1; d <= 10; d++) begin
@@ -1134,7 +1192,7 @@ module sou_tb;
       push(packet_record(c, b + 24'd256));
     end
 
-    // second review case 5: one decision never fills two slots
+    // one decision never fills two slots
     h = hazard_conn[2];
     c = conn_id[h];
     for (int d = 1; d <= 10; d++) begin
@@ -1597,6 +1655,8 @@ module sou_tb;
 
     // core reset alone, in mid-traffic, at several phases of the clock
     for (int k = 0; k < 3; k++) begin
+      for (int n = 0; n <= k % 2; n++)
+        reg_read_check(n % 2 != 0 ? ADDR_ID : ADDR_STATUS, n % 2 != 0 ? ID_VALUE : 32'h1, "register before a core reset");
       wait_cycles(100 + 7 * k);
       @(posedge clk);
       #(period_ns * phases[k]);
@@ -1650,9 +1710,12 @@ module sou_tb;
     create_connections(8, 16'(random32()), 24'(random32()));
     noise_count = 8;
     start_traffic(0, generators);
-    for (int phase = 0; phase < 14; phase++) begin
+    for (int phase = 0; phase < 40; phase++) begin
       @(negedge clk);
-      gen_max_length = 1 + below(40);
+      gen_max_length = 1 + below(chance(30) ? 100 : 40);
+      traffic_count = chance(30) ? 1 + below(3) : generators;
+      gen_fill_percent = chance(40) ? 50 : 0;
+      gen_follow_percent = chance(40) ? 70 : 0;
       gen_duplicate_percent = below(20);
       gen_quiet_percent = below(15);
       noise_percent = below(30);
@@ -1694,6 +1757,7 @@ module sou_tb;
     for (int i = 0; i < MAX_CONNS; i++) begin
       conn_active[i] = 1'b0;
       gen_open[i] = 0;
+      gen_retired[i] = 1'b0;
     end
     fork
       feeder();

@@ -41,7 +41,7 @@ def fillers(model, count, same):
     return outcomes
 
 
-# review R1: new slot and the records right behind it
+# new slot and the records right behind it (R1)
 
 @pytest.mark.parametrize("distance", range(1, 6))
 @pytest.mark.parametrize("same", [False, True])
@@ -68,7 +68,7 @@ def test_r1_two_signals_one_free_slot():
     assert model.counters["slot_full"] == 1
 
 
-# review R2: duplicate behind the completing packet, then reuse of the positions
+# duplicate behind the completing packet, then reuse of the positions (R2)
 
 @pytest.mark.parametrize("distance", range(1, 11))
 @pytest.mark.parametrize("same", [False, True])
@@ -89,7 +89,7 @@ def test_r2_duplicate_after_completion(distance, same):
     assert model.packet(CONN, 259).completion == completion(CONN, 0x32)
 
 
-# review R3: repeated signal behind the completing packet
+# repeated signal behind the completing packet (R3)
 
 @pytest.mark.parametrize("distance", range(1, 11))
 @pytest.mark.parametrize("same", [False, True])
@@ -120,7 +120,7 @@ def test_r3_repeated_signal_of_a_done_range_behind_a_gap():
     assert model.signal(CONN, 10, 1, 0x43).event == "sig_reject"
 
 
-# review R4: credit loop against the completion FIFO
+# credit loop against the completion FIFO (R4)
 
 def test_r4_credit_loop():
     assert sou_model.CREDITS == sou_model.FIFO_DEPTH
@@ -130,7 +130,7 @@ def test_r4_credit_loop():
     assert sou_model.credit_loop_rate(18, sou_model.LATENCY_BOUND) < 1.0
 
 
-# review R5 and second review case 6: register bridge across resets
+# register bridge across resets (R5)
 
 ADDRESSES = {addr: 0x1000_0000 + 17 * addr for addr in range(1, 9)}
 
@@ -190,7 +190,7 @@ def test_r5_bridge_with_resets(seed):
     assert bridge_run(seed) > 20
 
 
-def test_case6_acknowledge_held_over_core_reset():
+def test_acknowledge_held_over_core_reset():
     bridge = sou_model.RegisterBridge()
     for _ in range(20):
         bridge.step(False, 0)
@@ -232,7 +232,7 @@ def test_r5_access_held_over_core_reset_is_performed_once():
     assert bridge.rdata == 0x55
 
 
-# review R8: other slot counts
+# other slot counts (R8)
 
 @pytest.mark.parametrize("slots", [2, 3, 8])
 def test_r8_slot_count(slots):
@@ -255,7 +255,7 @@ def test_r8_macro_count():
         Sou(9)
 
 
-# review R9: latency
+# latency (R9)
 
 def test_r9_latency():
     assert sou_model.COMPLETION_LATENCY == 13
@@ -263,10 +263,10 @@ def test_r9_latency():
     assert sou_model.COMPLETION_LATENCY <= sou_model.LATENCY_BOUND
 
 
-# second review case 1: a freed slot reused at once
+# a freed slot reused at once
 
 @pytest.mark.parametrize("distance", range(1, 5))
-def test_case1_reused_slot_starts_from_its_own_bits(distance):
+def test_reused_slot_starts_from_its_own_bits(distance):
     model = fresh()
     model.signal(CONN, 0, 3, 0x51)
     for psn in range(3):
@@ -281,7 +281,7 @@ def test_case1_reused_slot_starts_from_its_own_bits(distance):
     assert model.packet(CONN, 7).completion == completion(CONN, 0x52)
 
 
-def test_case1_reused_slot_with_early_bit():
+def test_reused_slot_with_early_bit():
     model = fresh()
     model.signal(CONN, 0, 1, 0x53)
     model.packet(CONN, 2)
@@ -292,10 +292,10 @@ def test_case1_reused_slot_with_early_bit():
     assert model.packet(CONN, 3).completion == completion(CONN, 0x54)
 
 
-# second review case 2: no upper check at the admission
+# no upper check at the admission
 
 @pytest.mark.parametrize("distance", range(1, 11))
-def test_case2_packet_beyond_the_old_window(distance):
+def test_packet_beyond_the_old_window(distance):
     model = fresh()
     model.signal(CONN, 0, 199, 0x61)
     for psn in range(200):
@@ -308,9 +308,9 @@ def test_case2_packet_beyond_the_old_window(distance):
     assert model.signal(CONN, 300, 0, 0x62).completion == completion(CONN, 0x62)
 
 
-# second review case 3: quiet signals and gaps
+# quiet signals and gaps
 
-def test_case3_quiet_range_retires_unsignalled_packets():
+def test_quiet_range_retires_unsignalled_packets():
     model = fresh()
     for psn in range(10):
         model.packet(CONN, psn)
@@ -325,7 +325,7 @@ def test_case3_quiet_range_retires_unsignalled_packets():
     assert model.lookup(CONN).base == 12
 
 
-def test_case3_gap_stops_the_base():
+def test_gap_stops_the_base():
     model = fresh()
     model.signal(CONN, 10, 1, 0x73)
     model.packet(CONN, 10)
@@ -340,10 +340,10 @@ def test_case3_gap_stops_the_base():
     assert model.lookup(CONN).base == 12
 
 
-# second review case 4: a dropped stale duplicate never counts
+# a dropped stale duplicate never counts
 
 @pytest.mark.parametrize("distance", range(1, 11))
-def test_case4_stale_duplicate_never_counts(distance):
+def test_stale_duplicate_never_counts(distance):
     model = fresh()
     model.signal(CONN, 0, 0, 0x81)
     assert model.packet(CONN, 0).completion == completion(CONN, 0x81)
@@ -353,10 +353,10 @@ def test_case4_stale_duplicate_never_counts(distance):
     assert model.packet(CONN, 256).completion == completion(CONN, 0x82)
 
 
-# second review case 5: one decision never fills two slots
+# one decision never fills two slots
 
 @pytest.mark.parametrize("distance", range(1, 5))
-def test_case5_one_completion_per_record(distance):
+def test_one_completion_per_record(distance):
     model = fresh()
     model.signal(CONN, 5, 0, 0x91)
     model.signal(CONN, 6, 0, 0x92)
@@ -369,7 +369,7 @@ def test_case5_one_completion_per_record(distance):
     assert model.lookup(CONN).base == 0
 
 
-def test_case5_signal_on_full_range_completes_at_allocation():
+def test_signal_on_full_range_completes_at_allocation():
     model = fresh()
     model.packet(CONN, 0)
     model.packet(CONN, 1)
