@@ -7,8 +7,10 @@ export FLOW_HOME
 # synthesis: gatesyn runs tools/synth.tcl; arguments TOP OUT_DIR SDC [BLOCK ...]
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# floorplan, placement and views: laypnr runs one OpenROAD Tcl script and exits
-LAYOUT = laypnr -exit
+# floorplan to GDS and views: laypnr runs one OpenROAD Tcl script and exits;
+# the stage scripts take the procedures that use its own commands from
+# tools/layout.tcl
+LAYOUT = FLOW_TOOL_PROCS=tools/layout.tcl laypnr -exit
 
 # pictures: laypnr draws none, so OpenROAD's viewer renders the DEF off screen
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
