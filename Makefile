@@ -11,7 +11,7 @@ LEVELS := sou_slice sou_admission sou_top
 PARTITIONS := sou_slice sou_admission
 RTL := $(sort $(wildcard rtl/*.sv))
 # the procedures that every stage sources through the level's setup
-FLOW_COMMON := $(addprefix flow/common/,platform.tcl floorplan.tcl power.tcl pins.tcl scan.tcl report.tcl)
+FLOW_COMMON := $(addprefix flow/common/,platform.tcl floorplan.tcl power.tcl pins.tcl scan.tcl report.tcl) tools/layout.tcl
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 STAGES := synth floorplan place clock groute route final views
@@ -92,9 +92,10 @@ build/%/place.png: build/%/place.def flow/common/picture.tcl
 	FLOW_BLOCK=$* FLOW_STAGE=place FLOW_PICTURE=$@ $(PICTURE) flow/common/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -30 $(@D)/picture.log; exit 1; }
 
-# pictures of the routed levels for the documents
+# pictures of the routed levels for the documents, in 64 colours
 doc/images/%.png: build/%/final.def flow/common/picture.tcl
 	@mkdir -p $(@D)
-	FLOW_BLOCK=$* FLOW_STAGE=final FLOW_PICTURE=$@ $(PICTURE) flow/common/picture.tcl > build/$*/picture.log 2>&1 \
+	FLOW_BLOCK=$* FLOW_STAGE=final FLOW_PICTURE=build/$*/final.png $(PICTURE) flow/common/picture.tcl > build/$*/picture.log 2>&1 \
 	  || { tail -30 build/$*/picture.log; exit 1; }
+	convert build/$*/final.png -colors 64 PNG8:$@
 include ci.mk

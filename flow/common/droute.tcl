@@ -14,17 +14,8 @@ puts "route before repair: markers $first_markers"
 
 # repair on extracted wires, with the shift paths in the hold repair
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -extract_args [list -ext_model_file [extraction_rules]] \
-  -hold_margin $hold_margin -route_args [list -output_drc $build/route.drc.rpt]
+set markers [repair_on_routes $hold_margin [extraction_rules] $build/route.drc.rpt]
 set_case_analysis 0 [get_ports scan_en]
-detailed_route -check_only -output_drc $build/route.drc.rpt
-set markers [drt::detailed_route_num_drvs]
-if {$markers} {
-  finish_route
-  detailed_route -check_only -output_drc $build/route.drc.rpt
-  set markers [drt::detailed_route_num_drvs]
-}
-
 if {$markers} {
   write_def $build/route.failed.def
   error "detailed route: $markers markers left, see $build/route.drc.rpt"
@@ -32,7 +23,9 @@ if {$markers} {
 
 # the DEF first: extraction drops the router's patches
 write_def $build/route.def
-extract_parasitics -for_timing -ext_model_file [extraction_rules]
+extract_parasitics -ext_model_file [extraction_rules]
+write_spef $build/route.spef
+foreach corner $corners { read_spef -corner $corner $build/route.spef }
 report_stage route [dict create drc $markers]
 report_paths route
 report_corners route

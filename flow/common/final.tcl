@@ -11,8 +11,7 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 connect_supplies
 check_placement
 require_supplies
-detailed_route -check_only -output_drc $build/final.drc.rpt
-set markers [drt::detailed_route_num_drvs]
+set markers [count_route_markers $build/final.drc.rpt]
 
 # the DEF first: extraction drops the router's patches
 write_def $build/final.def

@@ -11,11 +11,11 @@ foreach view [glob -nocomplain build/*/views/*.lef] {
 }
 read_def $build/$::env(FLOW_STAGE).def
 
-# cells, macros, pins and signal wires, without the supply grid, at most 1000
-# pixels wide
+# cells, macros, pins and signal wires, without the supply grid, about 800
+# pixels wide with the margin
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDefUnits]
-save_image -resolution [expr {double([$die dx]) / $units / 1000.0}] \
+save_image -resolution [expr {double([$die dx]) / $units / 760.0}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
   $::env(FLOW_PICTURE)

@@ -6,6 +6,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 # scan chains by location
 stitch_scan_chains $scan_chains 1000 5.0 $build/scan_chains.txt
 
+# a buffer at every switching port, the scan ports included, so that no port
+# meets logic directly
+buffer_ports
+
 # scan_en is held by case analysis in the functional constraints, so its net
 # is buffered only on request
 estimate_parasitics -placement

@@ -1,5 +1,9 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 
+# the router's own procedures (count_route_markers, repair_on_routes,
+# limit_top_repairs), from the tool's folder
+source $::env(FLOW_TOOL_PROCS)
+
 # one corner, or several for the steps that repair hold
 proc read_platform {corners} {
   global platform
@@ -25,10 +29,14 @@ proc read_platform {corners} {
   }
 }
 
-proc read_partition_views {blocks} {
+# the routed partitions' abstracts, a Liberty view for each corner
+proc read_partition_views {blocks corners} {
   foreach block $blocks {
-    read_lef build/$block/$block.lef
-    read_liberty build/$block/$block.lib
+    read_lef build/$block/views/$block.lef
+    foreach corner $corners {
+      set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+      read_liberty {*}$scope build/$block/views/${block}_$corner.lib
+    }
   }
 }
 
@@ -50,6 +58,7 @@ proc load_netlist {} {
   read_verilog $build/synth.v
   link_design $block
   read_constraints
+  limit_repairs_over_partitions
 }
 
 proc load_stage {stage} {
@@ -58,6 +67,14 @@ proc load_stage {stage} {
   read_constraints
   set_routing_layers -signal $signal_layers
   set_layer_parasitics
+  limit_repairs_over_partitions
+}
+
+# a level that holds partitions buffers no net against crosstalk into or over
+# them: at the top that filled the channels with repeaters
+proc limit_repairs_over_partitions {} {
+  global partitions
+  if {[info exists partitions] && [llength $partitions]} { limit_top_repairs }
 }
 
 # the flow keeps the cell choice of synthesis: DFFHQNx1 as the only new flop,

@@ -94,9 +94,11 @@ proc drop_dead_driver {net} {
   foreach input $inputs { drop_dead_driver $input }
 }
 
-# chains: a list of {clock scan_in scan_out}; the registers of each clock are
-# cut into as many stripes from west to east as the clock has chains, and each
-# stripe is walked in rows of band um, alternating direction
+# chains: a list of {clock scan_in scan_out ?patterns?}; a chain with name
+# patterns takes the registers of its clock that match them, and the other
+# registers of each clock are cut into as many stripes from west to east as the
+# clock has chains without patterns; each chain is walked in rows of band um,
+# alternating direction
 proc stitch_scan_chains {chains max_length band report} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
@@ -110,49 +112,72 @@ proc stitch_scan_chains {chains max_length band report} {
     dict lappend registers $clock [list [$inst getName] [expr {double($x) / $units}] [expr {double($y) / $units}] $inst]
   }
 
+  # registers of the chains with patterns first
   set ports {}
+  set stripes {}
   foreach chain $chains {
-    lassign $chain clock scan_in scan_out
-    dict lappend ports $clock [list $scan_in $scan_out]
-  }
-  foreach clock [dict keys $registers] {
-    if {![dict exists $ports $clock]} { error "scan: registers on $clock have no chain" }
+    lassign $chain clock scan_in scan_out patterns
+    if {![dict exists $registers $clock]} { error "scan: no register on $clock for $scan_in" }
+    if {![llength $patterns]} {
+      dict lappend ports $clock [list $scan_in $scan_out]
+      continue
+    }
+    set taken {}
+    set left {}
+    foreach member [dict get $registers $clock] {
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern [lindex $member 0]]} { set matched 1; break }
+      }
+      if {$matched} { lappend taken $member } else { lappend left $member }
+    }
+    if {![llength $taken]} { error "scan: no register matches the patterns of $scan_in" }
+    if {[llength $taken] > $max_length} { error "scan: $scan_in would hold [llength $taken] registers" }
+    dict set registers $clock $left
+    lappend stripes [list $clock $scan_in $scan_out $taken]
   }
 
-  set out [open $report w]
-  dict for {clock pairs} $ports {
-    set members [expr {[dict exists $registers $clock] ? [dict get $registers $clock] : {}}]
+  # the rest in stripes from west to east
+  dict for {clock members} $registers {
     set count [llength $members]
+    if {!$count} continue
+    if {![dict exists $ports $clock]} { error "scan: $count registers on $clock have no chain" }
+    set pairs [dict get $ports $clock]
     set length [expr {($count + [llength $pairs] - 1) / [llength $pairs]}]
     if {$length > $max_length} { error "scan: $count registers on $clock need chains of $length" }
     set members [lsort -real -index 1 [lsort -index 0 $members]]
     set start 0
     foreach pair $pairs {
       lassign $pair scan_in scan_out
-      set stripe [lrange $members $start [expr {$start + $length - 1}]]
+      lappend stripes [list $clock $scan_in $scan_out [lrange $members $start [expr {$start + $length - 1}]]]
       incr start $length
-      set walk {}
-      foreach member $stripe {
-        lassign $member name x y
-        set row [expr {int($y / $band)}]
-        lappend walk [list $row [expr {$row % 2 ? -$x : $x}] $member]
-      }
-      set walk [lsort -real -index 1 $walk]
-      set walk [lsort -integer -index 0 $walk]
-
-      set previous [port_net $scan_in]
-      foreach step $walk {
-        set inst [lindex $step 2 3]
-        [$inst findITerm SI] connect $previous
-        set previous [output_net $inst QN]
-      }
-      set port [$block findBTerm $scan_out]
-      set old [$port getNet]
-      $port disconnect
-      $port connect $previous
-      if {$old ne "NULL"} { drop_dead_driver $old }
-      puts $out "$clock $scan_in $scan_out [llength $walk]"
     }
+  }
+
+  set out [open $report w]
+  foreach entry $stripes {
+    lassign $entry clock scan_in scan_out stripe
+    set walk {}
+    foreach member $stripe {
+      lassign $member name x y
+      set row [expr {int($y / $band)}]
+      lappend walk [list $row [expr {$row % 2 ? -$x : $x}] $member]
+    }
+    set walk [lsort -real -index 1 $walk]
+    set walk [lsort -integer -index 0 $walk]
+
+    set previous [port_net $scan_in]
+    foreach step $walk {
+      set inst [lindex $step 2 3]
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst QN]
+    }
+    set port [$block findBTerm $scan_out]
+    set old [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {$old ne "NULL"} { drop_dead_driver $old }
+    puts $out "$clock $scan_in $scan_out [llength $walk]"
   }
   close $out
 }

@@ -23,7 +23,7 @@ define_tracks
 # the south row mirrored about the x axis
 set channel_bottom [expr {$height / 2 - $central_channel / 2}]
 set channel_top [expr {$height / 2 + $central_channel / 2}]
-set west_column [expr {$die_margin + $admission_width + $partition_gap}]
+set west_column [expr {$die_margin + $admission_width + $west_channel}]
 set east_column [expr {$west_column + $slice_width + $partition_gap}]
 set merge_strip [expr {$width - $die_margin - $east_column - $slice_width - $partition_gap}]
 if {$merge_strip < 10.0} { error "floorplan: the merge strip east of the slices is $merge_strip um" }
@@ -42,7 +42,7 @@ swap_scan_flops scan_en $synchronizer_pattern
 
 # the top's own logic beside the pins it serves
 set bridge_box [list $die_margin [expr {$admission_y + $admission_height + $partition_gap}] \
-  [expr {$west_column - $partition_gap}] [expr {$height - $die_margin}]]
+  [expr {$die_margin + $admission_width}] [expr {$height - $die_margin}]]
 set merge_box [list [expr {$east_column + $slice_width + $partition_gap}] $die_margin \
   [expr {$width - $die_margin}] [expr {$height - $die_margin}]]
 confine bridge [dict get $regions bridge] $bridge_box
@@ -56,7 +56,7 @@ build_top_grid {sou_slice sou_admission}
 place_pin_row [ordered_ports [dict get $pin_edges west]] west \
   [expr {$admission_y + 0.1 * $admission_height}] [expr {$admission_y + 0.9 * $admission_height}] M4
 place_pin_row [ordered_ports [dict get $pin_edges east]] east [expr {0.25 * $height}] [expr {0.75 * $height}] M4
-place_pin_row [ordered_ports [dict get $pin_edges north]] north $die_margin [expr {$west_column - $partition_gap}] M5
+place_pin_row [ordered_ports [dict get $pin_edges north]] north $die_margin [expr {$die_margin + $admission_width}] M5
 place_pin_row [ordered_ports [dict get $pin_edges south]] south [expr {0.25 * $width}] [expr {0.75 * $width}] M5
 
 report_stage floorplan

@@ -7,13 +7,17 @@ source flow/common/report.tcl
 
 set block sou_top
 set build build/$block
+set partitions {sou_slice sou_admission}
 set_thread_count 4
 
 # floorplan: plain channels between partitions, a margin for the top's rows
-# around the die, and a 2:1 outline whose height the two slice rows set
-set central_channel 10.8
+# around the die, and a 2:1 outline whose height the two slice rows set; the
+# west channel between the admission column and the slices takes the record
+# bus, the base updates and the events, which overflowed a 2.16 um channel
+set central_channel 11.88
+set west_channel 8.64
 set partition_gap 2.16
-set die_margin 2.16
+set die_margin 4.32
 set partition_halo 1.08
 set aspect_ratio 0.5
 
@@ -35,6 +39,8 @@ set pin_edges {
 
 # routing: M7 is the top's own, M8 and M9 carry only power
 set signal_layers M2-M7
+set clock_layers M4-M7
+set hold_margin 5.0
 
 # placement
 set place_density 0.60
@@ -42,14 +48,15 @@ set place_density 0.60
 # scan: chains 0 to 33 run inside the partitions; the top's clk flops take 34
 # and 35, its reg_clk flops 36
 set synchronizer_pattern {u_stage[12]$}
-set scan_chains {
-  {clk scan_in[34] scan_out[34]}
-  {clk scan_in[35] scan_out[35]}
-  {reg_clk scan_in[36] scan_out[36]}
-}
+# the two clk chains follow the regions, since a chain that joins both would
+# cross the die between the partitions
+set scan_chains [list \
+  [list clk {scan_in[34]} {scan_out[34]} [dict get $regions bridge]] \
+  [list clk {scan_in[35]} {scan_out[35]} [dict get $regions merge]] \
+  [list reg_clk {scan_in[36]} {scan_out[36]}]]
 
 # the slow corner alone until the clock tree, which repairs hold at the fast one too
 if {![info exists corners]} { set corners SS }
 read_platform $corners
-read_partition_views {sou_slice sou_admission}
+read_partition_views $partitions $corners
 restrict_cells

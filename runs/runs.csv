@@ -1,0 +1,26 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,commit,note
+adm-1,2026-12-21,sou_admission,groute,45.4,0.0,8.5,0,,438.1,57.4,606f7ea,"first global route of the admission, from the clock-stage DEF"
+adm-1,2026-12-21,sou_admission,route,,,,,317,438.1,57.4,606f7ea,"317 markers at the pin edge of one mirrored register file; the stage report read no parasitics, so its timing is left out"
+adm-2,2026-12-21,sou_admission,synth,18.9064,0.0000,,,,295.1,,1f2ba8d,
+adm-2,2026-12-21,sou_admission,floorplan,-3453.3,-884042.1,-8.1,,,342.6,53.9,1f2ba8d,
+adm-2,2026-12-21,sou_admission,place,45.0,0.0,-6.9,,,364.4,54.7,1f2ba8d,
+adm-2,2026-12-21,sou_admission,clock,42.5,0.0,5.1,,,419.5,56.7,1f2ba8d,
+adm-2,2026-12-21,sou_admission,groute,46.5,0.0,8.4,0,,438.4,57.4,1f2ba8d,
+adm-2,2026-12-21,sou_admission,route,49.2,0.0,8.0,,0,446.6,57.7,1f2ba8d,
+adm-2,2026-12-21,sou_admission,final,49.2,0.0,8.0,,0,446.6,57.7,1f2ba8d,M5 and V4 blockage over the register-file pin edges; routed clean; signoff electrical fails on 9 unbuffered ports
+slc-1,2026-12-21,sou_slice,synth,-18.2452,-141.5340,,,,3521.0,,1f2ba8d,
+slc-1,2026-12-21,sou_slice,floorplan,70.2,0.0,-8.1,,,3828.1,53.5,1f2ba8d,
+slc-1,2026-12-21,sou_slice,place,52.5,0.0,-10.7,,,4053.2,55.7,1f2ba8d,
+slc-1,2026-12-21,sou_slice,clock,29.4,0.0,7.5,,,4224.4,57.3,1f2ba8d,
+slc-1,2026-12-21,sou_slice,groute,17.1,0.0,8.8,0,,4271.9,57.8,1f2ba8d,
+slc-1,2026-12-21,sou_slice,route,20.3,0.0,10.3,,0,4307.7,58.1,1f2ba8d,first route of the slice; clean at global and detailed route
+adm-3,2026-12-21,sou_admission,place,73.6,0.0,18.8,,,392.6,55.7,e77c6a6,
+adm-3,2026-12-21,sou_admission,clock,33.2,0.0,5.7,,,436.5,57.3,e77c6a6,
+adm-3,2026-12-21,sou_admission,groute,41.2,0.0,8.4,0,,449.3,57.8,e77c6a6,
+adm-3,2026-12-21,sou_admission,route,47.1,0.0,8.6,,0,457.8,58.1,e77c6a6,
+adm-3,2026-12-21,sou_admission,final,47.1,0.0,8.6,,0,457.8,58.1,e77c6a6,"buffer_ports after the scan stitch; signoff layout groups pass (setup 61 ps, hold 7.5 ps)"
+slc-2,2026-12-21,sou_slice,place,38.5,0.0,13.0,,,4055.6,55.6,6b45f68,
+slc-2,2026-12-21,sou_slice,clock,8.2,0.0,5.8,,,4268.7,57.7,6b45f68,
+slc-2,2026-12-21,sou_slice,groute,11.7,0.0,8.8,0,,4361.1,58.5,6b45f68,
+slc-2,2026-12-21,sou_slice,route,7.3,0.0,8.6,,0,4361.6,58.5,6b45f68,
+slc-2,2026-12-21,sou_slice,final,7.3,0.0,8.6,,0,4361.6,58.5,6b45f68,"RTL of commit 332609a; buffer_ports after the scan stitch; signoff layout groups pass (setup 17.9 ps, hold 8.0 ps)"
