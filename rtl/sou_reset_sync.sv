@@ -26,7 +26,22 @@ module sou_reset_sync (
     .QN     (stage2)
   );
 
-  // test_mode hands the raw reset to the logic so that scan controls it
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  logic functional;
+
+  // test_mode hands the raw reset to the logic so that scan controls it; the
+  // bypass is built from kit cells so that synthesis adds no consensus term,
+  // which would leave the raw reset structurally on the functional path
+  INVx1_ASAP7_75t_R u_functional (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst_sync_n)
+  );
 
 endmodule

@@ -43,3 +43,8 @@ reason = "the core reset is asserted at any time and released through the partit
 scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is held for a whole test session and is 0 in functional use"
+
+[[allow]]
+what = "unread_input"
+names = ["in_data[64]", "in_data[65]", "in_data[66]", "in_data[67]", "in_data[68]", "in_data[69]", "in_data[70]", "in_data[71]"]
+reason = "ingress bits 71 to 64 are reserved and ignored"

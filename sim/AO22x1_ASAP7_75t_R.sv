@@ -1,0 +1,13 @@
+// Behavioural model of a kit cell that the RTL instantiates, for the
+// project's own simulations; sign-off uses the kit's views.
+module AO22x1_ASAP7_75t_R (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
