@@ -184,6 +184,8 @@ module sou_tb;
   int filler_conn [WAYS];
   int filler_count = 0;
   int order_percent [5] = '{50, 90, 10, 97, 70};
+  bit [23:0] advance_bases [2] = '{24'h0012FE, 24'h0012F9};
+  int edge_offsets [8] = '{-2, -1, 0, 1, 254, 255, 256, 257};
   bit [15:0] unknown_addresses [8] = '{16'h0005, 16'h000F, 16'h0017, 16'h0FFF,
                                        16'h1200, 16'h2200, 16'h3000, 16'hFFFF};
 
@@ -478,6 +480,8 @@ module sou_tb;
   end
 
   // register accesses, driven and sampled on the falling edge of reg_clk
+  // Each crossing of the handshake may take a cycle more or less of either clock, so an access
+  // is checked for its handshake, order and data, never for its number of cycles.
 
   task automatic access(input bit write, input bit [15:0] addr, input bit [31:0] wdata,
                         output bit [31:0] rdata, output bit completed);
@@ -556,6 +560,8 @@ module sou_tb;
       fail($sformatf("read of %s at 0x%04h expected 0x%08h, got 0x%08h", what, addr, expected, rdata));
   endtask
 
+  // INSTALL_CONN and INSTALL_BASE are written in accesses of their own, so they never change
+  // while an install runs, and the cycle in which the core copies them is not visible.
   task automatic install_entry(bit [15:0] conn, bit valid, bit [23:0] base_psn, int way);
     if (!staged_known || staged_conn != {valid, conn}) begin
       reg_write_word(ADDR_INSTALL_CONN, {15'b0, valid, conn});
@@ -1071,8 +1077,90 @@ module sou_tb;
       filler_conn[w] = add_connection(16'h5A5A + 16'(w * 16'h0213), w, 24'h000100);
     install_connections(filler_conn[0], WAYS, 24'h000100);
 
+    // each case in every slice, its connection rotated over the ways
+    for (int shift = 0; shift < WAYS; shift++)
+      hazard_cases(shift);
+
+    // The decision right behind a record of its own connection takes the base advance from
+    // that record's state. Each slice and slot completes the range at the base there, and the
+    // next record lands just around the new base or the new upper end of the window.
+    for (int w = 0; w < WAYS; w++) begin
+      h = hazard_conn[w];
+      c = conn_id[h];
+      foreach (advance_bases[m]) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          foreach (edge_offsets[n]) begin
+            b = advance_bases[m];
+            fresh(h, b);
+            for (int i = 0; i < SLOTS; i++) begin
+              if (i == k)
+                push(signal_record(c, b, 4, 14'h0900 + 14'(n), 1'b0));
+              else
+                push(signal_record(c, b + 24'(10 * i + 10), 2, 14'h0940 + 14'(i), 1'b0));
+            end
+            for (int i = 0; i < 4; i++)
+              push(packet_record(c, b + 24'(i)));
+            push(packet_record(c, b + 24'd4 + 24'(edge_offsets[n])));
+            push(signal_record(c, b + 24'd4, 2, 14'h0980 + 14'(n), 1'b0));
+            push(packet_record(c, b + 24'd4));
+            push(packet_record(c, b + 24'd5));
+          end
+        end
+      end
+    end
+
+    // a signal right behind a record of its connection, ending where a done or pending range
+    // starts, so that the base later runs through both
+    for (int w = 0; w < WAYS; w++) begin
+      h = hazard_conn[w];
+      c = conn_id[h];
+      for (int target = 0; target < SLOTS; target++) begin
+        for (int target_done = 0; target_done < 2; target_done++) begin
+          int retired = (target + 1 + target_done) % SLOTS;
+          if (retired == target)
+            retired = (retired + 1) % SLOTS;
+          b = 24'h002000 + 24'(target * 24'h10F);
+          fresh(h, b);
+          for (int i = 0; i < SLOTS; i++) begin
+            if (i == retired)
+              push(signal_record(c, b, 4, 14'h0A00 + 14'(i), 1'b0));
+            else if (i == target)
+              push(signal_record(c, b + 24'd8, 4, 14'h0A00 + 14'(i), 1'b0));
+            else
+              push(signal_record(c, b + 24'(30 + 10 * i), 2, 14'h0A00 + 14'(i), 1'b0));
+          end
+          if (target_done != 0)
+            for (int i = 8; i < 12; i++)
+              push(packet_record(c, b + 24'(i)));
+          else
+            push(packet_record(c, b + 24'd8));
+          for (int i = 0; i < 7; i++)
+            push(packet_record(c, b + 24'(i)));
+          if (target_done != 0)
+            push(packet_record(c, b + 24'd7));
+          push(signal_record(c, b + 24'd4, 4, 14'h0A40 + 14'(target), 1'b0));
+          if (target_done == 0)
+            for (int i = 7; i < 12; i++)
+              if (i != 8)
+                push(packet_record(c, b + 24'(i)));
+          push(packet_record(c, b + 24'd9));
+          push(signal_record(c, b + 24'd12, 2, 14'h0A80 + 14'(target), 1'b0));
+          push(packet_record(c, b + 24'd12));
+          push(packet_record(c, b + 24'd13));
+          push(packet_record(c, b + 24'd268));
+        end
+      end
+    end
+    wait_input_drained();
+  endtask
+
+  task automatic hazard_cases(int shift);
+    bit [15:0] c;
+    bit [23:0] b;
+    int h;
+
     // a signal, then its last packet 1 to 10 records later
-    h = hazard_conn[0];
+    h = hazard_conn[(0 + shift) % WAYS];
     c = conn_id[h];
     for (int kind = 2; kind <= 3; kind++) begin
       for (int d = 1; d <= 10; d++) begin
@@ -1101,7 +1189,7 @@ module sou_tb;
     end
 
     // duplicate of the completing packet, then reuse of its position
-    h = hazard_conn[1];
+    h = hazard_conn[(1 + shift) % WAYS];
     c = conn_id[h];
     for (int kind = 2; kind <= 3; kind++) begin
       for (int d = 1; d <= 10; d++) begin
@@ -1119,7 +1207,7 @@ module sou_tb;
     end
 
     // repeated signal behind the completing packet, retired or behind a gap
-    h = hazard_conn[2];
+    h = hazard_conn[(2 + shift) % WAYS];
     c = conn_id[h];
     for (int gap = 0; gap <= 1; gap++) begin
       for (int kind = 2; kind <= 3; kind++) begin
@@ -1146,7 +1234,7 @@ module sou_tb;
     end
 
     // a freed slot taken again at once
-    h = hazard_conn[3];
+    h = hazard_conn[(3 + shift) % WAYS];
     c = conn_id[h];
     for (int d = 1; d <= 10; d++) begin
       b = 24'h000000;
@@ -1164,7 +1252,7 @@ module sou_tb;
     end
 
     // the slice alone checks the window's upper end
-    h = hazard_conn[0];
+    h = hazard_conn[(0 + shift) % WAYS];
     c = conn_id[h];
     for (int d = 1; d <= 10; d++) begin
       b = 24'h001000;
@@ -1179,7 +1267,7 @@ module sou_tb;
     end
 
     // a stale duplicate never counts
-    h = hazard_conn[1];
+    h = hazard_conn[(1 + shift) % WAYS];
     c = conn_id[h];
     for (int d = 1; d <= 10; d++) begin
       b = 24'h000020;
@@ -1193,7 +1281,7 @@ module sou_tb;
     end
 
     // one decision never fills two slots
-    h = hazard_conn[2];
+    h = hazard_conn[(2 + shift) % WAYS];
     c = conn_id[h];
     for (int d = 1; d <= 10; d++) begin
       b = 24'h000000;
@@ -1214,7 +1302,7 @@ module sou_tb;
     end
 
     // slot chains: every slot of one connection done in consecutive records
-    h = hazard_conn[3];
+    h = hazard_conn[(3 + shift) % WAYS];
     c = conn_id[h];
     for (int d = 1; d <= 4; d++) begin
       b = 24'h000100;
@@ -1230,21 +1318,27 @@ module sou_tb;
       for (int i = 0; i < SLOTS; i++)
         push(packet_record(c, b + 24'(SLOTS + i)));
     end
-    wait_input_drained();
   endtask
 
   // window rules
 
   task automatic run_window();
-    bit [15:0] c;
-    bit [23:0] b;
-    int h;
-    int order [16];
-    h = add_connection(16'h2222, 0, 24'h0);
-    c = conn_id[h];
+    int window_conn [WAYS];
+    for (int w = 0; w < WAYS; w++)
+      window_conn[w] = add_connection(16'h2222 + 16'(w * 16'h0417), w, 24'h0);
     for (int w = 0; w < WAYS; w++)
       filler_conn[w] = add_connection(16'h6B6B + 16'(w * 16'h0213), w, 24'h000100);
     install_connections(filler_conn[0], WAYS, 24'h000100);
+
+    // the same cases in every slice
+    for (int w = 0; w < WAYS; w++)
+      window_cases(window_conn[w]);
+  endtask
+
+  task automatic window_cases(int h);
+    bit [15:0] c = conn_id[h];
+    bit [23:0] b;
+    int order [16];
 
     // edges of the window, with a settled base
     b = 24'hFFFF80;
