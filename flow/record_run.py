@@ -23,7 +23,7 @@ def synthesis(folder):
                    if line and not line.startswith("#"))
     macros = sum(float(fields[1]) for fields in
                  (line.split() for line in (folder / "synth.cells.rpt").read_text().splitlines())
-                 if len(fields) == 3 and fields[2].startswith("fakeregfile"))
+                 if len(fields) == 3 and fields[2].startswith(("fakeregfile", "sou_")))
     return {"wns_ps": results["worst slack"], "tns_ps": results["total negative slack"],
             "area_um2": f"{float(results['area']) - macros:.1f}"}
 

@@ -24,3 +24,18 @@ slc-2,2026-12-21,sou_slice,clock,8.2,0.0,5.8,,,4268.7,57.7,6b45f68,
 slc-2,2026-12-21,sou_slice,groute,11.7,0.0,8.8,0,,4361.1,58.5,6b45f68,
 slc-2,2026-12-21,sou_slice,route,7.3,0.0,8.6,,0,4361.6,58.5,6b45f68,
 slc-2,2026-12-21,sou_slice,final,7.3,0.0,8.6,,0,4361.6,58.5,6b45f68,"RTL of commit 332609a; buffer_ports after the scan stitch; signoff layout groups pass (setup 17.9 ps, hold 8.0 ps)"
+top-1,2026-12-21,sou_top,synth,-109.8,-1059.8,,,,,,e77c6a6,top synthesized against the routed partition views (slow corner)
+top-1,2026-12-21,sou_top,place,-329.1,-329.1,39.5,,,1089.0,78.9,e77c6a6,clk chains striped west to east: one scan link ran from the merge strip to the bridge region across the die (SI slew 891 ps)
+top-2,2026-12-21,sou_top,place,93.0,0.0,40.2,,,1081.4,78.9,e77c6a6,clk chains follow the bridge and merge regions
+top-2,2026-12-21,sou_top,clock,49.1,0.0,8.8,,,1034.6,78.8,e77c6a6,partition insertion delays balanced against the top registers by the tree builder
+top-2,2026-12-21,sou_top,groute,-891.3,-113656.6,-229.8,13373,,2063.4,80.5,e77c6a6,"overflow 874 before repair, all in the 2.16 um west channel; repair buffered 12,642 nets against crosstalk over the partitions and overflowed the channels; stopped"
+top-3,2026-12-21,sou_top,place,101.9,0.0,40.3,,,849.9,75.6,c10e1f4,"west channel 8.64 um, central channel 11.88 um, die margin 4.32 um, no crosstalk buffering over partitions"
+top-3,2026-12-21,sou_top,clock,77.6,0.0,8.9,,,879.1,75.7,c10e1f4,
+top-3,2026-12-21,sou_top,groute,74.1,0.0,9.3,1,,893.4,75.7,c10e1f4,one gcell edge over by one track where the central channel turns into the merge strip; stopped
+top-4,2026-12-21,sou_top,synth,-167.1102,-5408.8016,,,,651.1,,f0db8cb,
+top-4,2026-12-21,sou_top,floorplan,-8.2,-8.2,14.1,,,754.9,75.4,f0db8cb,
+top-4,2026-12-21,sou_top,place,97.0,0.0,41.5,,,843.6,75.5,f0db8cb,
+top-4,2026-12-21,sou_top,clock,45.6,0.0,5.9,,,879.7,75.6,f0db8cb,
+top-4,2026-12-21,sou_top,groute,55.0,0.0,8.3,0,,902.5,75.6,f0db8cb,
+top-4,2026-12-21,sou_top,route,54.9,0.0,10.4,,0,905.3,75.6,f0db8cb,
+top-4,2026-12-21,sou_top,final,54.9,0.0,10.4,,0,905.3,75.6,f0db8cb,east channel 4.32 um; routed clean and streamed with the partitions' GDS

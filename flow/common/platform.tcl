@@ -1,8 +1,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # the router's own procedures (count_route_markers, repair_on_routes,
-# limit_top_repairs), from the tool's folder
-source $::env(FLOW_TOOL_PROCS)
+# limit_top_repairs), from the tool's folder; the viewer needs none
+if {[info exists ::env(FLOW_TOOL_PROCS)]} { source $::env(FLOW_TOOL_PROCS) }
 
 # one corner, or several for the steps that repair hold
 proc read_platform {corners} {

@@ -25,7 +25,7 @@ set channel_bottom [expr {$height / 2 - $central_channel / 2}]
 set channel_top [expr {$height / 2 + $central_channel / 2}]
 set west_column [expr {$die_margin + $admission_width + $west_channel}]
 set east_column [expr {$west_column + $slice_width + $partition_gap}]
-set merge_strip [expr {$width - $die_margin - $east_column - $slice_width - $partition_gap}]
+set merge_strip [expr {$width - $die_margin - $east_column - $slice_width - $east_channel}]
 if {$merge_strip < 10.0} { error "floorplan: the merge strip east of the slices is $merge_strip um" }
 set admission_y [expr {$height / 2 - 0.6 * $admission_height}]
 
@@ -43,7 +43,7 @@ swap_scan_flops scan_en $synchronizer_pattern
 # the top's own logic beside the pins it serves
 set bridge_box [list $die_margin [expr {$admission_y + $admission_height + $partition_gap}] \
   [expr {$die_margin + $admission_width}] [expr {$height - $die_margin}]]
-set merge_box [list [expr {$east_column + $slice_width + $partition_gap}] $die_margin \
+set merge_box [list [expr {$east_column + $slice_width + $east_channel}] $die_margin \
   [expr {$width - $die_margin}] [expr {$height - $die_margin}]]
 confine bridge [dict get $regions bridge] $bridge_box
 confine merge [dict get $regions merge] $merge_box

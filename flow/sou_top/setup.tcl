@@ -13,9 +13,12 @@ set_thread_count 4
 # floorplan: plain channels between partitions, a margin for the top's rows
 # around the die, and a 2:1 outline whose height the two slice rows set; the
 # west channel between the admission column and the slices takes the record
-# bus, the base updates and the events, which overflowed a 2.16 um channel
+# bus, the base updates and the events, which overflowed a 2.16 um channel;
+# the east channel takes the slices' results where the central channel turns
+# into the merge strip
 set central_channel 11.88
 set west_channel 8.64
+set east_channel 4.32
 set partition_gap 2.16
 set die_margin 4.32
 set partition_halo 1.08
