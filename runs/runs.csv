@@ -39,3 +39,17 @@ top-4,2026-12-21,sou_top,clock,45.6,0.0,5.9,,,879.7,75.6,f0db8cb,
 top-4,2026-12-21,sou_top,groute,55.0,0.0,8.3,0,,902.5,75.6,f0db8cb,
 top-4,2026-12-21,sou_top,route,54.9,0.0,10.4,,0,905.3,75.6,f0db8cb,
 top-4,2026-12-21,sou_top,final,54.9,0.0,10.4,,0,905.3,75.6,f0db8cb,east channel 4.32 um; routed clean and streamed with the partitions' GDS
+adm-4,2026-12-21,sou_admission,synth,-16.8365,-33.6730,,,,295.2,,c98b47b,
+adm-4,2026-12-21,sou_admission,floorplan,-3453.3,-884042.1,-8.1,,,342.7,53.9,c98b47b,
+adm-4,2026-12-21,sou_admission,place,32.4,0.0,17.6,,,388.6,55.6,c98b47b,
+adm-4,2026-12-21,sou_admission,clock,53.1,0.0,5.1,,,439.4,57.4,c98b47b,
+adm-4,2026-12-21,sou_admission,groute,47.1,0.0,8.1,0,,446.9,57.7,c98b47b,
+adm-4,2026-12-21,sou_admission,route,52.1,0.0,8.4,,0,456.7,58.0,c98b47b,
+adm-4,2026-12-21,sou_admission,final,52.1,0.0,8.4,,0,456.7,58.0,c98b47b,rebuilt from synthesis on the reset synchronizer change (RTL 1ff8b39); views for the top-4 run
+slc-3,2026-12-21,sou_slice,synth,-29.3322,-110.7022,,,,3516.5,,c98b47b,
+slc-3,2026-12-21,sou_slice,floorplan,73.8,0.0,-8.1,,,3823.9,53.5,c98b47b,
+slc-3,2026-12-21,sou_slice,place,34.9,0.0,15.9,,,4027.9,55.5,c98b47b,
+slc-3,2026-12-21,sou_slice,clock,3.1,0.0,5.8,,,4213.6,57.2,c98b47b,
+slc-3,2026-12-21,sou_slice,groute,12.6,0.0,8.9,0,,4301.7,58.1,c98b47b,
+slc-3,2026-12-21,sou_slice,route,14.1,0.0,10.7,,0,4337.9,58.4,c98b47b,
+slc-3,2026-12-21,sou_slice,final,14.1,0.0,10.7,,0,4337.9,58.4,c98b47b,rebuilt from synthesis on the reset synchronizer change (RTL 1ff8b39); views for the top-4 run
