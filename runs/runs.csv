@@ -53,3 +53,12 @@ slc-3,2026-12-21,sou_slice,clock,3.1,0.0,5.8,,,4213.6,57.2,c98b47b,
 slc-3,2026-12-21,sou_slice,groute,12.6,0.0,8.9,0,,4301.7,58.1,c98b47b,
 slc-3,2026-12-21,sou_slice,route,14.1,0.0,10.7,,0,4337.9,58.4,c98b47b,
 slc-3,2026-12-21,sou_slice,final,14.1,0.0,10.7,,0,4337.9,58.4,c98b47b,rebuilt from synthesis on the reset synchronizer change (RTL 1ff8b39); views for the top-4 run
+adm-5,2026-12-21,sou_admission,final,52.1,0.0,8.4,,0,456.7,58.0,829db78,placement blockages removed before fill; lvs wells pass
+slc-4,2026-12-21,sou_slice,final,14.1,0.0,10.7,,0,4337.9,58.4,829db78,placement blockages removed before fill
+top-5,2026-12-21,sou_top,synth,-167.1102,-5408.8016,,,,651.1,,829db78,
+top-5,2026-12-21,sou_top,floorplan,-8.2,-8.2,14.1,,,754.9,75.4,829db78,
+top-5,2026-12-21,sou_top,place,97.0,0.0,41.5,,,843.6,75.5,829db78,
+top-5,2026-12-21,sou_top,clock,45.6,0.0,5.9,,,879.7,75.6,829db78,
+top-5,2026-12-21,sou_top,groute,55.0,0.0,8.3,0,,902.5,75.6,829db78,
+top-5,2026-12-21,sou_top,route,54.9,0.0,10.4,,0,905.3,75.6,829db78,
+top-5,2026-12-21,sou_top,final,54.9,0.0,10.4,,0,905.3,75.6,829db78,rebuilt on the refilled partitions' views; same figures as top-4

@@ -5,8 +5,11 @@ set_thread_count 8
 load_stage route
 time_after_tree
 
-# every gap of every row filled; decap cells are left out, since they can
-# break spacing to the wires already there
+# every gap of every row filled; the partial blockages that kept room for
+# hold buffers go first, since fill skips them and their rows would keep
+# n-wells that reach no tap; decap cells are left out, since they can break
+# spacing to the wires already there
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 connect_supplies
 check_placement
