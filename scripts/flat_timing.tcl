@@ -1,0 +1,293 @@
+set corner $::env(FLAT_CORNER)
+set top $::env(FLAT_TOP)
+set partitions $::env(FLAT_PARTITIONS)
+set modes $::env(FLAT_MODES)
+set build $::env(FLAT_BUILD)
+set signoff_runs $::env(FLAT_SIGNOFF)
+set constraints $::env(FLAT_CONSTRAINTS)
+set out $::env(FLAT_OUT)/$corner
+set allowed [expr {[info exists ::env(FLAT_ALLOWED_MESSAGES)] ? $::env(FLAT_ALLOWED_MESSAGES) : {}}]
+file mkdir $out
+
+set problems {}
+set sources {}
+set rows {}
+set unloaded {}
+set unread {}
+
+# every warning or error of a read step stops the run, except the codes
+# that the tool's make include allows
+proc read_step {label script} {
+  global allowed problems
+  with_output_to_variable text { set status [catch { uplevel #0 $script } result] }
+  puts -nonewline $text
+  if {$status} {
+    lappend problems "$label: $result"
+    return
+  }
+  foreach line [split $text \n] {
+    if {![regexp -nocase {warning|error} $line]} continue
+    set excused 0
+    foreach code $allowed { if {[string first $code $line] >= 0} { set excused 1 } }
+    if {!$excused} { lappend problems "$label: [string trim $line]" }
+  }
+}
+
+proc require_file {path} {
+  global problems
+  if {![file readable $path]} { lappend problems "missing $path" }
+  return $path
+}
+
+# a sign-off run's own export and extraction serve where that run was made on
+# the very layout that the flow left; otherwise the flow's netlist and SPEF
+proc level_sources {level} {
+  global build signoff_runs corner
+  set layout $build/$level/final.def
+  if {[file readable $layout]} {
+    set digest [lindex [exec sha256sum $layout] 0]
+    set runs [concat [glob -nocomplain -type d $signoff_runs/$level] \
+      [lsort [glob -nocomplain -type d $signoff_runs/$level-*]]]
+    foreach run $runs {
+      if {![file readable $run/report.json]} continue
+      set handle [open $run/report.json]
+      set report [read $handle]
+      close $handle
+      set pattern "\"\[^\"\]*$level/final.def\": \"$digest\""
+      if {[regexp $pattern $report] && [file readable $run/parasitics/$corner.spef] && [file readable $run/layout/final.v]} {
+        return [list $run/layout/final.v $run/parasitics/$corner.spef "sign-off extraction of $run"]
+      }
+    }
+  }
+  return [list $build/$level/final.v $build/$level/final.spef "flow extraction"]
+}
+
+proc owner {pin} {
+  global instances
+  if {[$pin is_top_level_port]} { return port }
+  set head [lindex [split [get_full_name $pin] /] 0]
+  if {$head in $instances} { return $head }
+  return top
+}
+
+proc path_class {start end} {
+  if {"port" in [list $start $end]} { return "at top ports" }
+  if {$start eq $end && $start ne "top"} { return "inside a partition" }
+  if {$start eq "top" && $end eq "top"} { return "top logic" }
+  return "across partitions"
+}
+
+# loads of a pin's net, across the hierarchy
+proc load_count {pin} {
+  set loads 0
+  set others [$pin connected_pin_iterator]
+  while {[$others has_next]} {
+    set other [$others next]
+    if {$other ne $pin && [$other is_load]} { incr loads }
+  }
+  $others finish
+  return $loads
+}
+
+# a pin by its full name, the top's ports included
+proc named_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [[sta::top_instance] find_pin $name] }
+  return $pin
+}
+
+proc unread_input {name} {
+  set port [get_ports -quiet $name]
+  if {$port eq "" || [get_property $port direction] ne "input"} { return 0 }
+  expr {[load_count [named_pin $name]] == 0}
+}
+
+if {[catch {
+
+# cell libraries of the corner, every threshold voltage
+set library $::env(FLAT_LIBRARY)
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib] {
+    lappend libraries [require_file $library/asap7sc7p5t_$name]
+  }
+}
+# the register file has a typical view only, derated in the constraints
+lappend libraries [require_file $library/fakeregfile_128x64.lib]
+foreach file $libraries { read_step "liberty" [list read_liberty $file] }
+
+# netlists of the top and of every partition
+set instances {}
+dict for {level copies} $partitions { lappend instances {*}$copies }
+foreach level [concat [dict keys $partitions] $top] {
+  lassign [level_sources $level] netlist spef origin
+  dict set sources $level [list [require_file $netlist] [require_file $spef] $origin]
+}
+if {[llength $problems]} { error "inputs missing" }
+dict for {level files} $sources { read_step "netlist $level" [list read_verilog [lindex $files 0]] }
+read_step "link" [list link_design $top]
+if {[llength $problems]} { error "the design did not link" }
+
+# a cell without a timing view is only allowed where nothing connects to it
+foreach instance [get_cells -hierarchical *] {
+  if {![$instance is_leaf] || [$instance liberty_cell] ne "NULL"} continue
+  foreach pin [get_pins -quiet -of_objects $instance] {
+    if {[$pin net] ne "NULL"} {
+      lappend problems "[get_full_name $instance] has no timing view but connected pins"
+      break
+    }
+  }
+}
+
+# one scene for each mode at this corner
+foreach mode $modes {
+  set_mode $mode
+  define_scene ${mode}_$corner -mode $mode -liberty $libraries
+}
+
+# parasitics: each partition copy by its hierarchical path, then the top
+dict for {level copies} $partitions {
+  foreach copy $copies { read_step "parasitics $copy" [list read_spef -path $copy [lindex [dict get $sources $level] 1]] }
+}
+read_step "parasitics $top" [list read_spef [lindex [dict get $sources $top] 1]]
+
+# parasitics read before the scenes exist reach only the first one, so every
+# scene is checked for wire capacitance at each level
+foreach scene [sta::scenes] {
+  foreach level [concat $instances [list ""]] {
+    set pattern [expr {$level eq "" ? "*" : "$level/*"}]
+    set wire 0.0
+    foreach net [lrange [get_nets -quiet $pattern] 0 199] {
+      set wire [expr {$wire + [$net wire_capacitance $scene max]}]
+    }
+    if {$wire <= 0} { lappend problems "[$scene name]: no wire capacitance on the nets of [expr {$level eq {} ? $top : $level}]" }
+  }
+}
+
+# constraints after the tree: port delays count from the mean arrival at the
+# registers of every level
+set ::clock_tree_built 1
+foreach mode $modes {
+  read_step "constraints $mode" [list read_sdc -mode $mode [require_file $constraints/$top.$mode.sdc]]
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
+# unannotated drivers, except those of nets that nothing reads
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+foreach line [split $text \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  if {[load_count [named_pin $name]]} {
+    lappend problems "no parasitics on the net of $name"
+  } else {
+    lappend unloaded $name
+  }
+}
+
+# constraint gaps in each mode; a top input that drives nothing is no endpoint
+foreach mode $modes {
+  set_mode $mode
+  with_output_to_variable text { check_setup -verbose }
+  set heading ""
+  foreach line [split $text \n] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^\s+(\S+)} $line -> name]} {
+      if {[unread_input $name]} {
+        if {$name ni $unread} { lappend unread $name }
+      } else {
+        lappend problems "$mode: $heading $name"
+      }
+    } else {
+      set heading [string trim $line]
+    }
+  }
+}
+
+# worst path of each endpoint, by mode and check
+foreach mode $modes {
+  set scene ${mode}_$corner
+  foreach {check delay} {setup max hold min} {
+    set report $out/$mode.$check.rpt
+    close [open $report w]
+    set ends [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1000000 \
+      -endpoint_path_count 1 -sort_by_slack]
+    set worst {}
+    set total 0.0
+    set failing 0
+    set endpoints 0
+    set seen {}
+    foreach end $ends {
+      if {[$end is_unconstrained]} continue
+      set finish [[$end vertex] pin]
+      if {[dict exists $seen $finish]} continue
+      dict set seen $finish 1
+      incr endpoints
+      set slack [sta::time_sta_ui [$end slack]]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+      set start [$end startpoint]
+      set class [path_class [owner $start] [owner $finish]]
+      if {![dict exists $worst $class]} {
+        dict set worst $class [list $slack [get_full_name $start] [get_full_name $finish]]
+        report_checks -scenes $scene -path_delay $delay -from $start -to $finish \
+          -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $report
+      }
+    }
+    if {!$endpoints} { lappend problems "$mode $check: no timed endpoint" }
+    lappend rows [list $mode $check $endpoints $failing $total $worst]
+  }
+}
+
+} error]} {
+  lappend problems "stopped: $error"
+}
+
+# summary of this corner
+set handle [open $out/summary.txt w]
+puts $handle "corner $corner"
+dict for {level files} $sources {
+  lassign $files netlist spef origin
+  puts $handle [format "  %-14s %s, %s (%s)" $level $netlist $spef $origin]
+}
+set classes {"inside a partition" "across partitions" "at top ports" "top logic"}
+set negative 0
+puts $handle [format "  %-6s %-6s %9s %7s %10s  %-19s %9s  %s" mode check endpoints failing "tns (ps)" class "slack" "startpoint -> endpoint"]
+foreach row $rows {
+  lassign $row mode check endpoints failing total worst
+  if {$failing} { set negative 1 }
+  set first 1
+  foreach class $classes {
+    if {![dict exists $worst $class]} continue
+    lassign [dict get $worst $class] slack start finish
+    if {$first} {
+      puts $handle [format "  %-6s %-6s %9d %7d %10.1f  %-19s %9.1f  %s -> %s" $mode $check $endpoints $failing $total $class $slack $start $finish]
+    } else {
+      puts $handle [format "  %-6s %-6s %9s %7s %10s  %-19s %9.1f  %s -> %s" "" "" "" "" "" $class $slack $start $finish]
+    }
+    set first 0
+  }
+}
+if {[llength $unloaded]} {
+  puts $handle "  [llength $unloaded] drivers of nets without a load have no parasitics and are not counted: [join [lrange $unloaded 0 9] {, }]"
+}
+if {[llength $unread]} {
+  puts $handle "  [llength $unread] top inputs drive nothing and are not counted as endpoints: [join [lrange $unread 0 9] {, }]"
+}
+foreach problem [lrange $problems 0 49] { puts $handle "  problem: $problem" }
+if {[llength $problems] > 50} { puts $handle "  problem: [expr {[llength $problems] - 50}] more in the log" }
+if {[llength $problems]} {
+  set verdict "FAIL: [llength $problems] input or constraint problems"
+} elseif {$negative} {
+  set verdict "FAIL: negative slack"
+} else {
+  set verdict PASS
+}
+puts $handle "  flat timing $corner $verdict"
+close $handle
+
+foreach problem $problems { puts "problem: $problem" }
+puts "flat timing $corner $verdict"
+exit [expr {$verdict ne "PASS"}]
