@@ -15,22 +15,20 @@ set rows {}
 set unloaded {}
 set unread {}
 
-# every warning or error of a read step stops the run, except the codes
-# that the tool's make include allows
+# every warning of a read step fails the run, except the codes that the
+# tool's make include allows, and an error stops it
 proc read_step {label script} {
   global allowed problems
   with_output_to_variable text { set status [catch { uplevel #0 $script } result] }
   puts -nonewline $text
-  if {$status} {
-    lappend problems "$label: $result"
-    return
-  }
+  if {$status} { error "$label: $result" }
   foreach line [split $text \n] {
     if {![regexp -nocase {warning|error} $line]} continue
     set excused 0
     foreach code $allowed { if {[string first $code $line] >= 0} { set excused 1 } }
     if {!$excused} { lappend problems "$label: [string trim $line]" }
   }
+  return $result
 }
 
 proc require_file {path} {
@@ -126,8 +124,7 @@ foreach level [concat [dict keys $partitions] $top] {
 }
 if {[llength $problems]} { error "inputs missing" }
 dict for {level files} $sources { read_step "netlist $level" [list read_verilog [lindex $files 0]] }
-read_step "link" [list link_design $top]
-if {[llength $problems]} { error "the design did not link" }
+if {![read_step "link" [list link_design $top]]} { error "$top did not link" }
 
 # a cell without a timing view is only allowed where nothing connects to it
 foreach instance [get_cells -hierarchical *] {
