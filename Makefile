@@ -99,3 +99,4 @@ doc/images/%.png: build/%/final.def flow/common/picture.tcl
 	  || { tail -30 build/$*/picture.log; exit 1; }
 	convert build/$*/final.png -colors 64 PNG8:$@
 include ci.mk
+include signoff.mk

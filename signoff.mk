@@ -1,0 +1,73 @@
+include tools/flat.mk
+
+# flat timing of the top with every partition copy, one session a corner
+
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift
+FLAT_TOP ?= sou_top
+FLAT_PARTITIONS ?= sou_slice {u_slice0 u_slice1 u_slice2 u_slice3} sou_admission {u_admission}
+FLAT_BUILD ?= build
+FLAT_SIGNOFF ?= $(FLAT_BUILD)/signoff
+FLAT_CONSTRAINTS ?= constraints
+FLAT_OUT ?= $(FLAT_BUILD)/flat
+FLAT_LIBRARY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_ENV = FLAT_TOP='$(FLAT_TOP)' FLAT_PARTITIONS='$(FLAT_PARTITIONS)' FLAT_MODES='$(FLAT_MODES)' \
+  FLAT_BUILD='$(FLAT_BUILD)' FLAT_SIGNOFF='$(FLAT_SIGNOFF)' FLAT_CONSTRAINTS='$(FLAT_CONSTRAINTS)' \
+  FLAT_OUT='$(FLAT_OUT)' FLAT_LIBRARY='$(FLAT_LIBRARY)' FLAT_ALLOWED_MESSAGES='$(FLAT_ALLOWED_MESSAGES)'
+
+# the corners run side by side; a corner that ends without its summary fails
+.PHONY: flat-timing
+flat-timing: scripts/flat_timing.tcl
+	@rm -rf $(FLAT_OUT)
+	@mkdir -p $(FLAT_OUT)
+	@status=0; pids=""; \
+	for corner in $(FLAT_CORNERS); do \
+	  FLAT_CORNER=$$corner $(FLAT_ENV) $(FLAT_TIMING) scripts/flat_timing.tcl > $(FLAT_OUT)/$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(FLAT_CORNERS); do \
+	  if [ -f $(FLAT_OUT)/$$corner/summary.txt ]; then cat $(FLAT_OUT)/$$corner/summary.txt; \
+	  else echo "corner $$corner"; echo "  flat timing $$corner FAIL: no summary, see $(FLAT_OUT)/$$corner.log"; status=1; fi; \
+	done > $(FLAT_OUT)/summary.txt; \
+	cat $(FLAT_OUT)/summary.txt; \
+	exit $$status
+
+# sign-off of the whole design: every level rebuilt to GDS as far as its
+# inputs changed, the sign-off command on each level in turn, then the
+# project's own checks; every step runs and is reported, and the target fails
+# when any step failed or any level's verdict is short of SIGNOFF PASS
+
+SIGNOFF_RESULTS := build/signoff/steps
+SIGNOFF_STEP = python3 scripts/ci_steps.py run --results $(SIGNOFF_RESULTS)
+SIGNOFF_STEPS := $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) flat-timing \
+  scan-shift-sou_slice scan-shift-sou_admission xcheck targets
+
+# a level passes on SIGNOFF PASS alone: OPEN and PARTIAL also end with exit 0
+signoff_level = signoff run signoff/$(1).toml --out build/signoff/$(1); \
+  grep -q "\"verdict\": \"PASS\"" build/signoff/$(1)/report.json
+
+.PHONY: signoff
+signoff:
+	@rm -rf $(SIGNOFF_RESULTS)
+	@mkdir -p $(SIGNOFF_RESULTS)
+	+@$(SIGNOFF_STEP) --name layout-sou_slice -- $(MAKE) --no-print-directory final-sou_slice views-sou_slice
+	+@$(SIGNOFF_STEP) --name layout-sou_admission -- $(MAKE) --no-print-directory final-sou_admission views-sou_admission
+	+@$(SIGNOFF_STEP) --name layout-sou_top --after layout-sou_slice --after layout-sou_admission \
+	  -- $(MAKE) --no-print-directory final-sou_top
+	@$(SIGNOFF_STEP) --name signoff-sou_slice --after layout-sou_slice -- bash -c '$(call signoff_level,sou_slice)'
+	@$(SIGNOFF_STEP) --name signoff-sou_admission --after layout-sou_admission -- bash -c '$(call signoff_level,sou_admission)'
+	@$(SIGNOFF_STEP) --name signoff-sou_top --after layout-sou_top -- bash -c '$(call signoff_level,sou_top)'
+	+@$(SIGNOFF_STEP) --name flat-timing --after layout-sou_top -- $(MAKE) --no-print-directory flat-timing
+	+@$(SIGNOFF_STEP) --name scan-shift-sou_slice --after layout-sou_slice -- $(MAKE) --no-print-directory scan-shift-sou_slice
+	+@$(SIGNOFF_STEP) --name scan-shift-sou_admission --after layout-sou_admission \
+	  -- $(MAKE) --no-print-directory scan-shift-sou_admission
+	+@$(SIGNOFF_STEP) --name xcheck -- $(MAKE) --no-print-directory xcheck
+	+@$(SIGNOFF_STEP) --name targets --after layout-sou_top -- $(MAKE) --no-print-directory targets
+	@echo
+	@for level in $(LEVELS); do \
+	  verdict=$$(grep -o '"verdict": "[A-Z]*"' build/signoff/$$level/report.json 2>/dev/null | cut -d'"' -f4); \
+	  echo "$$level: SIGNOFF $${verdict:-not run}"; \
+	done
+	@grep -h 'flat timing' $(FLAT_OUT)/summary.txt 2>/dev/null || echo "flat timing: not run"
+	@python3 scripts/ci_steps.py summary --results $(SIGNOFF_RESULTS) $(SIGNOFF_STEPS)
