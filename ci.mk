@@ -65,6 +65,12 @@ ci-steps: $(addprefix $(CI_RESULTS)/,$(addsuffix .result,$(CI_STEPS)))
 $(CI_RESULTS)/function-%.result:
 	@$(CI_STEP) --name function-$* -- signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/ci-$*-function
 
+# the top holds every module, so its bench also answers for coverage and for
+# the mutants drawn over the whole RTL
+$(CI_RESULTS)/function-sou_top.result:
+	@$(CI_STEP) --name function-sou_top -- signoff run signoff/sou_top.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-sou_top-function
+
 # the flow through placement: the slice is the main partition; the top is
 # synthesized against the partitions' views, which the flow takes from their
 # routed layouts, and placed for its channels and its early check
