@@ -186,18 +186,21 @@ foreach line [split $text \n] {
 foreach mode $modes {
   set_mode $mode
   with_output_to_variable text { check_setup -verbose }
+  set gaps {}
   set heading ""
   foreach line [split $text \n] {
     if {[string trim $line] eq ""} continue
-    if {[regexp {^\s+(\S+)} $line -> name]} {
-      if {[unread_input $name]} {
-        if {$name ni $unread} { lappend unread $name }
-      } else {
-        lappend problems "$mode: $heading $name"
-      }
-    } else {
+    if {![regexp {^\s+(\S+)} $line -> name]} {
       set heading [string trim $line]
+      dict set gaps $heading {}
+    } elseif {[unread_input $name]} {
+      if {$name ni $unread} { lappend unread $name }
+    } else {
+      dict lappend gaps $heading $name
     }
+  }
+  dict for {heading names} $gaps {
+    if {[llength $names]} { lappend problems "$mode: $heading [llength $names] counted, first [lindex $names 0]" }
   }
 }
 
