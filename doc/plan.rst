@@ -1,0 +1,603 @@
+Tywyn-SOU plan
+==============
+
+Tywyn-SOU is the signal-ordering unit of the receive transport of an 800G HPC
+NIC. It decides when a put-with-signal may be reported to the host. Packets
+arrive out of order under selective retransmission, so the unit keeps a
+256-packet delivered bitmap for each of 512 active connections and releases a
+signal as soon as every packet of the signal's own range has arrived, not when
+the cumulative acknowledgment passes it. One record (a delivered packet or a
+signal) enters in every cycle at 1.0 GHz and is never stalled while the
+completion bus is ready, which is 800 Gb/s at the 100-byte minimum wire
+packet. The NIC carries two units, one per port.
+
+The unit is built in ASAP7 from one admission partition, four copies of one
+slice partition and the top's own logic, about 125,000 cells and 28 register
+file macros in all. Records flow from west to east. The admission looks each
+record's connection up, checks its PSN against the connection's base and
+sends it to the slice that holds the connection. The slice keeps the bitmap
+and the pending signals and decides every record against the newest state of
+its connection. The top merges the slices' completions and progress words
+onto the east edge and holds the register port.
+
+The ports, records, window rules and registers are specified in the
+interface description. This document gives the structure, the pipeline, the
+floorplan, the clocks and the budgets, and derives the sizes that follow from
+them.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+   * - ``sou_top``
+     - one
+     - reset synchronizers of both domains, register bridge, core register
+       block with the counters, completion merge and FIFO, credit return
+   * - ``sou_admission``
+     - ``u_admission``
+     - ingress register, connection map (two macros), base table (two
+       macros), lower window check, record bus, credits, commands
+   * - ``sou_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - four bitmap macros, two slot macros, state forwarding, base history,
+       decision, progress
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core clock ``clk``
+     - 1.0 GHz
+   * - register clock ``reg_clk``
+     - 125 MHz, asynchronous to ``clk``
+   * - resets
+     - ``rst_n`` (core domain), ``reg_rst_n`` (register domain), both active
+       low
+   * - modes
+     - ``func`` and ``shift`` (scan shift, both clocks at 100 MHz)
+   * - ``SLOTS``
+     - pending-signal slots per connection, built at 4, accepted 2 to 8
+   * - ``BASE_HISTORY``
+     - depth of the slice's base history table, 8
+   * - connections
+     - 512, 128 per slice
+
+Every partition port keeps its name in the RTL, the LEF and the
+constraints. SRAMs, clock gates and synchronizers are used only through their
+wrappers (``sou_sram_128x64``, ``sou_clock_gate``, ``sou_reset_sync`` and
+``sou_sync_bit``).
+
+Pipeline
+--------
+
+A record that is on ``in_data`` with ``in_valid`` and ``in_ready`` high in
+cycle 0 passes the stages below. A register named Rn holds its record in
+cycle n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - level
+     - work
+   * - 1
+     - admission
+     - ingress register (R1), set fold, read of the map and base macros at
+       the end of the cycle
+   * - 2
+     - admission
+     - four tag compares, way and base select
+   * - 3
+     - admission
+     - offset from the base, lower window check, credit return of a drop
+   * - 4
+     - admission
+     - record bus port register (R4), crossing to the slices
+   * - 5
+     - slice
+     - input register (R5), read of the bitmap and slot macros at the end of
+       the cycle
+   * - 6
+     - slice
+     - macro data in R6
+   * - 7
+     - slice
+     - state capture (R7) from Q, Q1 or the macro data
+   * - 8
+     - slice
+     - R8, state replaced by Q, precompute of masks, ends and offsets
+   * - 9
+     - slice
+     - R9, decision
+   * - 10
+     - slice
+     - decision register Q, macro write-back at the end of the cycle
+   * - 11
+     - slice
+     - port registers of completion, base update, retirement and events,
+       choice of the oldest pending slot
+   * - 12
+     - slice, top
+     - merge register of the completions, popcount and port register of the
+       progress word
+   * - 13
+     - top
+     - ``cpl_valid`` and ``cpl_data`` (FIFO bypassed when empty), progress
+       merge register
+   * - 14
+     - top
+     - ``prg_valid`` and ``prg_data``
+
+The latency from ingress to ``cpl_valid`` is 13 cycles without contention,
+against the specification's bound of 15. The two spare cycles are held for
+repeater registers in the crossings, and neither is used in the current
+floorplan. A completion waits in the FIFO only while ``cpl_ready`` is low.
+
+Admission
+---------
+
+The map is 128 sets of four ways, and way ``w`` of set ``s`` is local
+connection ``s`` of ``u_slice<w>``. The set is the fold
+``set[6:0] = conn[6:0] ^ conn[13:7] ^ {5'b0, conn[15:14]}``. The map macros
+hold the way words ``{valid, 15'b0, conn[15:0]}`` (ways 0 and 1 in the first
+macro, 2 and 3 in the second) and the base macros the words
+``{8'b0, base[23:0]}`` in the same layout, so one read of the four macros at
+the set address gives all four tags and bases. A connection installed in two
+ways of one set resolves to the lower way.
+
+The admission drops a record whose connection is not mapped, and a packet or
+signal whose PSN lies below the base that it read. It makes no upper window
+check, because its base can be up to twelve records old. Every other record
+goes on the broadcast record bus with the base that was read and one valid
+per slice.
+
+Base updates come back from the slices at most one per cycle, because every
+decision completes at most one range and all slices have the same latency.
+An update is captured in the admission's input register and written to the
+base macro from a write register one cycle later. The admission also holds
+the credits, runs the commands of the register block (install, map read and
+base read) and clears its four macros in 128 cycles after the core reset.
+
+Slice
+-----
+
+Four bitmap macros hold one 64-bit quarter each of every connection's window
+(macro ``q`` holds bits ``64q+63`` to ``64q``) and ``SLOTS``/2 slot macros,
+rounded up, hold the slot words, two to a macro word. All six are
+``fakeregfile_128x64`` two-port macros with a bit mask behind
+``sou_sram_128x64``, addressed by the local index, with both ports on
+``clk``. A read and a write of one word at the same edge return the old word.
+The slice keeps no base in its macros. The base of a record comes from the
+admission or from the slice's own recent decisions.
+
+The same connection can come in every cycle. A record's macro read at the end
+of cycle 5 misses the write-backs of the five decisions just ahead of it, and
+its carried base misses the base updates of the twelve records just ahead. The
+slice closes both gaps by taking the whole state (bitmap, slot words and base)
+of the newest older decision of the same local index, as the table gives for
+a record Y that follows an older record X of the same local index by ``k``
+records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance ``k``
+     - where Y takes X's result
+   * - 1
+     - the decision reads Q (X's result) instead of R9, and corrects the
+       offsets precomputed against R9's base by X's advance ``A``
+   * - 2
+     - R9 takes Q's state at its capture
+   * - 3
+     - R8 takes Q's state at its capture
+   * - 4
+     - R7 takes Q's state
+   * - 5
+     - R7 takes Q1, since X's write-back lands at the edge of Y's read
+   * - 6 and more
+     - the macro read
+   * - 5 to 12, base only
+     - the newest matching entry of the base history table
+   * - 13 and more, base only
+     - the base carried from the admission
+
+Stage 8 precomputes from the captured state each slot's range and end, the
+record's own position and, for a signal, its own range, the offset
+``d = psn - base`` and the end offset ``e = d + lenm1``. With the state taken
+from Q the decision uses ``d - A`` and ``e - A``, so a record is stale when
+``d`` is negative or below ``A`` and outside when ``d - A`` reaches 256, and
+no 24-bit subtraction lies inside the decision loop. A slot is full when its
+range has no position that is neither set nor the packet's own. Popcounts feed
+only the progress word, which is formed in stages 11 and 12 off the loop.
+
+The base history table has ``BASE_HISTORY`` entries of valid, local index and
+base. Each decision that changes the base pushes an entry, and the table
+shifts every cycle, so entry ``i`` holds the decision whose Q was valid
+``i + 1`` cycles before the R7 capture. A clear record from an install writes
+zero to the bitmap and slots, takes the installed base and enters the table
+like any other decision.
+
+The wide state registers of stages 7 to 9 are clock gated by stage valid.
+Port registers are never gated.
+
+Top
+---
+
+The slices' completion ports are merged into one register in cycle 12. The
+merge is a one-hot select, because all slices have the same latency and the
+admission sends at most one record per cycle. A 24-entry FIFO absorbs
+``cpl_ready`` going low and is bypassed when empty. Progress words go through
+their own merge register and are never stalled.
+
+The credit return counts, in each cycle, the records that left the slices
+without a completion word (``retire``) and the completions popped from the
+FIFO. The count is registered, passes one repeater register and enters the
+admission's input register.
+
+The register bridge sits at the north-west corner above the admission. The
+request fields are held in ``reg_clk`` registers and cross as qualified data.
+The request level crosses to ``clk`` through a two-flop synchronizer, and the
+core's done level and ready flag cross back the same way. The core register
+block holds the counters, the install staging registers and the command
+handshake to the admission.
+
+Sizes and margins
+-----------------
+
+Latency
+  Thirteen registers lie between ``in_data`` and ``cpl_valid``: four in the
+  admission, seven in the slice (R5 to R11), the merge register and the FIFO's
+  output register. The bound of 15 leaves two cycles.
+
+Credits and FIFO depth
+  A record that completes a range holds its credit from its acceptance in
+  cycle 0 until its completion is popped at the end of cycle 13 at the
+  earliest. The returned count is then in the top's register in cycle 14, in
+  the repeater in cycle 15 and in the admission's input register in cycle 16,
+  and the credit is in ``in_ready`` in cycle 17. A credit therefore serves one
+  record in 17 cycles, and 17 credits keep one record per cycle. Two repeater
+  registers added in the crossings would move the completion to the bound of
+  15 cycles and need 19. The unit has 24 credits, which leaves 5 spare at the
+  bound. Every entry of the FIFO holds a credit, so a FIFO of 24 entries never
+  overflows, whatever ``cpl_ready`` does.
+
+Base history depth
+  X's decision is in Q in X's cycle 10. Its update is in the slice's port
+  register in cycle 11, in the admission's input register in cycle 12 and in
+  the write register in cycle 13, and the base macro takes it at the edge
+  that ends cycle 13. A record Y reads the base macro at the edge that ends
+  its cycle 1 and sees the old word when the two edges coincide, so Y misses
+  X's update for ``k`` up to 12. Q and Q1 cover ``k`` = 4 and 5 at the R7
+  capture, and entries 0 to 7 of the history cover ``k`` = 5 to 12. The depth
+  is 8, with no spare. With the base written straight from the input
+  register, 7 would be enough. The pipeline model confirms both figures.
+
+Macros
+  Each slice has four bitmap macros and ``SLOTS``/2 slot macros, and the
+  admission four, so ``SLOTS`` = 4 gives 4 x 6 + 4 = 28 macros. ``SLOTS`` = 6
+  or 8 gives 32. The record of the first synthesis in ``runs/`` shows
+  ``SLOTS`` = 8 at 49,210 cells a slice, and ``SLOTS`` stays at 4.
+
+Utilization
+  Each partition starts at 53% of its core, macros counted. The first
+  synthesis gave 5,178 um2 of cells and macros for a slice and 1,396 um2 for
+  the admission. With macro halos and pin access the cores were set to
+  10,418 um2 and 2,768 um2. The plan's estimates of 24,000 cells for a slice,
+  19,000 for the admission and 10,000 for the top's logic were replaced by
+  27,367, 1,768 and 3,799 synthesized cells, and nothing was added to reach
+  the estimates.
+
+Channel tracks
+  ASAP7 gives 64.2 horizontal tracks per um on M2, M4 and M6 (pitches 36, 48
+  and 64 nm) and as many vertical ones on M3, M5 and M7. The busiest section
+  of the central channel, between the two slice columns, carries the record
+  bus (100 nets), the results of the two west slices going east (61 each),
+  the base updates, events and ready of the two east slices going west (38
+  each) and the credit return (2), 300 nets in all. The central channel of
+  11.88 um has 763 tracks, so the demand is 39% of them. The west channel
+  between the admission and the slices carries the record bus, all four
+  slices' updates, events and ready (152), the admission's events (3), the
+  commands between the core register block and the admission (53 out, 33
+  back), ``slices_ready`` and the credit return, 344 nets. At 8.64 um it has
+  555 vertical tracks, 62% used. The east channel of 4.32 um takes the four
+  slices' results (244) where they turn into the merge strip. Every channel
+  stays within the specification's 12 um.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, long from west to east. The admission sits in a
+west column level with the central channel, with the ingress pins on its west
+edge in bit order (bit 0 southmost). The four slices sit in two rows that face
+the central channel, the north row (``u_slice0``, ``u_slice1``) in R0 and the
+south row (``u_slice2``, ``u_slice3``) mirrored about the x axis, so that one
+abstract and one constraint set serve all four. The merge strip and the FIFO
+lie east of the slices beside the completion and progress pins. The register
+bridge and the core register block lie above the admission, under the
+register port pins on the north edge. Clocks, resets and scan ports are on
+the south edge.
+
+::
+
+   north: register port above the bridge
+   +-----------+---+-----------------+--+-----------------+--+-------+
+   | bridge    |   | u_slice0   R0   |  | u_slice1   R0   |  |       |
+   | registers |   | ports south     |  | ports south     |  | merge |
+   +-----------+   +-----------------+--+-----------------+  | FIFO  |
+   |           | w |   central channel: records east, results east,  |
+   | u_admis-  |   |   updates and events west                 | east |
+   | sion  R0  |   +-----------------+--+-----------------+  | pins  |
+   |           |   | u_slice2   MX   |  | u_slice3   MX   |  |       |
+   +-----------+---+-----------------+--+-----------------+--+-------+
+   west: ingress                  south: clocks, resets, scan
+
+M7 is vertical and is the top's only layer over the partitions, so every
+east-west wire of the top runs in the central channel on M2 to M6. Macros
+keep N or FN orientation because their pins lie on one long edge on M4. In a
+slice they sit along the edge away from the ports with the pins facing the
+datapath, and in the admission along its south edge.
+
+The first floorplan assumed about 300 um by 150 um. Sized from the first
+synthesis, with a central channel of 11.88 um, a west channel of 8.64 um, an
+east channel of 4.32 um, 2.16 um between the slice columns and a die margin
+of 4.32 um, the die is 367 um by 184 um. The records in ``runs/`` give the
+later changes.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` reaches every partition's clock pin from one top-level tree that
+balances each partition's insertion delay against the top's own registers.
+Port budgets count from the mean clock arrival at a partition's registers.
+``reg_clk`` reaches only the register-side half of the bridge. Every path
+between the two clocks is a two-flop synchronizer or data qualified by a
+synchronized level, and is bounded by ``set_max_delay -ignore_clock_latency``
+with its hold check cut, never by clock groups.
+
+Every partition receives the raw ``rst_n`` and ``test_mode`` and has its own
+``sou_reset_sync``, two flops with asynchronous reset that assert at once and
+release on the second clock edge. The top has one synchronizer for each
+domain. ``test_mode`` bypasses the synchronizers. Functional registers take a
+synchronous reset from the synchronizer's output, since the kit's scan flop
+has no asynchronous reset. ``in_ready`` and ``reg_ack`` are gated by their own
+domain's synchronized reset, so neither accepts a transfer from the moment its
+reset is asserted.
+
+In ``func`` both ``scan_en`` and ``test_mode`` are 0 by case analysis. In
+``shift`` both are 1 and both clocks run at 10 ns.
+
+Scan
+----
+
+Every flop outside the synchronizers is a scan flop. Chains stay inside one
+partition and one clock domain with at most 1,000 flops each, and each chain
+has its own ``scan_in`` and ``scan_out`` bit on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan bits
+     - chains
+   * - ``[8s+7:8s]``
+     - eight chains of ``u_slice<s>``
+   * - ``[33:32]``
+     - two chains of the admission
+   * - ``[35:34]``
+     - two chains of the top's ``clk`` flops, one for the bridge region and
+       one for the merge region
+   * - ``[36]``
+     - the top's ``reg_clk`` flops
+
+The chains are stitched after placement by location, and the RTL ties the
+scan outputs low.
+
+Crossing budget
+---------------
+
+Every partition port is driven straight from a register and read straight
+into a register, and port registers are not clock gated. A crossing between
+partitions therefore has one cycle, shared as below at SS. The same
+constraints serve all four slice placements, so the budget is set for the
+farthest one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of a crossing
+     - setup budget at SS
+     - constraint
+   * - launch partition, register clock to pin
+     - 270 ps
+     - output delay 700 ps
+   * - top wire with repeaters
+     - 230 ps
+     -
+   * - capture partition, pin to register with setup
+     - 370 ps
+     - input delay 600 ps
+   * - setup uncertainty
+     - 30 ps
+     - clock uncertainty
+   * - clock skew between partitions and OCV on unshared clock paths
+     - 100 ps
+     -
+
+The output delay of 700 ps is the wire, the capture side and the skew
+(230 + 370 + 100), and the input delay of 600 ps the launch side, the wire and
+the skew (270 + 230 + 100).
+
+The hold side of every partition port is a minimum input and output delay of
+0 ps with the hold uncertainty of 10 ps. A capture partition then holds its
+pin-to-register path above the flop's hold time by 10 ps as if the data
+changed at the clock edge itself, and a launch partition holds its
+register-to-pin path at least 10 ps. The real crossing adds the launch flop's
+clock-to-output delay and the top wire, which must cover the skew between the
+partitions at FF. The top's tree balances the partitions to within the
+100 ps above, and the flat timing run with extracted parasitics of both
+levels checks setup at SS and hold at FF on every crossing.
+
+The top's own ports take the specification's delays: 450 ps on the ingress
+inputs and ``cpl_ready``, 500 ps on ``in_ready`` and on the completion and
+progress outputs, and 3.2 ns (40% of 8 ns) on the register port both ways,
+each with a minimum of 0 ps.
+
+Power and IR drop
+-----------------
+
+Partitions route on M1 to M6 and the top on M7. M8 and M9 carry the top's
+power grid, which reaches the partitions' M6 straps. The specification allows
+3% static IR drop per rail, 18.9 mV at 0.63 V. Because the drops of the two
+levels add, 1% (6.3 mV) is given to each partition's own grid and 2%
+(12.6 mV) to the top grid. Each of the 28 macros is taken at 1.5 mW, 42 mW in
+all, of which 9 mW falls in each slice and 6 mW in the admission.
+
+Layers and cells
+----------------
+
+SLVT cells are at most 25% of all cells. RVT and LVT carry the rest.
+
+Verification
+------------
+
+The window rules and the register map are modelled in Python in
+``model/sou_model.py``, which the testbench's own reference follows. The
+self-checking testbench drives the top from its ports and checks every
+completion, progress word, counter and register read. Its runs are selected
+with ``+test=``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``workload``
+     - sustained traffic over many connections with a burst in which every
+       record completes a range, measures records per cycle and the latency
+       of every completion
+   * - ``hazards``
+     - records of one connection close behind completions, base advances,
+       allocations and repeated records, in every slice and slot
+   * - ``window``
+     - stale, outside, wrapping and rejected records at the window edges
+   * - ``backpressure``
+     - ``cpl_ready`` low for long and short periods under full traffic
+   * - ``installs``
+     - installs, removals and map and base reads against traffic
+   * - ``resets``
+     - each reset alone, in mid-traffic and in mid-handshake, and an access
+       in the first cycle after each reset
+   * - ``random``
+     - random records and register accesses against the model
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models under ``protocol/`` check the window rules and the slice
+pipeline before and beside the RTL. ``make model`` generates a checker for
+each with rumur, compiles it and runs it with four threads, and fails on any
+error, on a run without a verdict and on a run past five minutes.
+
+``window.m`` holds the rules of one connection at 8 positions, 2 slots and
+PSN modulo 16, with ranges of 1 to 4 packets. A sender issues ranges that
+cover the PSN space, each with a signal or a quiet signal, keeps at most 2
+ranges between the base and the newest range end and never lets a range end
+more than 8 positions past the base. It sends any packet or signal of a live
+range any number of times into a network of two records that reorders and
+loses them. The model checks that a range is released only after all its
+packets arrived and exactly once, that a quiet range gives no completion, that
+a set bit always stands for an arrived packet of a pending live range (so a
+reused position is never read as set), that slots hold exactly the signalled
+live ranges, that the base is the start of the oldest live range, that the
+progress word names the oldest pending range with its missing count, that
+only records of retired ranges are dropped as stale, and that from every state
+all ranges can still retire.
+
+``pipeline.m`` holds the admission and one slice cycle by cycle with the
+tables of the slice: the base macro with its update path (slice port
+register, admission input register, write register), the record stages R1 to
+R9, the slice macros read at the end of stage 5 and written from Q, Q and Q1,
+the R7 capture, the R8 and R9 replacement, the decision with the ``k`` = 1
+forward and the advance correction, and the base history table. Beside it the
+window rules run on the same records in order. Every decision must equal the
+rules' decision (outcome, completion and the whole new state), an admission
+drop must be a stale record under the rules, and the same sender checks as in
+the window model apply. The main run has 4 positions, ranges of 1 or 2 packets
+and up to 2 records between ingress and the decision. The deep run has 2
+positions, ranges of 1 packet and up to 3 records in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time with 4 threads
+   * - ``window``
+     - 2,056,633
+     - 10,380,876
+     - 101 s
+   * - ``pipeline``
+     - 4,630,400
+     - 10,258,324
+     - 36 s
+   * - ``pipeline_deep``
+     - 5,303,677
+     - 12,766,483
+     - 44 s
+
+Both models keep every PSN relative to the newest base, which is 0 between
+steps, because the rules depend only on differences of PSNs. The pipeline
+model undefines the values that no later step can read (history entries older
+than the newest, Q1 without a record in R6, the state of R7 to R9 while Q is
+valid). Neither changes a reachable behaviour.
+
+The models leave out the following:
+
+- More than one connection. The local index compare, the history lookup
+  among other connections' entries and the map lookup are not modelled.
+  Records of other connections only move a connection's records apart, and
+  the idle cycles of the pipeline model cover every distance.
+- The full sizes. The window model has 8 positions and the pipeline model 4
+  or 2, against 256. Ranges have at most 4, 2 or 1 packets, so the progress
+  count, popcounts and the 24-bit arithmetic are checked only at these
+  widths.
+- Four records or more in flight in the pipeline, and three records in
+  flight with ranges of more than one packet. A run with three records at 4
+  positions passes five minutes.
+- Signals that break the sender's rules (ranges that overlap, leave gaps, or
+  exceed the window or the slot count). Such records only reach the drop
+  paths, which the models do not exercise beyond stale records.
+- Quiet ranges and the liveness check in the pipeline model. The pipeline
+  never stalls, so it is deadlock-free when its decisions equal the rules,
+  whose liveness the window model checks.
+- Installs, clear records, removal of a connection, the command handshake,
+  the credit loop and the completion FIFO, the progress popcount stages and
+  the register bridge. Installs drain the pipeline for 24 cycles before and
+  after, so a clear record never meets another record of its connection.
+- Resets. Both models start from the cleared state.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+With ``BASE_HISTORY`` at 7 the pipeline model fails. A range of one packet at
+the base is completed by its signal right behind the packet, and a duplicate
+of the packet follows the signal by exactly 12 records with no record of the
+connection between. Its carried base is one update too old and no history
+entry holds the advance, so the duplicate sets the bit that now stands for
+the PSN 256 positions later. With the admission's write one cycle earlier,
+depth 7 passes and 6 fails the same way.
+
+With an upper window check at the admission, the pipeline model fails as the
+second review's case 2 describes. A range of one packet at the base is
+completed by its signal, and a packet 256 positions past the old base, which
+is inside the new window, follows the signal by 12 records or fewer (10 in the
+model's trace). The admission checks it against the old base and drops it.
+
+The design as specified passes both models. Both cases are bench cases of the
+``hazards`` and ``window`` runs.
