@@ -23,8 +23,11 @@ figure (admission)       adm-4   adm-5
 =======================  ======  ======
 untied n-wells           62      0
 filler cells             8,589   18,051
-drc (judged rules)       pass    .
 =======================  ======  ======
 
-The slice has the same blockages, was rebuilt the same way, and is checked in
-its own run; its GDS had not been through lvs before.
+Both partitions were then run through sign-off's grid, macros, drc and lvs
+groups together with the layout groups (adm-5, slc-4), and every group
+passed. The drc deck ran on all of the admission and on 36 of the slice's 126
+windows; it left 8,761 and 18,233 markers in the rules that stock blocks
+break too, which it does not judge. The register files have no layout and
+were taken as their LEF pins in both decks.
