@@ -62,3 +62,4 @@ top-5,2026-12-21,sou_top,clock,45.6,0.0,5.9,,,879.7,75.6,829db78,
 top-5,2026-12-21,sou_top,groute,55.0,0.0,8.3,0,,902.5,75.6,829db78,
 top-5,2026-12-21,sou_top,route,54.9,0.0,10.4,,0,905.3,75.6,829db78,
 top-5,2026-12-21,sou_top,final,54.9,0.0,10.4,,0,905.3,75.6,829db78,rebuilt on the refilled partitions' views; same figures as top-4
+flat-1,2026-12-21,sou_top,flat,26.6,0.0,9.7,,,,,9c29394,"flat timing of top-5 with slc-4 and adm-5, both modes at SS and FF; partitions on sign-off extraction, top on the flow's; pass"

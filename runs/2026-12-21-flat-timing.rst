@@ -1,0 +1,89 @@
+Flat timing across both levels
+==============================
+
+The top's routed netlist (run top-5) was linked flat with the routed netlists
+of the slice (slc-4) and the admission (adm-5), 150,348 cells in all, and
+timed with extracted parasitics in both modes at SS and FF (``make
+flat-timing``, one session a corner, about 20 s each). Each of the five
+partition copies took its partition's parasitics by its instance path. Both
+partitions' parasitics are sign-off's own extraction of the same layouts,
+since their sign-off layout runs had been made on the very DEF that the flow
+left. The top has no sign-off run on its layout yet, so its parasitics are
+the flow's ``final.spef``. The constraints are the top's own SDC of each mode,
+with 5% OCV on cells and nets, 30 ps of setup and 10 ps of hold uncertainty,
+and port delays counted from the mean clock arrival over the registers of
+every level.
+
+Both corners pass. No net that drives a load lacks parasitics, and no
+endpoint is unconstrained. The worst slack of each mode and corner:
+
+=====  ======  ==========  ============================  =========  ============================
+mode   corner  setup (ps)  where                         hold (ps)  where
+=====  ======  ==========  ============================  =========  ============================
+func   SS      26.6        inside u_slice1 (progress     18.4       inside u_slice0 (scan link
+                           count)                                   into u_prepare.r8_conn[4])
+func   FF      271.0       top port cpl_ready            9.7        inside u_slice0 (scan link
+                                                                    into r5_tag[5])
+shift  SS      68.8        top port rst_n (its 1 ns      18.4       as in func
+                           bound)
+shift  FF      540.3       top port rst_n                9.7        as in func
+=====  ======  ==========  ============================  =========  ============================
+
+The worst path of each kind at the binding corners (setup at SS, hold at FF,
+functional mode):
+
+========  ==================  =====  ======================================================
+check     kind                ps     worst path
+========  ==================  =====  ======================================================
+setup SS  inside a partition  26.6   u_slice1/u_progress.p11_missing[57] to prg_missing[6]
+setup SS  across partitions   175.9  u_admission/rec_base[13] to u_slice3/r5_base[13]
+setup SS  at top ports        44.4   cpl_ready to u_fifo.count_q[3]
+setup SS  top logic           54.9   u_regs.stale_q[3] to u_regs.count_q[1][31]
+hold FF   inside a partition  9.7    u_slice0/upd_base[15] to u_slice0/r5_tag[5] (SI)
+hold FF   across partitions   30.3   u_admission/cmd_rdata[24] to u_regs.cmd_rdata_q[24]
+hold FF   at top ports        11.0   reg_wdata[18] to u_bridge_reg.hold_wdata[18]
+hold FF   top logic           11.2   u_bridge_reg.u_done_sync.u_stage1 to u_stage2
+========  ==================  =====  ======================================================
+
+The crossing from the admission to the farthest slice keeps 176 ps at SS, so
+the partition budgets hold in the assembled design. Flat timing agrees with
+each level alone to within a picosecond where they can be compared: the
+slice's own sign-off gave 26.8 ps of setup and 9.6 ps of hold, and the top's
+final stage 54.9 ps of setup on its own logic.
+Hold is the same in both modes because the scan flop's Liberty has no
+condition on its SI checks, so the scan links are checked in functional mode
+as well.
+
+A first run, made before the slice's sign-off run had finished, took the
+slice's parasitics from the flow's extraction. The inside figures then
+repeated the slice's own flow report, not its sign-off:
+
+========================  ===============  ===================
+slice parasitics (ps)     flow extraction  sign-off extraction
+========================  ===============  ===================
+setup inside a partition  14.1             26.6
+hold inside a partition   10.7             9.7
+setup across partitions   176.3            175.9
+========================  ===============  ===================
+
+The script was also run on a copy of the slice's netlist without one buffer
+(``rebuffer1``, which drives ``scan_en`` inside the slice). It failed at
+both corners and ``make flat-timing`` exited non-zero::
+
+   problem: link: [WARNING STA-9702] Nothing drives 4 net(s) that are read, first u_slice0/net1.
+   problem: parasitics u_slice0: ... net scan_en has no pin rebuffer1:A.
+   problem: func: Warning: There are 16896 unconstrained endpoints. 16888 counted, first u_slice0/clear_addr[0]$_SDFFE_PP0P_/SE
+   flat timing SS FAIL: 51 input or constraint problems
+
+``tests/test_flat_timing.py`` keeps that case on a small two-copy design
+(``tests/cases/flat``), with a missing SPEF, a period too short and an
+output without a delay, each of which must fail.
+
+Nine carry outputs of adders drive nothing and have no parasitics; they are
+listed and not counted. The top's inputs ``reg_wdata[31:24]`` drive nothing
+and are listed apart from the endpoints; the top's sign-off configuration
+allows only ``in_data[71:64]`` as unread inputs. The top's figures rest on
+the flow's extraction until a sign-off run on its layout gives its own, and
+the paths through the register files on their typical view with a 10%
+derate, so they are estimates. Slew, capacitance and pulse width are left to
+sign-off. ``make signoff`` was only checked with ``make -n``.
