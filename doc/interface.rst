@@ -165,8 +165,8 @@ Ingress
 A record is taken at a ``clk`` edge at which ``in_valid`` and ``in_ready`` are
 both high. ``in_ready`` comes from a register and does not depend on
 ``in_valid``. It is low while the core is in reset, until the macros are
-cleared after the reset, while a map or base command runs, and when no credit
-is left. With ``cpl_ready`` held high the unit takes a record in every cycle.
+cleared after the reset, while an install, map read or base read runs, and
+when no credit is left. With ``cpl_ready`` held high the unit takes a record in every cycle.
 
 .. list-table::
    :header-rows: 1

@@ -440,7 +440,64 @@ register-to-pin path at least 10 ps. The real crossing adds the launch flop's
 clock-to-output delay and the top wire, which must cover the skew between the
 partitions at FF. The top's tree balances the partitions to within the
 100 ps above, and the flat timing run with extracted parasitics of both
-levels checks setup at SS and hold at FF on every crossing.
+levels checks setup at SS and hold at FF on every crossing. Its record in
+``runs/`` gives 176 ps of setup slack on the crossing to the farthest slice
+and 30 ps of hold slack on the worst crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - launch
+     - capture
+     - setup side
+     - hold side
+   * - record bus ``rec_*``
+     - admission R4
+     - slice R5
+     - 700 ps out, 600 ps in
+     - 0 ps out, 0 ps in
+   * - base updates ``upd_*``
+     - slice R11
+     - admission input register
+     - 700 ps out, 600 ps in
+     - 0 ps out, 0 ps in
+   * - results ``cpl_*``, ``prg_*``, ``retire``, ``ev_*``, ``ready``
+     - slice R11 and R12
+     - top merge and counter registers
+     - 700 ps out
+     - 0 ps out
+   * - ``in_valid``, ``in_data``
+     - the NIC
+     - admission R1
+     - 600 ps in
+     - 0 ps in
+   * - ``cr_count``, ``slices_ready``, ``cmd_*`` into the admission
+     - top registers
+     - admission input registers
+     - 600 ps in
+     - 0 ps in
+   * - ``cmd_done``, ``cmd_rdata``, ``ev_*``, ``ready`` from the admission
+     - admission registers
+     - top registers
+     - 700 ps out
+     - 0 ps out
+   * - ``scan_in``, ``scan_out``
+     - scan flops
+     - scan flops
+     - 600 ps in, 700 ps out
+     - 0 ps both
+   * - ``rst_n``
+     - asynchronous
+     - own synchronizer and port gates
+     - 1 ns maximum delay
+     - not checked, the assertion is asynchronous
+
+The ingress needs no budget of its own inside the top. ``in_valid`` and
+``in_data`` reach the admission with its 600 ps input delay, which holds the
+top's 450 ps and 150 ps of wire from the west pins. ``in_ready`` leaves the
+admission with its 700 ps output delay, and the top's 500 ps then leaves
+200 ps for the wire to the pin.
 
 The top's own ports take the specification's delays: 450 ps on the ingress
 inputs and ``cpl_ready``, 500 ps on ``in_ready`` and on the completion and
