@@ -52,3 +52,8 @@ reason = "test_mode is held for a whole test session and is 0 in functional use"
 what = "unread_input"
 names = ["in_data[64]", "in_data[65]", "in_data[66]", "in_data[67]", "in_data[68]", "in_data[69]", "in_data[70]", "in_data[71]"]
 reason = "ingress bits 71 to 64 are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register has bits 31 to 24: the widest, INSTALL_BASE, holds a 24-bit PSN, and a counter write clears whatever is written"
