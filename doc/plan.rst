@@ -21,9 +21,7 @@ its connection. The top merges the slices' completions and progress words
 onto the east edge and holds the register port.
 
 The ports, records, window rules and registers are specified in the
-interface description. This document gives the structure, the pipeline, the
-floorplan, the clocks and the budgets, and derives the sizes that follow from
-them.
+interface description.
 
 Structure
 ---------
@@ -326,16 +324,18 @@ the south edge.
 ::
 
    north: register port above the bridge
-   +-----------+---+-----------------+--+-----------------+--+-------+
-   | bridge    |   | u_slice0   R0   |  | u_slice1   R0   |  |       |
-   | registers |   | ports south     |  | ports south     |  | merge |
-   +-----------+   +-----------------+--+-----------------+  | FIFO  |
-   |           | w |   central channel: records east, results east,  |
-   | u_admis-  |   |   updates and events west                 | east |
-   | sion  R0  |   +-----------------+--+-----------------+  | pins  |
-   |           |   | u_slice2   MX   |  | u_slice3   MX   |  |       |
-   +-----------+---+-----------------+--+-----------------+--+-------+
-   west: ingress                  south: clocks, resets, scan
+   +-----------+---+----------------+--+----------------+---+--------+
+   | bridge    |   | u_slice0   R0  |  | u_slice1   R0  |   |        |
+   | registers |   | ports south    |  | ports south    |   | merge  |
+   +-----------+   +----------------+--+----------------+   |        |
+   |           | w |  central channel: records east,        | strip  |
+   | u_admis-  |   |  results east, updates and             | FIFO   |
+   | sion  R0  |   |  events west                           | east   |
+   |           |   +----------------+--+----------------+   |        |
+   |           |   | u_slice2   MX  |  | u_slice3   MX  |   | pins   |
+   |           |   | ports north    |  | ports north    |   |        |
+   +-----------+---+----------------+--+----------------+---+--------+
+   west: ingress              south: clocks, resets, scan
 
 M7 is vertical and is the top's only layer over the partitions, so every
 east-west wire of the top runs in the central channel on M2 to M6. Macros

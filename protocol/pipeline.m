@@ -1,7 +1,3 @@
--- slice pipeline of one connection, cycle by cycle, from the ingress register
--- to the base macro write in the admission, against the window rules applied
--- to the same records in order
-
 const
   PSN_MOD: 16;
   HALF: 8;
@@ -86,7 +82,7 @@ type
   end;
 
 var
-  -- admission: stages 1 to 4, base macro and its update path
+  -- admission stages 1 to 4, base macro and its update path
   r1: stage_r;
   r2: stage_r;
   r3: stage_r;
@@ -95,7 +91,7 @@ var
   upd_write: base_r;
   base_macro: psn_t;
 
-  -- slice: stages 5 to 11, bitmap and slot macros, base history
+  -- slice stages 5 to 11, bitmap and slot macros, base history
   r5: stage_r;
   r6: stage_r;
   r7: stage_r;
@@ -275,7 +271,7 @@ begin
   advance(c);
 end;
 
--- slice decision as built: the window check uses the offsets precomputed in
+-- slice decision as built. The window check uses the offsets precomputed in
 -- stage 9 against the base of R9, corrected by the advance of the decision
 -- just ahead when its state is forwarded, and a slot is full when its mask
 -- has no position that is neither set nor the packet's own
@@ -477,7 +473,7 @@ begin
   retire();
 end;
 
--- Every PSN in the state is kept relative to the reference base, which is 0
+-- every PSN in the state is kept relative to the reference base, which is 0
 -- between clock edges. Nothing depends on more than differences of PSNs, so
 -- this folds the PSN_MOD rotations of a state into one.
 
@@ -575,7 +571,7 @@ begin
   undefine b.base;
 end;
 
--- With one connection every lookup returns the newest valid history entry.
+-- with one connection every lookup returns the newest valid history entry.
 -- Q1 is read only by a record in R6. A valid Q replaces the state of R7 and R8
 -- at the next edge and the decision of R9 takes its state, and a valid Q or Q1
 -- makes the macro word in R6 unused. Values that nothing can read any more
@@ -615,8 +611,8 @@ begin
   end;
 end;
 
--- one clock edge: every register takes its next value from the values
--- before the edge, and a macro read at the edge of a write returns the old word
+-- one clock edge, every register taking its next value from the values
+-- before the edge, and a macro read at the edge of a write returning the old word
 
 procedure clock(x: stage_r);
 var
@@ -637,7 +633,7 @@ begin
     n2.base := base_macro;
   end;
 
-  -- stale check against the base carried from the read; no upper check
+  -- stale check against the carried base, no upper check
   n4 := r3;
   if r3.valid & below(r3.rec.psn, r3.base) then
     if !below(r3.rec.psn, ref.base) then
@@ -653,7 +649,7 @@ begin
     n6.st.slot := macro.slot;
   end;
 
-  -- state capture: Q, else Q1, else the macro word with the newest base
+  -- state capture from Q, else Q1, else the macro word and the newest base
   n7 := r6;
   if r6.valid then
     if q.valid then
@@ -724,7 +720,7 @@ begin
     macro.slot := q.st.slot;
   end;
 
-  -- base update path: slice port register, admission input, base macro write
+  -- base update path through the admission's input and write registers
   upd_write := upd_in;
   upd_in := upd_out;
   if q.valid & q.base_changed then

@@ -1,6 +1,3 @@
--- window rules of one connection, checked against a sender that reorders,
--- repeats and loses records on the way to the unit
-
 const
   PSN_MOD: 16;
   HALF: 8;
@@ -371,7 +368,7 @@ begin
   end;
 end;
 
--- Every PSN in the state is kept relative to the base, which is always 0
+-- every PSN in the state is kept relative to the base, which is always 0
 -- between steps. The rules depend only on differences of PSNs, so this
 -- folds the PSN_MOD rotations of a state into one.
 procedure rebase();
