@@ -11,7 +11,9 @@ swap_scan_flops scan_en $synchronizer_pattern
 place_macro_pairs [macro_names] $macro_edge $macro_halo 2.0
 
 place_taps $macro_halo
-build_partition_grid
+# the rows between the register-file pairs carry the clock root and dropped
+# 1.07% on a 5.4 um strap pitch, against the partition's 1% share
+build_partition_grid 2.7
 
 # ingress in bit order on the west edge, the record bus and the slices' returns
 # on the east edge where the central channel starts
