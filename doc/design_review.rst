@@ -129,7 +129,7 @@ argument.
        acknowledge, core ready blocks only the rise of ``reg_ack``.
      - ``resets``
 
-The protocol models then produced two counterexamples on variants of the
+The protocol models then produced three counterexamples on variants of the
 design. Neither is a fault of the design as specified, and both are bench
 cases.
 
@@ -158,3 +158,12 @@ cases.
      - none
      - None needed. This is case 2, and the admission makes no upper check.
      - pipeline model, ``window``
+   * - M3
+     - Without the advance correction in the outside and signal-end checks:
+       packet P, the signal of the one-packet range at P, then packet
+       P + 256 (or a signal of one packet at P + 256) one record later. It is
+       dropped as outside (or rejected) against the old base.
+     - none
+     - None needed. The decision corrects the precomputed offsets by the
+       advance of the record just ahead.
+     - pipeline model (free run), ``hazards``

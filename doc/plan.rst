@@ -586,7 +586,11 @@ rules' decision (outcome, completion and the whole new state), an admission
 drop must be a stale record under the rules, and the same sender checks as in
 the window model apply. The main run has 4 positions, ranges of 1 or 2 packets
 and up to 2 records between ingress and the decision. The deep run has 2
-positions, ranges of 1 packet and up to 3 records in flight.
+positions, ranges of 1 packet and up to 3 records in flight. The free run has
+no sender: any packet or signal with a PSN from one below the base to one past
+the window enters (2 positions, signals of 1 packet, up to 2 records in
+flight), so stale, outside, overlapping, oversized and slot-full records reach
+the decision, and only the equality with the rules is checked.
 
 .. list-table::
    :header-rows: 1
@@ -607,6 +611,10 @@ positions, ranges of 1 packet and up to 3 records in flight.
      - 5,303,677
      - 12,766,483
      - 44 s
+   * - ``pipeline_any``
+     - 11,757,488
+     - 21,041,936
+     - 78 s
 
 Both models keep every PSN relative to the newest base, which is 0 between
 steps, because the rules depend only on differences of PSNs. The pipeline
@@ -627,9 +635,9 @@ The models leave out the following:
 - Four records or more in flight in the pipeline, and three records in
   flight with ranges of more than one packet. A run with three records at 4
   positions passes five minutes.
-- Signals that break the sender's rules (ranges that overlap, leave gaps, or
-  exceed the window or the slot count). Such records only reach the drop
-  paths, which the models do not exercise beyond stale records.
+- Records that break the sender's rules at more than 2 positions or with
+  more than one packet a range. The free run covers them only at that size,
+  and the window model not at all.
 - Quiet ranges and the liveness check in the pipeline model. The pipeline
   never stalls, so it is deadlock-free when its decisions equal the rules,
   whose liveness the window model checks.
@@ -638,6 +646,14 @@ The models leave out the following:
   the register bridge. Installs drain the pipeline for 24 cycles before and
   after, so a clear record never meets another record of its connection.
 - Resets. Both models start from the cleared state.
+
+The models were seen to fail on seeded faults before they were taken as
+passing: without the Q1 forward, the R7, R8 or R9 replacement or the
+``k`` = 1 forward, without the advance correction in the stale, outside or
+signal-end check, with a base history of 7 entries, and with an upper check at
+the admission. In the window model: with a late duplicate written into a done
+range, without the stale check of signals, without the overlap check, and
+without clearing a completed range.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -656,5 +672,10 @@ completed by its signal, and a packet 256 positions past the old base, which
 is inside the new window, follows the signal by 12 records or fewer (10 in the
 model's trace). The admission checks it against the old base and drops it.
 
-The design as specified passes both models. Both cases are bench cases of the
-``hazards`` and ``window`` runs.
+Without the advance correction the free run fails on a record one behind the
+decision that completes the range at the base. A packet at the old base + 256
+is then dropped as outside, and a signal of one packet starting there as
+rejected, although both lie inside the new window.
+
+The design as specified passes all four runs. Each case above is a bench case
+of the ``hazards`` or ``window`` run.

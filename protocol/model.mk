@@ -1,7 +1,7 @@
 # protocol models, checked with rumur outside CI
 
 PROTOCOL_BUILD := build/protocol
-PROTOCOL_RUNS := window pipeline pipeline_deep
+PROTOCOL_RUNS := window pipeline pipeline_deep pipeline_any
 
 .PHONY: model
 model: $(foreach run,$(PROTOCOL_RUNS),$(PROTOCOL_BUILD)/$(run).log)
@@ -18,6 +18,12 @@ $(PROTOCOL_BUILD)/%.m: protocol/%.m
 $(PROTOCOL_BUILD)/pipeline_deep.m: protocol/pipeline.m
 	@mkdir -p $(@D)
 	sed -e 's/^  W: .*/  W: 2;/' -e 's/^  LMAX: .*/  LMAX: 1;/' -e 's/^  INFLIGHT: .*/  INFLIGHT: 3;/' $< > $@
+
+# the free run replaces the sender by records of any PSN around the window,
+# which reach the drop paths, and checks the decisions against the rules alone
+$(PROTOCOL_BUILD)/pipeline_any.m: protocol/pipeline.m
+	@mkdir -p $(@D)
+	sed -e 's/^  ANY_RECORDS: .*/  ANY_RECORDS: true;/' -e 's/^  W: .*/  W: 2;/' -e 's/^  LMAX: .*/  LMAX: 1;/' $< > $@
 
 $(PROTOCOL_BUILD)/%.c: $(PROTOCOL_BUILD)/%.m
 	rumur --threads 4 --output $@ $<

@@ -6,6 +6,7 @@ const
   LMAX: 2;
   BASE_HISTORY: 8;
   INFLIGHT: 2;
+  ANY_RECORDS: false;
 
 type
   psn_t: 0..PSN_MOD-1;
@@ -702,7 +703,9 @@ begin
     if !same_slots(nq.st, ref) | nq.st.base != ref.base then
       error "the slice state after the decision differs from the rules";
     end;
-    check(r9.rec, expect);
+    if !ANY_RECORDS then
+      check(r9.rec, expect);
+    end;
   else
     nq.valid := false;
     undefine nq.st;
@@ -842,7 +845,8 @@ end;
 
 ruleset lenm1: lenm1_t; quiet: boolean do
   rule "issue a range"
-    live < SLOTS
+    !ANY_RECORDS
+    & live < SLOTS
     & off((next + lenm1 + 1) % PSN_MOD, low()) <= W
     & fresh((next + lenm1 + 1) % PSN_MOD)
   ==>
@@ -874,7 +878,7 @@ end;
 
 ruleset k: slot_t; i: lenm1_t do
   rule "packet enters"
-    k < live & i <= ranges[k].lenm1 & inflight() < INFLIGHT
+    !ANY_RECORDS & k < live & i <= ranges[k].lenm1 & inflight() < INFLIGHT
   ==>
   var x: stage_r;
   begin
@@ -888,7 +892,7 @@ end;
 
 ruleset k: slot_t do
   rule "signal enters"
-    k < live & inflight() < INFLIGHT
+    !ANY_RECORDS & k < live & inflight() < INFLIGHT
   ==>
   var x: stage_r;
   begin
@@ -903,7 +907,7 @@ ruleset k: slot_t do
 end;
 
 rule "stale packet enters"
-  inflight() < INFLIGHT
+  !ANY_RECORDS & inflight() < INFLIGHT
 ==>
 var x: stage_r;
 begin
@@ -912,6 +916,39 @@ begin
   x.rec.kind := PACKET;
   x.rec.psn := (low() + PSN_MOD - 1) % PSN_MOD;
   clock(x);
+end;
+
+-- records that break the sender's rules, checked against the rules alone,
+-- with the PSN or first PSN from one below the base to one past the window
+
+ruleset o: 0..W+1 do
+  rule "any packet enters"
+    ANY_RECORDS & inflight() < INFLIGHT
+  ==>
+  var x: stage_r;
+  begin
+    clear_stage(x);
+    x.valid := true;
+    x.rec.kind := PACKET;
+    x.rec.psn := (o + PSN_MOD - 1) % PSN_MOD;
+    clock(x);
+  end;
+end;
+
+ruleset o: 0..W+1; lenm1: lenm1_t; quiet: boolean do
+  rule "any signal enters"
+    ANY_RECORDS & inflight() < INFLIGHT
+  ==>
+  var x: stage_r;
+  begin
+    clear_stage(x);
+    x.valid := true;
+    x.rec.kind := SIGNAL;
+    x.rec.psn := (o + PSN_MOD - 1) % PSN_MOD;
+    x.rec.lenm1 := lenm1;
+    x.rec.quiet := quiet;
+    clock(x);
+  end;
 end;
 
 invariant "the admission's base lags the newest base by at most half the PSN space"
