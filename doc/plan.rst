@@ -558,7 +558,8 @@ Protocol models
 Two Murphi models under ``protocol/`` check the window rules and the slice
 pipeline before and beside the RTL. ``make model`` generates a checker for
 each with rumur, compiles it and runs it with four threads, and fails on any
-error, on a run without a verdict and on a run past five minutes.
+error or deadlock, on a run without a verdict and on a run past five
+minutes.
 
 ``window.m`` holds the rules of one connection at 8 positions, 2 slots and
 PSN modulo 16, with ranges of 1 to 4 packets. A sender issues ranges that
@@ -578,8 +579,8 @@ all ranges can still retire.
 ``pipeline.m`` holds the admission and one slice cycle by cycle with the
 tables of the slice: the base macro with its update path (slice port
 register, admission input register, write register), the record stages R1 to
-R9, the slice macros read at the end of stage 5 and written from Q, Q and Q1,
-the R7 capture, the R8 and R9 replacement, the decision with the ``k`` = 1
+R9, the slice macros read at the end of stage 5 and written from Q, the
+registers Q and Q1, the R7 capture, the R8 and R9 replacement, the decision with the ``k`` = 1
 forward and the advance correction, and the base history table. Beside it the
 window rules run on the same records in order. Every decision must equal the
 rules' decision (outcome, completion and the whole new state), an admission
@@ -638,9 +639,9 @@ The models leave out the following:
 - Records that break the sender's rules at more than 2 positions or with
   more than one packet a range. The free run covers them only at that size,
   and the window model not at all.
-- Quiet ranges and the liveness check in the pipeline model. The pipeline
-  never stalls, so it is deadlock-free when its decisions equal the rules,
-  whose liveness the window model checks.
+- The liveness check in the pipeline model. The pipeline never stalls, so
+  it is deadlock-free when its decisions equal the rules, whose liveness the
+  window model checks.
 - Installs, clear records, removal of a connection, the command handshake,
   the credit loop and the completion FIFO, the progress popcount stages and
   the register bridge. Installs drain the pipeline for 24 cycles before and
