@@ -166,7 +166,8 @@ A record is taken at a ``clk`` edge at which ``in_valid`` and ``in_ready`` are
 both high. ``in_ready`` comes from a register and does not depend on
 ``in_valid``. It is low while the core is in reset, until the macros are
 cleared after the reset, while an install, map read or base read runs, and
-when no credit is left. With ``cpl_ready`` held high the unit takes a record in every cycle.
+when no credit is left. With ``cpl_ready`` held high the unit takes a record
+in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -227,8 +228,9 @@ Admission, for every record:
 
 1. A record whose connection is not mapped is dropped and counted as
    UNMAPPED.
-2. A packet whose PSN, or a signal whose first PSN, is below the base is
-   dropped and counted as STALE. There is no upper window check here.
+2. A packet whose PSN, or a signal whose first PSN, is below the admission's
+   copy of the base is dropped and counted as STALE. There is no upper window
+   check here.
 
 Slice, for a packet at PSN ``x``, against the newest state:
 
