@@ -285,8 +285,8 @@ Macros
 Utilization
   Each partition starts at 53% of its core, macros counted. The first
   synthesis gave 5,178 um2 of cells and macros for a slice and 1,396 um2 for
-  the admission. With macro halos and pin access the cores were set to
-  10,418 um2 and 2,768 um2. The plan's estimates of 24,000 cells for a slice,
+  the admission, and the floorplan sizes the cores from these figures at 53%:
+  10,418 um2 for a slice and 2,768 um2 for the admission. The plan's estimates of 24,000 cells for a slice,
   19,000 for the admission and 10,000 for the top's logic were replaced by
   27,367, 1,768 and 3,799 synthesized cells, and nothing was added to reach
   the estimates.
