@@ -100,3 +100,4 @@ doc/images/%.png: build/%/final.def flow/common/picture.tcl
 	convert build/$*/final.png -colors 64 PNG8:$@
 include ci.mk
 include signoff.mk
+include protocol/model.mk
