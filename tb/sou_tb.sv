@@ -186,6 +186,11 @@ module sou_tb;
   int order_percent [5] = '{50, 90, 10, 97, 70};
   bit [23:0] advance_bases [2] = '{24'h0012FE, 24'h0012F9};
   int edge_offsets [8] = '{-2, -1, 0, 1, 254, 255, 256, 257};
+  bit [7:0] wrap_firsts [4] = '{8'hF0, 8'h81, 8'h40, 8'hFF};
+  int wrap_lengths [4] = '{20, 144, 201, 2};
+  bit [7:0] carry_firsts [5] = '{8'hF0, 8'hFF, 8'h00, 8'h80, 8'h10};
+  int carry_lengths [5] = '{16, 1, 256, 200, 8};
+  int run_lengths [4] = '{1, 4, 17, 48};
   bit [15:0] unknown_addresses [8] = '{16'h0005, 16'h000F, 16'h0017, 16'h0FFF,
                                        16'h1200, 16'h2200, 16'h3000, 16'hFFFF};
 
@@ -1151,6 +1156,9 @@ module sou_tb;
         end
       end
     end
+
+    for (int w = 0; w < WAYS; w++)
+      range_cases(hazard_conn[w]);
     wait_input_drained();
   endtask
 
@@ -1317,6 +1325,123 @@ module sou_tb;
         push(signal_record(c, b + 24'(SLOTS + i), 1, 14'h0840 + 14'(i), 1'b0));
       for (int i = 0; i < SLOTS; i++)
         push(packet_record(c, b + 24'(SLOTS + i)));
+    end
+  endtask
+
+  // Ranges at every position of every slot and across position 255, and base advances decided
+  // with a record of another connection just ahead, so that the decision takes the state that
+  // the earlier stages prepared rather than that of the decision before it.
+  task automatic range_cases(int h);
+    bit [15:0] c = conn_id[h];
+    bit [23:0] b;
+
+    // every slot at every position, completed in reverse order
+    b = 24'h00A000;
+    fresh(h, b);
+    for (int round = 0; round < 256; round++) begin
+      int lap = round / 64;
+      for (int k = 0; k < SLOTS; k++)
+        push(signal_record(c, b + 24'((k + lap) % SLOTS), 1, 14'h0B00 + 14'(k), 1'b0));
+      push_fillers(h, 0, 1, b);
+      for (int k = SLOTS - 1; k >= 0; k--)
+        push(packet_record(c, b + 24'((k + lap) % SLOTS)));
+      b = b + 24'(SLOTS);
+    end
+
+    // a range across position 255 in every slot, the other slots holding ranges behind it
+    foreach (wrap_firsts[n]) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        int length = wrap_lengths[n];
+        b = 24'h00C000 + 24'(wrap_firsts[n]);
+        fresh(h, b);
+        for (int k = 0; k < SLOTS; k++) begin
+          if (k == j)
+            push(signal_record(c, b, length, 14'h0C00 + 14'(n * SLOTS + j), 1'b0));
+          else
+            push(signal_record(c, b + 24'(length + 2 * k), 1, 14'h0C40 + 14'(k), 1'b0));
+        end
+        push_fillers(h, 0, 1, b);
+        for (int i = 0; i < length; i++)
+          push(packet_record(c, b + 24'(i)));
+        for (int k = 0; k < SLOTS; k++)
+          if (k != j)
+            push(packet_record(c, b + 24'(length + 2 * k)));
+      end
+    end
+
+    // A signal over the whole window meets a pending range at its first position, then at its
+    // last. Across position 255 the two ends come from different halves of the range mask.
+    for (int p = 0; p < 256; p++) begin
+      b = 24'h00E000 + 24'(p);
+      fresh(h, b);
+      push(signal_record(c, b, 1, 14'h0D00, 1'b0));
+      push(signal_record(c, b, 256, 14'h0D01, 1'b0));
+      push(packet_record(c, b));
+      push(signal_record(c, b + 24'd256, 1, 14'h0D02, 1'b0));
+      push_fillers(h, 0, 1, b);
+      push(signal_record(c, b + 24'd1, 256, 14'h0D03, 1'b0));
+      push(packet_record(c, b + 24'd256));
+    end
+
+    // a signal after all of its packets, at the base, with the base's upper bits carried or not
+    foreach (carry_firsts[n]) begin
+      for (int gap = 0; gap < 2; gap++) begin
+        int length = carry_lengths[n];
+        b = 24'h00F000 + 24'(carry_firsts[n]);
+        fresh(h, b);
+        for (int i = 0; i < length; i++)
+          push(packet_record(c, b + 24'(i)));
+        push_fillers(h, 0, gap, b);
+        push(signal_record(c, b, length, 14'h0E00 + 14'(n), 1'b0));
+        push(packet_record(c, b + 24'(length)));
+        push(packet_record(c, b + 24'(length - 1)));
+        push(packet_record(c, b + 24'(length + 255)));
+        push(packet_record(c, b + 24'(length + 256)));
+        push(signal_record(c, b + 24'(length + 1), 1, 14'h0E40 + 14'(n), 1'b0));
+        push(packet_record(c, b + 24'(length + 1)));
+      end
+    end
+
+    // the range at the base in each slot, completed by a packet with another connection just
+    // ahead, and the next record right behind it around the new base
+    foreach (run_lengths[n]) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        foreach (edge_offsets[e]) begin
+          int length = run_lengths[n];
+          b = 24'h00D0F8;
+          fresh(h, b);
+          for (int k = 0; k < SLOTS; k++) begin
+            if (k == j)
+              push(signal_record(c, b, length, 14'h0F00 + 14'(e), 1'b0));
+            else
+              push(signal_record(c, b + 24'(length + 2 + 2 * k), 1, 14'h0F40 + 14'(k), 1'b0));
+          end
+          for (int i = 0; i < length - 1; i++)
+            push(packet_record(c, b + 24'(i)));
+          push_fillers(h, 0, 1, b);
+          push(packet_record(c, b + 24'(length - 1)));
+          push(packet_record(c, b + 24'(length + edge_offsets[e])));
+          push(signal_record(c, b + 24'(length), 2, 14'h0F80 + 14'(e), 1'b0));
+        end
+      end
+    end
+
+    // A run that ends at position 0, where every slot that the clear left free begins, retires
+    // with three records of another connection ahead. Signals right behind then fill the freed
+    // slots up to slot k, whose range completes away from the new base.
+    for (int k = 1; k < SLOTS; k++) begin
+      b = 24'h0080F0;
+      fresh(h, b);
+      push(signal_record(c, b, 16, 14'h0A10, 1'b0));
+      for (int i = 0; i < 15; i++)
+        push(packet_record(c, b + 24'(i)));
+      push_fillers(h, 0, 3, b);
+      push(packet_record(c, b + 24'd15));
+      for (int i = 0; i <= k; i++)
+        push(signal_record(c, b + 24'(18 + 2 * i), 1, 14'h0A20 + 14'(i), 1'b0));
+      push(packet_record(c, b + 24'(18 + 2 * k)));
+      push(packet_record(c, b + 24'd16));
+      push(packet_record(c, b + 24'd17));
     end
   endtask
 
