@@ -101,3 +101,4 @@ doc/images/%.png: build/%/final.def flow/common/picture.tcl
 include ci.mk
 include signoff.mk
 include protocol/model.mk
+include handoff.mk
