@@ -10,10 +10,13 @@ top can be timed and rebuilt from them.
 Hand-off views
 --------------
 
-Every view comes from one run of the flow from a clean checkout, under
-``build/LEVEL/``. ``make final-LEVEL`` builds a level's routed layout, and
-the abstracts and timing views are written from it by
-``flow/common/views.tcl``, one corner a session (``make views-LEVEL``).
+Every view comes from one run of the flow from a clean checkout.
+``make final-LEVEL`` builds a level's routed layout, and the abstracts and
+timing views are written from it by ``flow/common/views.tcl``, one corner a
+session (``make views-LEVEL``). ``make handoff`` builds whatever is missing
+and collects the views of every level into ``build/handoff/LEVEL/``, with the
+flat timing summary beside them. Its ``MANIFEST`` lists each file with its
+size, checksum and the commit it was built from.
 
 .. list-table::
    :header-rows: 1
@@ -22,24 +25,35 @@ the abstracts and timing views are written from it by
      - file
      - use
    * - layout
-     - ``final.gds``
+     - ``LEVEL.gds``
      - the top with both partitions merged in, and each partition alone
    * - abstract
-     - ``views/LEVEL.lef``
+     - ``LEVEL.lef``
      - pins, blockages and supply pins for placement and routing above the
        block
    * - timing
-     - ``views/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - the block's port timing at each corner, from the routed layout
    * - netlist
-     - ``final.v``
+     - ``LEVEL.v``
      - routed netlist with scan chains stitched
    * - parasitics
-     - ``final.spef``
+     - ``LEVEL.spef``
      - extracted wires of the routed layout
    * - constraints
-     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - clocks, port budgets, exceptions with their reasons, by mode
+   * - pin order
+     - ``LEVEL_pins.txt``
+     - each pin with its edge, layer and position, from the routed layout
+   * - port budgets
+     - ``LEVEL_budgets.txt``
+     - a partition's input and output delays and port exceptions in each
+       mode, from its constraints
+   * - flat timing
+     - ``build/handoff/flat_timing.txt``
+     - worst setup and hold slack of each mode at SS and FF across both
+       levels
 
 The register files (``fakeregfile_128x64``) have a typical-corner model only,
 so every figure on a path through them is an estimate. The kit has no layout
