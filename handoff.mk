@@ -50,3 +50,4 @@ handoff: $(HANDOFF_LAYOUTS) scripts/pin_order.py scripts/port_budgets.py
 	  if [ -n "$$changed" ]; then echo "# flow inputs modified against the commit:"; echo "$$changed" | sed 's/^/#   /'; fi; \
 	} > MANIFEST
 	@echo "handoff: $$(find $(HANDOFF) -type f ! -name MANIFEST | wc -l) files in $(HANDOFF), from commit $$(git rev-parse --short HEAD)"
+	@grep -h 'flat timing' $(HANDOFF)/flat_timing.txt | sed 's/^ */handoff: /'
