@@ -69,10 +69,14 @@ set core_scan_inputs [get_ports [lmap bit $core_scan_bits { string cat scan_in\[
 set core_scan_outputs [get_ports [lmap bit $core_scan_bits { string cat scan_out\[ $bit \] }]]
 set register_scan_input [get_ports {scan_in[36]}]
 set register_scan_output [get_ports {scan_out[36]}]
-set_input_delay {*}$core 0 $core_scan_inputs
-set_output_delay {*}$core 0 $core_scan_outputs
-set_input_delay {*}$register 0 $register_scan_input
-set_output_delay {*}$register 0 $register_scan_output
+set_input_delay {*}$core -max 200 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 200 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$register -max 200 $register_scan_input
+set_input_delay {*}$register -min 0 $register_scan_input
+set_output_delay {*}$register -max 200 $register_scan_output
+set_output_delay {*}$register -min 0 $register_scan_output
 
 # asynchronous resets
 set_input_delay 0 -clock clk [get_ports rst_n]
@@ -83,12 +87,6 @@ set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # an asynchronous assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-# in_ready and reg_ack drop as soon as their reset is asserted, through the
-# synchronizer's asynchronous set or its test bypass, so those paths get one
-# core cycle on top of the port's own budget
-set_max_delay 1500 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports in_ready]
-# likewise for the register port
-set_max_delay 4200 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 
 # clock crossings in the register bridge
 # the request fields are held stable while the request level passes a

@@ -85,11 +85,10 @@ set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # the tester changes the resets only between shifts, never near a clock edge
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-# in_ready and reg_ack drop as soon as their reset is asserted, through the
-# synchronizer's asynchronous set or its test bypass, so those paths get one
-# core cycle on top of the port's own budget
-set_max_delay 1500 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports in_ready]
-# likewise for the register port
+
+# test_mode hands reg_rst_n straight to the reset gate of reg_ack, so the
+# reset's assertion reaches the port combinationally; it gets one core cycle
+# beyond the port's own budget
 set_max_delay 4200 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 
 # clock crossings in the register bridge
