@@ -3,10 +3,9 @@ Design review
 
 The plan was reviewed twice by reviewers who had no part in it and who worked
 concrete cases through it. The first review (R1 to R10) took the requirements
-and the plan. The second (cases 1 to 6) took the slice's forwarding and the
-register bridge as they stood after the first round of fixes. Every finding
-below was shown with its failing case, and the plan and the interface
-specification now carry the fix. Bench runs are named by their ``+test=``
+and the plan. The second (cases 1 to 6) also took the requirements and the plan, and ran
+nothing. Every finding below came with its failing case, and the plan and the
+interface specification now carry the fix. Bench runs are named by their ``+test=``
 argument.
 
 .. list-table::
@@ -69,7 +68,8 @@ argument.
      - ``SLOTS`` = 6 to meet the cell estimate gives 32 macros against 28.
      - serious
      - ``SLOTS`` built at 4, a size miss corrects the planned size instead.
-     - first synthesis record in ``runs/``
+     - first synthesis record in ``runs/``; the slice's unit bench
+       (``tests/slice``) elaborates and simulates ``SLOTS`` = 2, 3, 4 and 8
    * - R9
      - Counting every register from ingress to ``cpl_valid`` gives 12, not
        11, and 13 with the two-stage popcount.
