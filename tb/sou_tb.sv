@@ -1443,6 +1443,37 @@ module sou_tb;
       push(packet_record(c, b + 24'd16));
       push(packet_record(c, b + 24'd17));
     end
+
+    // The same for a run in slot j that ends 256 positions after the first of the range that
+    // slot k held and retired, so that the free slot k keeps a first equal to the run's end.
+    for (int j = 0; j < SLOTS; j++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        int other = 1;
+        if (k == j)
+          continue;
+        b = 24'h0090C0;
+        fresh(h, b);
+        for (int i = 0; i < SLOTS; i++) begin
+          if (i == k) begin
+            push(signal_record(c, b, 1, 14'h0A30, 1'b0));
+          end else if (i == j) begin
+            push(signal_record(c, b + 24'd3, 253, 14'h0A31, 1'b0));
+          end else begin
+            push(signal_record(c, b + 24'(other), 1, 14'h0A32 + 14'(other), 1'b0));
+            other++;
+          end
+        end
+        for (int i = 0; i < 255; i++)
+          push(packet_record(c, b + 24'(i)));
+        push_fillers(h, 0, 3, b);
+        push(packet_record(c, b + 24'd255));
+        for (int i = 0; i <= k; i++)
+          push(signal_record(c, b + 24'(258 + 2 * i), 1, 14'h0A38 + 14'(i), 1'b0));
+        push(packet_record(c, b + 24'(258 + 2 * k)));
+        push(packet_record(c, b + 24'd256));
+        push(packet_record(c, b + 24'd257));
+      end
+    end
   endtask
 
   // window rules
