@@ -102,3 +102,4 @@ include ci.mk
 include signoff.mk
 include protocol/model.mk
 include handoff.mk
+include tools/checks_ir.mk
