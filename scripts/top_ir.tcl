@@ -13,6 +13,7 @@ file mkdir $out
 set problems {}
 set lines {}
 set rails {}
+set analysed 0
 
 # every warning of a step fails the check, except the codes that the tool's
 # make include allows, and an error stops it
@@ -22,13 +23,16 @@ proc run_step {label script} {
   set step_script $script
   with_output_to_variable text { set ::step_status [catch { uplevel #0 $::step_script } ::step_result] }
   puts -nonewline $text
-  if {$step_status} { error "$label: $step_result" }
+  set found {}
   foreach line [split $text \n] {
     if {![regexp -nocase {warning|error} $line]} continue
     set excused 0
     foreach code $allowed { if {[string first $code $line] >= 0} { set excused 1 } }
-    if {!$excused} { lappend problems "$label: [string trim $line]" }
+    if {!$excused} { lappend found "$label: [string trim $line]" }
   }
+  lappend problems {*}[lrange $found 0 9]
+  if {[llength $found] > 10} { lappend problems "$label: [expr {[llength $found] - 10}] more warnings in the log" }
+  if {$step_status} { error "$label: $step_result" }
   return $text
 }
 
@@ -199,7 +203,13 @@ foreach layer {M8 M9} {
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set worst 0.0
 foreach {net voltage} [list VDD $supply VSS 0.0] {
-  lassign [analyze_rail $net] drop percent total
+  if {[catch { analyze_rail $net } result]} {
+    lappend problems $result
+    lappend rails "$net: not analysed: FAIL"
+    continue
+  }
+  lassign $result drop percent total
+  incr analysed
   set percent [expr {100.0 * $drop / $supply}]
   if {abs(1e3 * $total - $expected_power) > 0.01 * $expected_power} {
     lappend problems [format "grid %s: the solver took %.2f mW, not the %.2f mW set" $net [expr {1e3 * $total}] $expected_power]
@@ -243,7 +253,7 @@ set failed [expr {[llength $problems] > 0}]
 set handle [open $out/summary.txt w]
 puts $handle "top grid static drop of $design at TT"
 if {[info exists expected_power]} {
-  puts $handle [format "power: %.2f mW, partitions %.2f mW and the top's own cells %.2f mW (timer, inputs at 0.1 transitions a cycle, duty 0.5)" \
+  puts $handle [format "power: %.2f mW, partitions %.2f mW and the top's own cells %.3f mW (timer, inputs at 0.1 transitions a cycle, duty 0.5)" \
     $expected_power $partitions_power $own_power]
 }
 foreach line $lines { puts $handle $line }
@@ -255,7 +265,7 @@ foreach line $rails {
 foreach problem $problems { puts $handle "problem: $problem" }
 if {![llength $rails]} { set failed 1 }
 puts $handle [format "top grid drop %s%s" [expr {$failed ? "FAIL" : "PASS"}] \
-  [expr {[llength $rails] ? [format " (worst %.3f %%)" $worst] : ""}]]
+  [expr {$analysed ? [format " (worst %.3f %%)" $worst] : ""}]]
 close $handle
 
 set handle [open $out/summary.txt]
