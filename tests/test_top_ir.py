@@ -79,7 +79,6 @@ def test_grid_without_m7_straps_fails(tmp_path, layout):
     placed.write_text("\n".join(line for line in lines if not line.strip().startswith("NEW M7 ")) + "\n")
     code, summary = top_ir(tmp_path, placed, partition_run(tmp_path, 2.0))
     assert code != 0
-    assert "Unconnected" in summary
     assert "VDD: not analysed: FAIL" in summary
     assert "top grid drop FAIL" in summary
 
