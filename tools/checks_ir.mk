@@ -9,7 +9,7 @@ TOP_IR_DEF ?= build/sou_top/final.def
 TOP_IR_SDC ?= constraints/sou_top.func.sdc
 TOP_IR_BUILD ?= build
 # each partition with the sign-off run whose power its copies draw
-TOP_IR_RUNS ?= sou_slice build/signoff/slice_full/report.json sou_admission build/signoff/adm_ir/report.json
+TOP_IR_RUNS ?= sou_slice build/signoff/sou_slice/report.json sou_admission build/signoff/sou_admission/report.json
 TOP_IR_SUPPLY ?= 0.7
 TOP_IR_LIMIT ?= 2.0
 TOP_IR_OUT ?= build/top_ir
