@@ -1,0 +1,17 @@
+name,figure,value
+sou_admission,bench_cycles,21648
+sou_admission,bench_latency_max_cycles,13
+sou_admission,bench_records_per_cycle,1
+sou_admission,cell_area_um2,452.374
+sou_admission,core_area_um2,2767.87
+sou_admission,die_area_um2,3002.31
+sou_admission,excepted_endpoints,110
+sou_admission,exceptions,8
+sou_admission,hold_slack_ns,0.007134
+sou_admission,max_delays_ns,1
+sou_admission,period_ns,1
+sou_admission,power_mw,29.6933
+sou_admission,setup_slack_ns,0.084443
+sou_admission,synth_cells,1761
+sou_admission,timed_endpoints,3957
+sou_admission,wire_length_um,42938
