@@ -15,3 +15,19 @@ sou_admission,setup_slack_ns,0.084443
 sou_admission,synth_cells,1761
 sou_admission,timed_endpoints,3957
 sou_admission,wire_length_um,42938
+sou_slice,bench_cycles,21648
+sou_slice,bench_latency_max_cycles,13
+sou_slice,bench_records_per_cycle,1
+sou_slice,cell_area_um2,4337.94
+sou_slice,core_area_um2,10396.5
+sou_slice,die_area_um2,10856.3
+sou_slice,excepted_endpoints,92
+sou_slice,exceptions,8
+sou_slice,hold_slack_ns,0.009622
+sou_slice,max_delays_ns,1
+sou_slice,period_ns,1
+sou_slice,power_mw,45.9075
+sou_slice,setup_slack_ns,0.026813
+sou_slice,synth_cells,27106
+sou_slice,timed_endpoints,18059
+sou_slice,wire_length_um,299723
