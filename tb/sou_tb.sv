@@ -1048,6 +1048,7 @@ module sou_tb;
     case (kind)
       0: other = filler_conn[way];
       1: other = filler_conn[(way + 1) % WAYS];
+      4: other = filler_conn[(way + 1 + number % (WAYS - 1)) % WAYS];
       default: other = -1;
     endcase
     filler_count++;
@@ -1056,7 +1057,8 @@ module sou_tb;
     return packet_record(conn_id[other], gen_base[other] + 24'(filler_count % 256));
   endfunction
 
-  // kind 0: same slice, 1: next slice, 2: same connection; 3 alternates 0 and 1
+  // kind 0: same slice, 1: next slice, 2: same connection; 3 alternates 0 and 1, 4 takes the
+  // other slices in turn
   task automatic push_fillers(int index, int kind, int count, bit [23:0] start);
     for (int n = 0; n < count; n++) begin
       int k = kind == 3 ? n % 2 : kind;
@@ -1070,6 +1072,48 @@ module sou_tb;
   task automatic fresh(int index, bit [23:0] base_psn);
     wait_input_drained();
     install_entry(conn_id[index], 1'b1, base_psn, conn_way[index]);
+  endtask
+
+  // a distance in records is one in cycles only while the ingress takes one record each cycle
+  task automatic expect_back_to_back(int count, string what);
+    int last;
+    wait_input_drained();
+    last = accepted_cycles.size() - 1;
+    for (int n = last - count + 2; n <= last; n++)
+      if (accepted_cycles[n] != accepted_cycles[n - 1] + 1)
+        fail($sformatf("%s: record %0d taken %0d cycles after the one before, not in the next cycle",
+                       what, n, accepted_cycles[n] - accepted_cycles[n - 1]));
+  endtask
+
+  // The range of one packet at the base is completed by its signal right behind the packet.
+  // The next record of the connection comes the given number of records after the signal:
+  // a duplicate of the packet, then the signal of the range 256 positions on and its packet
+  // (kind 0); a packet 256 positions on, then its signal (1); or that signal, then the packet
+  // (2). A record up to twelve behind the signal still carries the old base from the
+  // admission, so only the slice's forwarding and base history give it the new one.
+  task automatic round_trip(int h, int kind, int filler_kind, int distance, bit [23:0] b, bit [13:0] tag);
+    bit [15:0] c = conn_id[h];
+    fresh(h, b);
+    push(packet_record(c, b));
+    push(signal_record(c, b, 1, tag, 1'b0));
+    push_fillers(h, filler_kind, distance - 1, b);
+    case (kind)
+      0: begin
+        push(packet_record(c, b));
+        push(signal_record(c, b + 24'd256, 1, tag + 14'd1, 1'b0));
+        push(packet_record(c, b + 24'd256));
+      end
+      1: begin
+        push(packet_record(c, b + 24'd256));
+        push(signal_record(c, b + 24'd256, 1, tag + 14'd1, 1'b0));
+      end
+      default: begin
+        push(signal_record(c, b + 24'd256, 1, tag + 14'd1, 1'b0));
+        push(packet_record(c, b + 24'd256));
+      end
+    endcase
+    expect_back_to_back(record_queue.size(),
+                        $sformatf("round trip %0d, distance %0d, conn 0x%04h", kind, distance, c));
   endtask
 
   task automatic run_hazards();
@@ -1155,6 +1199,18 @@ module sou_tb;
           push(packet_record(c, b + 24'd268));
         end
       end
+    end
+
+    // a stale duplicate and the next window's signal, each 1 to 13 records behind the signal
+    // that moved the base, and the packet at the old base + 256 right behind it, with the
+    // records between from the same slice or from the others
+    for (int w = 0; w < WAYS; w++) begin
+      for (int kind = 0; kind <= 2; kind += 2)
+        for (int filler_kind = 0; filler_kind <= 4; filler_kind += 4)
+          for (int d = 1; d <= 13; d++)
+            round_trip(hazard_conn[w], kind, filler_kind, d, 24'h0031F8 + 24'(d),
+                       14'h2400 + 14'(kind * 64 + filler_kind * 8 + 2 * d));
+      round_trip(hazard_conn[w], 1, 0, 1, 24'h0031F8, 14'h2440);
     end
 
     for (int w = 0; w < WAYS; w++)
@@ -1489,6 +1545,14 @@ module sou_tb;
     // the same cases in every slice
     for (int w = 0; w < WAYS; w++)
       window_cases(window_conn[w]);
+
+    // a packet at the old base + 256, inside the new window, 1 to 13 records behind the signal
+    // that moved the base, while the admission still holds the old base
+    for (int w = 0; w < WAYS; w++)
+      for (int filler_kind = 0; filler_kind <= 4; filler_kind += 4)
+        for (int d = 1; d <= 13; d++)
+          round_trip(window_conn[w], 1, filler_kind, d, 24'hFFFFF8 + 24'(d),
+                     14'h2500 + 14'(filler_kind * 8 + 2 * d));
   endtask
 
   task automatic window_cases(int h);
