@@ -130,8 +130,8 @@ argument.
      - ``resets``
 
 The protocol models then produced three counterexamples on variants of the
-design. Neither is a fault of the design as specified, and both are bench
-cases.
+design. None is a fault of the design as specified, and each is a bench
+case.
 
 .. list-table::
    :header-rows: 1
