@@ -25,7 +25,7 @@ build/ci/lib/%.lib: $(KIT_LIBRARY)/%.lib
 # its inputs one folder below.
 build/ci/equivalence/%/in/ref.v: $(RTL) $(EQUIV_LIBS)
 	@mkdir -p $(@D)
-	gatesyn ref --top $* $(addprefix --lib ,$(filter %SEQ_RVT_SS_nldm_220123.lib %fakeregfile_128x64.lib,$(EQUIV_LIBS))) \
+	gatesyn ref --top $* $(addprefix --lib ,$(filter %AO_RVT_SS_nldm_211120.lib %INVBUF_RVT_SS_nldm_220122.lib %SEQ_RVT_SS_nldm_220123.lib %fakeregfile_128x64.lib,$(EQUIV_LIBS))) \
 	  --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL) > $(@D)/ref.log 2>&1 \
 	  || { tail -20 $(@D)/ref.log; exit 1; }
 
