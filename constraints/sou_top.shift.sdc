@@ -81,8 +81,10 @@ set_output_delay {*}$register -min 0 $register_scan_output
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 # test_mode hands both resets past their synchronizers to every register,
-# and the tester holds them still while shifting, so one core cycle bounds them
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# and the tester holds them still while shifting, so one shift cycle of 10 ns
+# bounds them; at the top the reset tree reaches 1,400 registers and took
+# 1,047 ps, more than a core cycle
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # the tester changes the resets only between shifts, never near a clock edge
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
