@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := $(addprefix flow/common/,platform.tcl floorplan.tcl power.tcl pins.tcl scan.tcl report.tcl) tools/layout.tcl
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-STAGES := synth floorplan place clock groute route final views
+STAGES := synth floorplan place clock groute route final eco views
 .PHONY: $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(stage)-$(level)))
 
 $(foreach level,$(LEVELS),synth-$(level)): synth-%: build/%/synth.v
@@ -24,6 +24,7 @@ $(foreach level,$(LEVELS),clock-$(level)): clock-%: build/%/clock.def
 $(foreach level,$(LEVELS),groute-$(level)): groute-%: build/%/groute.def
 $(foreach level,$(LEVELS),route-$(level)): route-%: build/%/route.def
 $(foreach level,$(LEVELS),final-$(level)): final-%: build/%/final.gds
+$(foreach level,$(LEVELS),eco-$(level)): eco-%: build/%/eco.gds
 $(foreach level,$(PARTITIONS),views-$(level)): views-%: build/%/views.done
 
 # the top keeps both partitions as instances and times them by their routed views
@@ -63,6 +64,15 @@ build/%/final.def: build/%/route.def flow/common/final.tcl $(ROUTE_SCRIPTS) flow
 	  || { tail -30 $(@D)/final.log; exit 1; }
 build/%/final.v build/%/final.spef: build/%/final.def ;
 
+# ECO on the routed layout: only when some endpoint fails setup at SS or hold
+# at FF in either mode, it repairs, places and routes again what it changed;
+# else eco.def is a copy of final.def
+build/%/eco.def: build/%/final.def flow/%/eco.tcl flow/common/eco.tcl $(ROUTE_SCRIPTS) flow/%/setup.tcl $(FLOW_COMMON) \
+    constraints/%.func.sdc constraints/%.shift.sdc
+	FLOW_BLOCK=$* $(LAYOUT) flow/$*/eco.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -30 $(@D)/eco.log; exit 1; }
+build/%/eco.v build/%/eco.rpt: build/%/eco.def ;
+
 # GDS: the routed DEF with the cells' layouts merged in by KLayout, under the
 # platform's layer map; the register files have no layout and stay empty
 CELL_LEFS := $(addprefix $(PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_128x64.lef)
@@ -76,6 +86,15 @@ build/%/final.gds: build/%/final.def flow/common/stream.py
 	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(abspath $(CELL_LEFS) $(lefs_$*))" \
 	  -rd cells="$(abspath $(CELL_GDS) $(gds_$*))" -rd allow_empty='fakeregfile_.*' -rd out=$@ \
 	  > $(@D)/stream.log 2>&1 || { tail -30 $(@D)/stream.log; exit 1; }
+
+# the top's ECO keeps the partitions' final layouts, whose views it is timed with
+build/sou_top/eco.gds: $(gds_sou_top)
+
+build/%/eco.gds: build/%/eco.def flow/common/stream.py
+	klayout -zz -r flow/common/stream.py -rd design=$* -rd placed=$< \
+	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(abspath $(CELL_LEFS) $(lefs_$*))" \
+	  -rd cells="$(abspath $(CELL_GDS) $(gds_$*))" -rd allow_empty='fakeregfile_.*' -rd out=$@ \
+	  > $(@D)/eco.stream.log 2>&1 || { tail -30 $(@D)/eco.stream.log; exit 1; }
 
 # abstracts of a routed partition: the LEF, and a Liberty view for each corner
 # written in a session of its own
