@@ -208,6 +208,16 @@ proc remove_wires {names} {
   }
 }
 
+# the final layout stands as the ECO's result; a copy keeps the date of its
+# source, which would leave it older than the stage's own inputs
+proc keep_final_layout {} {
+  global build
+  foreach kind {def v} {
+    file copy -force $build/final.$kind $build/eco.$kind
+    file mtime $build/eco.$kind [clock seconds]
+  }
+}
+
 proc write_eco_report {file lines changes} {
   set out [open $file w]
   foreach line $lines { puts $out $line }

@@ -17,8 +17,7 @@ set lines [list "parasitics $parasitics" {*}[slack_lines before $before]]
 foreach line $lines { puts "eco: $line" }
 
 if {![failing_endpoints $before]} {
-  file copy -force $build/final.def $build/eco.def
-  file copy -force $build/final.v $build/eco.v
+  keep_final_layout
   lappend lines "result no endpoint fails, eco.def is final.def unchanged"
   puts "eco: no endpoint fails, so eco.def is a copy of final.def and the layout is unchanged"
   report_stage eco
