@@ -30,7 +30,7 @@ if {![failing_endpoints $before]} {
   # repair against the global routes of the layout as it stands; sizing and
   # buffering only, so the logic keeps its form
   remove_fillers
-  set overflow [route_globally $build/eco.congestion.rpt]
+  route_globally $build/eco.congestion.rpt
   global_route -start_incremental
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
