@@ -31,3 +31,18 @@ sou_slice,setup_slack_ns,0.026813
 sou_slice,synth_cells,27106
 sou_slice,timed_endpoints,18059
 sou_slice,wire_length_um,299723
+sou_top,bench_cycles,21648
+sou_top,bench_latency_max_cycles,13
+sou_top,bench_records_per_cycle,1
+sou_top,cell_area_um2,913.86
+sou_top,core_area_um2,62733.7
+sou_top,die_area_um2,67417.9
+sou_top,excepted_endpoints,999
+sou_top,exceptions,17
+sou_top,hold_slack_ns,0.009665
+sou_top,max_delays_ns,15.2
+sou_top,period_ns,1
+sou_top,setup_slack_ns,0.051777
+sou_top,synth_cells,3762
+sou_top,timed_endpoints,7384
+sou_top,wire_length_um,123241
