@@ -63,3 +63,6 @@ top-5,2026-12-21,sou_top,groute,55.0,0.0,8.3,0,,902.5,75.6,829db78,
 top-5,2026-12-21,sou_top,route,54.9,0.0,10.4,,0,905.3,75.6,829db78,
 top-5,2026-12-21,sou_top,final,54.9,0.0,10.4,,0,905.3,75.6,829db78,rebuilt on the refilled partitions' views; same figures as top-4
 flat-1,2026-12-21,sou_top,flat,26.6,0.0,9.7,,,,,9c29394,"flat timing of top-5 with slc-4 and adm-5, both modes at SS and FF; partitions on sign-off extraction, top on the flow's; pass"
+so-adm,2026-12-21,sou_admission,signoff,84.4,0.0,7.1,,0,452.4,57.9,6c41314,whole sign-off run: SIGNOFF PASS
+so-slc,2026-12-21,sou_slice,signoff,26.8,0.0,9.6,,0,4337.9,58.4,0bf93db,whole sign-off run: SIGNOFF PASS
+so-top,2026-12-21,sou_top,signoff,51.8,0.0,9.7,,0,913.9,75.6,b0687e2,whole sign-off run: SIGNOFF OPEN (power and ir stopped by the command)
