@@ -87,3 +87,32 @@ the flow's extraction until a sign-off run on its layout gives its own, and
 the paths through the register files on their typical view with a 10%
 derate, so they are estimates. Slew, capacitance and pulse width are left to
 sign-off. ``make signoff`` was only checked with ``make -n``.
+
+Second run, on the signed-off layouts
+-------------------------------------
+
+The second run read every level from its last whole sign-off run
+(``build/signoff/LEVEL``: netlist and sign-off's own extraction at both
+corners), after the top's rebuild on its changed constraints. Both modes pass
+at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - worst setup path
+   * - func
+     - 26.6
+     - 9.7
+     - inside ``u_slice2``, progress count (``p11_missing[57]`` to ``prg_missing[6]``)
+   * - shift
+     - 560.6
+     - 9.7
+     - ``reg_rst_n`` to ``reg_ack`` through the test bypass
+
+Setup across partitions is 167.5 ps at SS (``u_admission`` to ``u_slice3``,
+``rec_psn[19]``), at the top's ports 49.2 ps (``cpl_ready`` into the FIFO
+count) and in the top's own logic 51.7 ps (a counter). Hold across partitions
+is 24.7 ps at FF.

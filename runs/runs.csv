@@ -66,3 +66,4 @@ flat-1,2026-12-21,sou_top,flat,26.6,0.0,9.7,,,,,9c29394,"flat timing of top-5 wi
 so-adm,2026-12-21,sou_admission,signoff,84.4,0.0,7.1,,0,452.4,57.9,6c41314,whole sign-off run: SIGNOFF PASS
 so-slc,2026-12-21,sou_slice,signoff,26.8,0.0,9.6,,0,4337.9,58.4,0bf93db,whole sign-off run: SIGNOFF PASS
 so-top,2026-12-21,sou_top,signoff,51.8,0.0,9.7,,0,913.9,75.6,b0687e2,whole sign-off run: SIGNOFF OPEN (power and ir stopped by the command)
+flat-2,2026-12-21,sou_top,flat,26.6,0.0,9.7,,,,,b0687e2,flat timing of the signed-off layouts of every level on sign-off's extraction; both modes pass at SS and FF
