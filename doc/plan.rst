@@ -556,7 +556,8 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 Two Murphi models under ``protocol/`` check the window rules and the slice
-pipeline before and beside the RTL. ``make model`` generates a checker for
+pipeline beside the RTL. They were run after the slice's first RTL was
+written, not before it. ``make model`` generates a checker for
 each with rumur, compiles it and runs it with four threads, and fails on any
 error or deadlock, on a run without a verdict and on a run past five
 minutes.
@@ -680,3 +681,13 @@ rejected, although both lie inside the new window.
 
 The design as specified passes all four runs. Each case above is a bench case
 of the ``hazards`` or ``window`` run.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first whole sign-off of every level (the slice and
+the admission signed off, the top open only on power and IR drop, which the
+sign-off command cannot judge at the top). A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, given in its commit, and an
+engineering change is made as a script on the routed database
+(``make eco-LEVEL``), with any RTL change as a patch under ``eco/``.
