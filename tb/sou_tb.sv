@@ -1215,6 +1215,9 @@ module sou_tb;
 
     for (int w = 0; w < WAYS; w++)
       range_cases(hazard_conn[w]);
+    lookup_cases();
+    drain_cases();
+    credit_cases();
     wait_input_drained();
   endtask
 
@@ -1530,6 +1533,133 @@ module sou_tb;
         push(packet_record(c, b + 24'd257));
       end
     end
+  endtask
+
+  // admission lookup, command drain and credits
+
+  // a connection that is not installed but shares the set of an installed one
+  function automatic bit [15:0] set_neighbour(bit [15:0] conn);
+    bit [15:0] other;
+    for (int k = 1; k < 128; k++) begin
+      other = conn ^ {2'b00, 7'(k), 7'(k)};
+      if (lookup(other) < 0)
+        return other;
+    end
+    return unmapped_conn();
+  endfunction
+
+  // Records of a connection that shares its set with an installed way are UNMAPPED, even while
+  // that way has a range that they would complete. The last record of each round is unmapped
+  // and the counter is read with the ingress idle, so a count that goes on while idle shows.
+  task automatic lookup_cases();
+    bit [15:0] c;
+    bit [15:0] other;
+    bit [23:0] b;
+    int h;
+    for (int w = 0; w < WAYS; w++) begin
+      h = hazard_conn[w];
+      c = conn_id[h];
+      other = set_neighbour(c);
+      b = 24'h004000 + 24'(w * 24'h31);
+      fresh(h, b);
+      push(signal_record(c, b, 2, 14'h3000 + 14'(w), 1'b0));
+      push(packet_record(other, b));
+      push(packet_record(other, b + 24'd1));
+      push(packet_record(c, b));
+      push(signal_record(other, b + 24'd2, 1, 14'h3010 + 14'(w), 1'b0));
+      push(packet_record(other, b + 24'd2));
+      push(packet_record(c, b + 24'd1));
+      push(packet_record(other, b + 24'd300));
+      wait_input_drained();
+      wait_cycles(20);
+      reg_read_check(ADDR_COUNTERS + 16'(UNMAPPED), counters[UNMAPPED],
+                     $sformatf("UNMAPPED after records of conn 0x%04h beside way %0d", other, w));
+      push(signal_record(c, b + 24'd2, 1, 14'h3020 + 14'(w), 1'b0));
+      push(packet_record(c, b + 24'd2));
+      wait_input_drained();
+      wait_cycles(20);
+      reg_read_check(ADDR_COUNTERS + 16'(UNMAPPED), counters[UNMAPPED],
+                     $sformatf("UNMAPPED after conn 0x%04h", c));
+    end
+  endtask
+
+  // Base advances in every record, alternating between two connections, until the ingress
+  // stops for the reinstall of one of them at a base half the PSN space away. The command must
+  // wait until the last advance has been written: a late advance of the reinstalled connection
+  // overwrites its new base, and one that meets the install's own write is lost for the other.
+  // Both orders are run, so that either connection can have the last record before the stop.
+  task automatic drain_cases();
+    bit [15:0] c;
+    bit [15:0] other;
+    bit [23:0] b = 24'h005000;
+    bit [23:0] moved = b + 24'h400000;
+    int h;
+    int k;
+    for (int w = 0; w < WAYS; w++) begin
+      for (int order = 0; order < 2; order++) begin
+        h = hazard_conn[w];
+        k = hazard_conn[(w + 1) % WAYS];
+        c = conn_id[h];
+        other = conn_id[k];
+        fresh(h, b);
+        fresh(k, b);
+        for (int i = 0; i < 100; i++) begin
+          push(packet_record(c, b + 24'(i)));
+          push(packet_record(other, b + 24'(i)));
+        end
+        wait_input_drained();
+        for (int i = 0; i < 100; i++) begin
+          bit [13:0] tag = 14'h3100 + 14'(i);
+          if (order == 0)
+            push(signal_record(c, b + 24'(i), 1, tag, 1'b0));
+          push(signal_record(other, b + 24'(i), 1, tag, 1'b0));
+          if (order != 0)
+            push(signal_record(c, b + 24'(i), 1, tag, 1'b0));
+        end
+        install_entry(c, 1'b1, moved, conn_way[h]);
+        if (record_queue.size() == 0)
+          fail($sformatf("drain case of conn 0x%04h: the records ran out before the install", c));
+        read_entry_check(c, conn_way[h], 1'b1);
+        read_entry_check(other, conn_way[k], 1'b1);
+        wait_input_drained();
+        push(signal_record(c, moved, 2, 14'h3400 + 14'(w), 1'b0));
+        push(packet_record(c, moved + 24'd1));
+        push(packet_record(c, moved));
+        push(signal_record(other, b + 24'd100, 1, 14'h3410 + 14'(w), 1'b0));
+        push(packet_record(other, b + 24'd100));
+        wait_input_drained();
+        read_entry_check(c, conn_way[h], 1'b1);
+        read_entry_check(other, conn_way[k], 1'b1);
+      end
+    end
+  endtask
+
+  // Every record completes a range while cpl_ready is low: exactly as many are taken as there
+  // are credits, and the rest after cpl_ready rises. Latencies are not checked from here on.
+  task automatic credit_cases();
+    bit [23:0] b = 24'h006000;
+    for (int w = 0; w < WAYS; w++)
+      fresh(hazard_conn[w], b);
+    wait_outputs_drained();
+    @(negedge clk);
+    cpl_ready_percent = 0;
+    wait_cycles(20);
+    for (int i = 0; i < 8; i++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        bit [15:0] c = conn_id[hazard_conn[w]];
+        push(signal_record(c, b + 24'(i), 1, 14'h3200 + 14'(i * WAYS + w), 1'b0));
+        push(packet_record(c, b + 24'(i)));
+      end
+    end
+    wait_cycles(200);
+    if (expected_completions.size() != CREDITS)
+      fail($sformatf("%0d completions outstanding with cpl_ready low, expected %0d",
+                     expected_completions.size(), CREDITS));
+    if (in_ready !== 1'b0)
+      fail("in_ready high with every credit held");
+    @(negedge clk);
+    cpl_ready_percent = 100;
+    wait_outputs_drained();
   endtask
 
   // window rules
