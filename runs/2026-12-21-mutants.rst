@@ -1,5 +1,5 @@
-Mutants of the top and the slice
-================================
+Mutants of the top and the partitions
+=====================================
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at
 each level, and the bench must catch 85% and 70% of them. The top's draw holds
@@ -104,6 +104,96 @@ Survivors that no legal stimulus reaches
   holds the ingress for 24 cycles after the clear, longer than the 8-cycle
   history, and writes the installed base into the admission.
 
-Not run: mutants at the admission's own level were drawn and passed in its
-whole run (``build/signoff/sou_admission``); their survivors were not reviewed
-one by one.
+Mutants at the admission's own level were drawn in its whole run
+(``build/signoff/sou_admission``), and its survivors are reviewed below.
+
+Admission
+---------
+
+The admission's whole run passed its mutants check with six survivors, 27 of
+30 caught over all modules and 17 of 20 in control logic. Its configuration
+draws on the workload and hazards runs only. Three survivors were caught by
+runs that only the top's configuration lists: a way's tag compare ignored
+(26) and the UNMAPPED event counted in idle cycles (30) by the window,
+installs and random runs, and ``in_ready`` without the credit check (108) by
+the backpressure run. The hazards run therefore gained the admission's own
+cases, in every way. Each mutant was applied by hand to a scratch copy of the
+RTL, and the hazards run fails on that copy and passes on the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - case added (hazards run)
+   * - 26
+     - way 3 hits on its valid bit alone
+     - records of a connection that is not installed, beside an installed way
+       of its set whose pending range they would complete, then a read of
+       UNMAPPED
+   * - 30
+     - UNMAPPED counted in every cycle after an unmapped record until the
+       next hit
+     - the same, with an unmapped record last and the counter read while the
+       ingress is idle
+   * - 108
+     - ``in_ready`` ignores the credits
+     - ``cpl_ready`` low while 32 records each complete a range: exactly 24
+       completions outstanding and ``in_ready`` low
+   * - 90 (not caught)
+     - command drain of 20 cycles instead of 24
+     - base advances of two connections in every record right up to the
+       reinstall of one, in both orders, then BASE reads of both
+
+The sign-off runs of the three caught mutants stop at::
+
+    ERROR hazards cycle 407185: unexpected completion 0x06f9b003 (conn 0x1be6 tag 0x3003), the next expected is 0x06d9f003 ...
+    ERROR hazards cycle 406232: read of UNMAPPED after records of conn 0x12b5 beside way 0 at 0x0010 expected 0x00000005, got 0x0000001e
+    ERROR hazards cycle 416456: 25 completions outstanding, more than the 24 credits
+
+The rerun with ``--only bench,mutants`` (``build/signoff/adm_mutants2``) drew
+the same mutants. The hazards run grew from 373,008 to 417,528 cycles, and
+all eight runs together take about 4 s in Verilator. All eight also pass in
+the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - survivors
+   * - sou_admission, before
+     - 27 of 30
+     - 17 of 20
+     - 5, 26, 30; 90, 96, 108
+   * - sou_admission, after
+     - 29 of 30
+     - 18 of 20
+     - 5; 90, 96
+
+Three survivors are left that no legal stimulus reaches:
+
+- Admission 5, way 3 taken as a hit in the base select only. The select
+  differs only when no way hits, and that record is unmapped, so only
+  ``rec_base`` changes, in a cycle in which no slice's valid is set. Each
+  slice captures the carried base at stage 7 only for a valid record, so the
+  value reaches no output.
+- Admission 90, the drain counter stepping 0, 5, 2, 7 and on to 23, which
+  makes the drain 20 cycles. The advance of the last record taken before
+  ``in_ready`` falls reaches the admission's update register 11 cycles into
+  the drain, so a drain of 11 cycles loses it to the install's own write and
+  a shorter one lets it overwrite the installed base. Scratch copies that
+  drain 10 or 11 cycles fail the new drain case and one that drains 12 passes
+  every run, so at 20 cycles every write keeps the design's order, and the
+  length of a command shows at the register port only through a synchronizer.
+- Admission 96, ``s3_valid`` without its reset. The reset synchronizer holds
+  the core's reset for at least two clock edges. At the first, ``s3_valid``
+  takes ``s2_valid``, which the same edge clears, and every register that
+  reads ``s3_valid`` is itself reset at both edges. Only ``test_mode``, which
+  bypasses the synchronizer and is static in functional use, could give a
+  reset of one edge.
+
+The admission's configuration still lists only the workload and hazards runs,
+so the window, backpressure, installs, resets and random runs count for the
+top alone.
