@@ -47,8 +47,15 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=hazards"
-    ]
+      "+test=hazards",
+      "+test=window",
+      "+test=backpressure",
+      "+test=installs",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +reg_period_ns=7.97"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/sou_model.py",
