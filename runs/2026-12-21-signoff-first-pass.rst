@@ -82,3 +82,11 @@ inside the hardened partitions. The project's top drop check stands in
      - 51.8
      - 9.7
      - not judged; 1.69% by the project's check
+
+The bench gained directed cases after these whole runs (the protocol models'
+counterexamples and the admission's mutant cases), and the partitions now run
+every bench run. The function checks were run again on the final bench at
+every level (``build/signoff/adm_func3``, ``slice_func3`` and ``top_func3``):
+design, bench, coverage and mutants pass at each, with 99.57% of lines and
+99.38% of branches covered at the top. The layouts, constraints and RTL did
+not change, so the other checks of the whole runs stand.

@@ -53,8 +53,9 @@ Open, by class (each row of `signoff/pending` gives its figure):
 - Estimates: every path through a register file rests on the kit's
   typical-only view of `fakeregfile_128x64`, derated 10%, and the macro has no
   layout, so DRC and LVS treat it as a black box.
-- Verification weaknesses: eight mutants survive that no legal stimulus
-  reaches (listed with their reasons in `runs/2026-12-21-mutants.rst`); the
+- Verification weaknesses: eleven mutants survive over the three levels'
+  draws (2 at the top, 6 in the slice, 3 in the admission), each with the
+  reason why no legal stimulus reaches it in `runs/2026-12-21-mutants.rst`; the
   testbench holds `test_mode` and `scan_en` at 0, so the synchronizers' test
   bypass is simulated only by the scan shift runs of the partitions, and the
   top's own three chains are not shift-simulated; two lines of the register
