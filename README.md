@@ -71,7 +71,7 @@ failing test, given in the commit.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; kit macros, clock gates and synchronizers behind wrappers |
 | `sim/` | simulation models of the kit cells and of the register file, for the project's own simulations |
-| `tb/` | self-checking top-level testbench and its reference of the window rules; `tb/pending` lists bench misses |
+| `tb/` | self-checking top-level testbench and its reference of the window rules (its misses would stand in `signoff/pending`) |
 | `model/` | reference model in Python |
 | `protocol/` | Murphi models of the window rules and of the slice pipeline (`make model`) |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
