@@ -67,7 +67,7 @@ build/%/final.v build/%/final.spef: build/%/final.def ;
 # ECO on the routed layout: only when some endpoint fails setup at SS or hold
 # at FF in either mode, it repairs, places and routes again what it changed;
 # else eco.def is a copy of final.def
-build/%/eco.def: build/%/final.def flow/%/eco.tcl flow/common/eco.tcl $(ROUTE_SCRIPTS) flow/%/setup.tcl $(FLOW_COMMON) \
+build/%/eco.def: build/%/final.def flow/%/eco.tcl flow/common/eco.tcl flow/common/eco_stage.tcl $(ROUTE_SCRIPTS) flow/%/setup.tcl $(FLOW_COMMON) \
     constraints/%.func.sdc constraints/%.shift.sdc
 	FLOW_BLOCK=$* $(LAYOUT) flow/$*/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -30 $(@D)/eco.log; exit 1; }
