@@ -33,3 +33,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.03]
+
+# outline at RTL freeze: 53% starting utilization, macros counted
+[[goal]]
+figure = "die_area_um2"
+max = 10857

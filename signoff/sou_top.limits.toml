@@ -15,9 +15,7 @@ role = "fast"
 
 [limits]
 ir_drop_pct = 2.0              # top grid's share of the 3% rail budget; each partition keeps 1%
-
-[power]
-macro_mw = { fakeregfile_128x64 = 1.5 }
+# the register files sit inside the partitions: each partition copy counts at its own run's power, 1.5 mW a macro included
 
 [routing]
 top_layer = "M7"
@@ -110,3 +108,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 15
+
+# outline at RTL freeze: two slice rows and the admission column, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 67418
