@@ -8,8 +8,8 @@ flat-timing``, one session a corner, about 20 s each). Each of the five
 partition copies took its partition's parasitics by its instance path. Both
 partitions' parasitics are sign-off's own extraction of the same layouts,
 since their sign-off layout runs had been made on the very DEF that the flow
-left. The top has no sign-off run on its layout yet, so its parasitics are
-the flow's ``final.spef``. The constraints are the top's own SDC of each mode,
+left. The top had no sign-off run on its layout at the time, so its
+parasitics were the flow's ``final.spef``. The constraints are the top's own SDC of each mode,
 with 5% OCV on cells and nets, 30 ps of setup and 10 ps of hold uncertainty,
 and port delays counted from the mean clock arrival over the registers of
 every level.
@@ -79,22 +79,32 @@ both corners and ``make flat-timing`` exited non-zero::
 (``tests/cases/flat``), with a missing SPEF, a period too short and an
 output without a delay, each of which must fail.
 
-Nine carry outputs of adders drive nothing and have no parasitics; they are
+Nine carry outputs of adders drive nothing and have no parasitics. They are
 listed and not counted. The top's inputs ``reg_wdata[31:24]`` drive nothing
-and are listed apart from the endpoints; the top's sign-off configuration
-allows only ``in_data[71:64]`` as unread inputs. The top's figures rest on
-the flow's extraction until a sign-off run on its layout gives its own, and
-the paths through the register files on their typical view with a 10%
+either and are listed apart from the endpoints. The script excuses every top
+input without a load in this way and does not read the unread inputs that
+the sign-off configurations allow. Those agree with it: the top's
+configuration allows ``reg_wdata[31:24]``, because no writable register has
+bits 31 to 24, and the admission's allows the reserved ingress bits
+``in_data[71:64]``, which the top passes on to the admission's pins.
+
+In this run the top's figures rest on the flow's extraction, and in both runs
+the paths through the register files rest on their typical view with a 10%
 derate, so they are estimates. Slew, capacitance and pulse width are left to
-sign-off. ``make signoff`` was only checked with ``make -n``.
+sign-off. ``make signoff``, which runs flat timing once the top's layout is
+built, was only checked with ``make -n``.
 
 Second run, on the signed-off layouts
 -------------------------------------
 
 The second run read every level from its last whole sign-off run
 (``build/signoff/LEVEL``: netlist and sign-off's own extraction at both
-corners), after the top's rebuild on its changed constraints. Both modes pass
-at both corners.
+corners). Each of those runs names the digest of the same ``final.def`` that
+the flow left, so the script took sign-off's extraction at every level. The
+top had been rebuilt on its changed constraints, in which shift mode bounds
+both resets by one 10 ns shift cycle instead of one core cycle, so
+``rst_n`` no longer leads the shift-mode setup figures. Both modes pass at both
+corners.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +126,8 @@ Setup across partitions is 167.5 ps at SS (``u_admission`` to ``u_slice3``,
 ``rec_psn[19]``), at the top's ports 49.2 ps (``cpl_ready`` into the FIFO
 count) and in the top's own logic 51.7 ps (a counter). Hold across partitions
 is 24.7 ps at FF.
+
+Sign-off's extraction of the top has no parasitics on the nets of
+``reg_wdata[31:24]``, so in this run those eight inputs are also listed with
+the nine carry outputs among the 17 drivers without parasitics, and none of
+them is counted.
