@@ -292,20 +292,24 @@ Utilization
   the estimates.
 
 Channel tracks
-  ASAP7 gives 64.2 horizontal tracks per um on M2, M4 and M6 (pitches 36, 48
-  and 64 nm) and as many vertical ones on M3, M5 and M7. The busiest section
-  of the central channel, between the two slice columns, carries the record
-  bus (100 nets), the results of the two west slices going east (61 each),
-  the base updates, events and ready of the two east slices going west (38
-  each) and the credit return (2), 300 nets in all. The central channel of
-  11.88 um has 763 tracks, so the demand is 39% of them. The west channel
-  between the admission and the slices carries the record bus, all four
-  slices' updates, events and ready (152), the admission's events (3), the
-  commands between the core register block and the admission (53 out, 33
-  back), ``slices_ready`` and the credit return, 344 nets. At 8.64 um it has
-  555 vertical tracks, 62% used. The east channel of 4.32 um takes the four
-  slices' results (244) where they turn into the merge strip. Every channel
-  stays within the specification's 12 um.
+  The top's track grid has seven M2 tracks in every 270 nm row and M4 and M6
+  pitches of 48 and 64 nm, about 62.4 horizontal tracks per um, and M3, M5
+  and M7 pitches of 36, 48 and 64 nm, about 64.2 vertical tracks per um. The
+  busiest section of the central channel, between the two slice columns,
+  carries the record bus to the east slices (96 shared nets and their two
+  valids), the results and ready of the two west slices going east (62 each),
+  the base updates and events of the two east slices going west (37 each),
+  the credit return (2) and ``slices_ready``, 299 nets in all. The central
+  channel of 11.88 um holds 739 horizontal tracks, so the demand is 40% of
+  them. The west channel between the admission and the slices carries the
+  record bus (100 nets), the four slices' base updates (128) and events (20),
+  ``slices_ready`` and the credit return, 251 nets, and its 8.64 um hold 554
+  vertical tracks, 45% used. The commands and the admission's events and
+  ready leave from the admission's north edge straight into the bridge region
+  and do not use the channel. The east channel of 4.32 um holds 278 vertical
+  tracks and takes at most the four slices' results (244 nets, 88%) where
+  they turn into the merge strip. The widest channel between partitions is
+  the central one, within the specification's 12 um.
 
 Floorplan
 ---------
@@ -343,10 +347,13 @@ keep N or FN orientation because their pins lie on one long edge on M4. In a
 slice they sit along the edge away from the ports with the pins facing the
 datapath, and in the admission along its south edge.
 
-The first floorplan assumed about 300 um by 150 um. Sized from the first
-synthesis, with a central channel of 11.88 um, a west channel of 8.64 um, an
-east channel of 4.32 um, 2.16 um between the slice columns and a die margin
-of 4.32 um, the die is 367 um by 184 um. The records in ``runs/`` give the
+The first floorplan assumed about 300 um by 150 um. The slice abstract is
+134.028 um by 81 um and the admission's 63.18 um by 47.52 um. Two slice rows,
+the central channel of 11.88 um and a die margin of 4.32 um on each side give
+182.52 um, rounded up to the 2.16 um grid, so the die is 183.6 um high and,
+at 2:1, 367.2 um wide. Along the width, the margin, the admission, the west
+channel of 8.64 um, two slice columns 2.16 um apart and the east channel of
+4.32 um leave a merge strip of 12.2 um. The records in ``runs/`` give the
 later changes.
 
 Clocks, resets and modes
@@ -440,9 +447,10 @@ register-to-pin path at least 10 ps. The real crossing adds the launch flop's
 clock-to-output delay and the top wire, which must cover the skew between the
 partitions at FF. The top's tree balances the partitions to within the
 100 ps above, and the flat timing run with extracted parasitics of both
-levels checks setup at SS and hold at FF on every crossing. Its record in
-``runs/`` gives 176 ps of setup slack on the crossing to the farthest slice
-and 30 ps of hold slack on the worst crossing.
+levels checks setup at SS and hold at FF on every crossing. On the
+signed-off layouts it gives 167.5 ps of setup slack on the worst crossing (the
+admission to ``u_slice3``) and 24.7 ps of hold slack (run record "Flat timing
+across both levels", second run).
 
 .. list-table::
    :header-rows: 1
@@ -502,17 +510,24 @@ admission with its 700 ps output delay, and the top's 500 ps then leaves
 The top's own ports take the specification's delays: 450 ps on the ingress
 inputs and ``cpl_ready``, 500 ps on ``in_ready`` and on the completion and
 progress outputs, and 3.2 ns (40% of 8 ns) on the register port both ways,
-each with a minimum of 0 ps.
+each with a minimum of 0 ps. The specification gives the top's scan ports no
+budget. They keep 200 ps in ``func``, where nothing drives them, and 4.0 ns
+(40% of the 10 ns shift period) in ``shift``. ``rst_n`` and ``reg_rst_n``
+reach the top's synchronizers within 1 ns in ``func`` and within one 10 ns
+shift cycle in ``shift``, where ``test_mode`` hands them to all 1,400 top
+registers.
 
 Power and IR drop
 -----------------
 
 Partitions route on M1 to M6 and the top on M7. M8 and M9 carry the top's
-power grid, which reaches the partitions' M6 straps. The specification allows
-3% static IR drop per rail, 18.9 mV at 0.63 V. Because the drops of the two
-levels add, 1% (6.3 mV) is given to each partition's own grid and 2%
-(12.6 mV) to the top grid. Each of the 28 macros is taken at 1.5 mW, 42 mW in
-all, of which 9 mW falls in each slice and 6 mW in the admission.
+power grid. The top's M7 straps land on the partitions' M6 pin straps. The
+specification allows 3% static IR drop per rail. The drop is analysed at the
+typical corner, so 3% is 21 mV of 0.7 V. Because the drops of the two levels
+add, 1% (7 mV) is given to each partition's own grid and 2% (14 mV) to the
+top grid. Each register file draws its own power at the workload's activity
+plus the specification's 1.5 mW, so the 28 macros add 42 mW, of which 9 mW
+falls in each slice and 6 mW in the admission.
 
 Layers and cells
 ----------------
