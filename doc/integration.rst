@@ -1,171 +1,314 @@
 Tywyn-SOU integration
 =====================
 
-Tywyn-SOU is delivered as one hard block, ``sou_top``, to be placed twice in
-the NIC, once for each 800G port. The two copies share nothing, and each takes
-its own clocks, resets and test controls. The block contains one admission
-partition and four slice partitions, which are delivered as well so that the
-top can be timed and rebuilt from them.
+Tywyn-SOU is delivered as one hard block, ``sou_top``, of 367.2 um by
+183.6 um in ASAP7. The NIC places two copies, one for each 800G port. The
+copies share nothing, and each takes its own clocks, resets, test controls
+and supply. Ingress enters on the west edge, completions and progress leave
+on the east edge, the register port sits on the north edge and the clocks,
+resets and test ports on the south edge. The ports and their behaviour are
+specified in the interface description.
 
 Hand-off views
 --------------
 
-Every view comes from one run of the flow from a clean checkout.
-``make final-LEVEL`` builds a level's routed layout, and the abstracts and
-timing views are written from it by ``flow/common/views.tcl``, one corner a
-session (``make views-LEVEL``). ``make handoff`` builds whatever is missing
-and collects the views of every level into ``build/handoff/LEVEL/``, with the
-flat timing summary beside them. Its ``MANIFEST`` lists each file with its
-size, checksum and the commit it was built from.
+``make handoff`` collects the views of every level, each built from the
+routed layout of one checkout, with a manifest of sizes, checksums and the
+commit. The chip places and times ``sou_top`` by its own views. The
+partitions' views are delivered for rebuilding and timing the top flat.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - use
+     - content
    * - layout
-     - ``LEVEL.gds``
-     - the top with both partitions merged in, and each partition alone
+     - ``sou_top.gds``
+     - the top with all five partition copies merged in
    * - abstract
-     - ``LEVEL.lef``
-     - pins, blockages and supply pins for placement and routing above the
-       block
+     - ``sou_top.lef``
+     - outline, signal pins, ``VDD`` and ``VSS`` pins and obstructions
    * - timing
-     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - the block's port timing at each corner, from the routed layout
-   * - netlist
-     - ``LEVEL.v``
-     - routed netlist with scan chains stitched
-   * - parasitics
-     - ``LEVEL.spef``
-     - extracted wires of the routed layout
+     - ``sou_top_SS.lib``, ``sou_top_TT.lib``, ``sou_top_FF.lib``
+     - port timing at each corner, from the routed layout
+   * - netlist and parasitics
+     - ``sou_top.v``, ``sou_top.spef``
+     - routed netlist with the scan chains stitched, and its extracted wires
    * - constraints
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - clocks, port budgets, exceptions with their reasons, by mode
+     - ``sou_top.func.sdc``, ``sou_top.shift.sdc``
+     - clocks, port delays and exceptions of each mode
    * - pin order
-     - ``LEVEL_pins.txt``
-     - each pin with its edge, layer and position, from the routed layout
-   * - port budgets
-     - ``LEVEL_budgets.txt``
-     - a partition's input and output delays and port exceptions in each
-       mode, from its constraints
+     - ``sou_top_pins.txt``
+     - every pin with its edge, layer and position
    * - flat timing
-     - ``build/handoff/flat_timing.txt``
-     - worst setup and hold slack of each mode at SS and FF across both
-       levels
+     - ``flat_timing.txt``
+     - worst slack inside the partitions, across them, at the ports and in
+       the top's logic, both modes at SS and FF
 
-The register files (``fakeregfile_128x64``) have a typical-corner model only,
-so every figure on a path through them is an estimate. The kit has no layout
-for them, and they are empty cells in the GDS.
+Ports
+-----
 
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - pins, in order from the low end (south or west)
-     - layer
-   * - west
-     - ``in_data[0]`` to ``in_data[71]``, ``in_valid``, ``in_ready``, in the
-       receive pipeline's bit order with bit 0 southmost, level with the
-       admission
-     - M4
-   * - east
-     - ``prg_data``, ``prg_valid``, ``cpl_data``, ``cpl_valid``,
-       ``cpl_ready``, in the middle half of the edge toward the completion
-       writer
-     - M4
-   * - north
-     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
-       ``reg_rdata``, above the register bridge in the west part of the edge
-     - M5
-   * - south
-     - ``scan_in``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
-       ``reg_clk``, ``reg_rst_n``, ``scan_out``, in the middle half of the
-       edge
-     - M5
-
-The ports themselves are specified in the interface description.
-
-Budgets at the block's edge
----------------------------
-
-The block meets the following at SS, 0.63 V, 100 C with 5% OCV, with hold
-checked at FF. The NIC's own paths must meet the rest of each cycle.
+Every delay counts from the mean clock arrival at the block's registers and
+has a minimum of 0 ps. The block meets the delays at SS, 0.63 V, 100 C with
+5% OCV, 30 ps of setup and 10 ps of hold uncertainty, and holds at FF. The
+chip's own paths take the rest of each cycle. Inputs are timed with a
+``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF load. Positions run from
+the south end of the west and east edges and from the west end of the north
+and south edges.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - delay outside the block
-     - driver and load
-   * - ``in_valid``, ``in_data``, ``cpl_ready``
+     - edge, layer
+     - position (um)
+     - delay outside the block in ``func``
+   * - ``in_data[71:0]`` (bit 0 southmost), ``in_valid``
      - ``clk``
-     - up to 450 ps before the edge (input delay)
-     - ``BUFx2_ASAP7_75t_R``
-   * - ``in_ready``, ``cpl_valid``, ``cpl_data``, ``prg_valid``, ``prg_data``
+     - west, M4
+     - 68.0 to 105.5
+     - 450 ps input
+   * - ``in_ready``
      - ``clk``
-     - up to 500 ps after the block (output delay)
-     - 5 fF
-   * - register port inputs
+     - west, M4
+     - 106.0
+     - 500 ps output
+   * - ``prg_data[27:0]``, ``prg_valid``
+     - ``clk``
+     - east, M4
+     - 45.9 to 87.4
+     - 500 ps output
+   * - ``cpl_data[31:0]``, ``cpl_valid``
+     - ``clk``
+     - east, M4
+     - 88.9 to 136.2
+     - 500 ps output
+   * - ``cpl_ready``
+     - ``clk``
+     - east, M4
+     - 137.7
+     - 450 ps input
+   * - ``reg_req``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
      - ``reg_clk``
-     - 3.2 ns input delay
-     - ``BUFx2_ASAP7_75t_R``
-   * - ``reg_ack``, ``reg_rdata``
+     - north, M5
+     - 4.3 to 42.1
+     - 3.2 ns input (40% of 8 ns)
+   * - ``reg_ack``, ``reg_rdata[31:0]``
      - ``reg_clk``
-     - 3.2 ns output delay
-     - 5 fF
+     - north, M5
+     - 42.8 to 67.5
+     - 3.2 ns output
+   * - ``scan_in[36:0]``
+     - ``clk``, bit 36 ``reg_clk``
+     - south, M5
+     - 91.8 to 175.5
+     - 200 ps input, 4.0 ns in ``shift``
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``reg_clk``,
+       ``reg_rst_n``
+     -
+     - south, M5
+     - 177.8 to 189.4, in this order
+     - clocks, asynchronous resets and static controls
+   * - ``scan_out[36:0]``
+     - ``clk``, bit 36 ``reg_clk``
+     - south, M5
+     - 191.7 to 275.4
+     - 200 ps output, 4.0 ns in ``shift``
 
-Every budget counts from the mean clock arrival at the block's registers, so
-the NIC's clock tree must deliver ``clk`` to the block's clock pin with the
-insertion delay of the timing view, balanced against the registers on the
-other side of the west and east ports. Every minimum delay is 0 ps, so the NIC
-must hold data for the hold uncertainty of 10 ps after the edge.
+``in_data[71:64]`` are reserved and ignored, and ``reg_wdata[31:24]`` drive
+nothing, because no writable register has those bits. ``cpl_data[31:30]`` are
+always 0.
 
-``clk`` and ``reg_clk`` are asynchronous, and every crossing between them is
-inside the block. The NIC must not time paths between the two clocks.
-``rst_n`` and ``reg_rst_n`` may be asserted and released at any time, since
-each passes its own synchronizers inside. ``scan_en`` and ``test_mode`` are
-static in functional mode.
+Clocks and resets
+-----------------
 
-In ``shift`` both clocks run at 10 ns and ``scan_en`` and ``test_mode`` are 1.
-The 37 chains each hold at most 1,000 flops. Chains ``0`` to ``35`` shift on
-``clk`` and chain ``36`` on ``reg_clk``, and the scan ports have the whole
-shift cycle outside the block.
+``clk`` runs at 1.0 GHz and ``reg_clk`` at 125 MHz, asynchronous to it. Every
+path between them lies inside the block, through two-flop synchronizers and
+data qualified by a synchronized level, so the chip times no path between the
+two clocks. The timing views carry each clock's insertion delay from its pin,
+and the chip's tree must balance ``clk`` at the block's pin against the
+registers on the far side of the west and east ports accordingly.
 
-Power
------
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain, both
+active low. Either may be asserted and released at any time, independently
+of the other and of its clock. Each is released inside through a two-flop
+synchronizer of its own domain, and the ports of its domain accept no transfer
+while it is in reset.
 
-The block routes signals on M1 to M7 and carries its supply grid on M7 to M9,
-with ``VDD`` and ``VSS`` pins on the M9 straps. The NIC connects its own grid
-to these straps and routes no signal over the block. The block's
-static IR drop stays within 3% per rail, counted from its M9 pins, with 2%
-taken by the top grid and 1% by each partition's own grid. The 28 register
-files are counted at 1.5 mW each. The NIC's grid above the pins must keep its
-own drop out of that budget.
+.. list-table::
+   :header-rows: 1
 
-Using the partitions
+   * - reset alone
+     - while asserted
+     - first cycle after release
+   * - ``rst_n``
+     - ``in_ready`` falls at once, ``cpl_valid`` and ``prg_valid`` at the
+       first ``clk`` edge. Records, completions and progress words in flight
+       are lost, and the map, bases, bitmaps, slots, FIFO and counters are
+       cleared. The register domain keeps running.
+     - ``in_ready`` is still low, so a record offered then is not taken. It
+       rises once the macros are cleared (128 cycles), and the first record
+       then sees an empty map. A register request is acknowledged once the
+       core is ready.
+   * - ``reg_rst_n``
+     - ``reg_ack`` falls at once and ``reg_rdata`` keeps its value. Traffic,
+       counters and the map are not affected.
+     - A request raised in the first ``reg_clk`` cycle is taken and
+       acknowledged normally.
+
+A register access that meets a reset of either domain is performed at most
+once. The interface description, section Resets, gives the outcome of each
+such case.
+
+Test
+----
+
+``test_mode`` bypasses every reset synchronizer, so that the tester drives the
+resets straight to the registers, and ``scan_en`` switches every scan flop to
+its chain. Both are 0 and static in functional use. In ``shift`` both are 1,
+both clocks run at 100 MHz, and the resets are changed only between shifts.
+
+Each chain stays inside one partition copy or the top and one clock domain,
+and has its own ``scan_in`` and ``scan_out`` bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan bits
+     - chains
+     - clock
+     - flops per chain
+   * - ``[8s+7:8s]``, ``s`` = 0 to 3
+     - eight in ``u_slice<s>``
+     - ``clk``
+     - 528, the last 521
+   * - ``[33:32]``
+     - two in the admission
+     - ``clk``
+     - 326
+   * - ``[34]``
+     - the top's bridge and register region
+     - ``clk``
+     - 488
+   * - ``[35]``
+     - the top's merge and FIFO region
+     - ``clk``
+     - 861
+   * - ``[36]``
+     - the top's ``reg_clk`` flops
+     - ``reg_clk``
+     - 75
+
+The 37 chains hold 18,944 flops. A load takes 861 shift cycles, 8.61 us at
+100 MHz.
+
+Supply and IR drop
+------------------
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 17 for each rail. The
+straps are 1.6 um wide, run north to south from y = 4.311 um to 179.289 um and
+repeat every 21.6 um, with ``VSS`` centred at x = 9.72 um and ``VDD`` at
+12.92 um, and the next pair 21.6 um further east. Beneath them the top's M8
+straps cross at the same pitch, and M7 straps every 10.8 um land on the
+partitions' M6 pin straps and on the rails of the top's own rows.
+
+The specification allows 3% static drop per rail, analysed at the typical
+0.7 V. The block takes all of it between its M9 pins and its cells: 2% on the
+top's grid and 1% on each partition's own grid, whose drops add. The block's
+figures take every M9 pin as an ideal source along its whole length. The chip's
+grid must therefore reach all 34 straps from the Pad layer above, and hold
+``VDD`` and ``VSS`` at those pins with a drop that counts against the chip's
+own budget, since none of the block's 3% is left for it.
+
+Layers and keep-outs
 --------------------
 
-The admission and the slices are hardened once each. The four slice
-instances share one abstract, one set of timing views and one constraint set.
-``u_slice2`` and ``u_slice3`` are placed mirrored about the x axis (MX), so
-their pin order along the central channel is the same as that of the north
-row. The partition constraints hold the crossing budget of the plan (output
-delay 700 ps, input delay 600 ps), and each partition's own run meets them.
+The partitions route signals and supply on M1 to M6. The top routes signals
+on M2 to M7 and its clocks on M4 to M7, and carries its supply on the M1 and
+M2 rails of its rows and on M7 to M9. The block's
+signal pins are on M4 (west and east) and M5 (north and south).
 
-A change inside a partition must keep its pins, its abstract and those
-budgets. The top is then rebuilt on the new views, and the flat timing run
-(``make flat-timing``) checks setup at SS and hold at FF in both modes across
-both levels with every partition copy and the extracted parasitics of both
-levels. A partition change that moves a pin or a budget needs the top's
-floorplan and its channels checked again, because the channel widths were set
-from the track counts of the current pins.
+The abstract blocks M1 to M9 over the whole outline, so the chip routes no
+signal or supply over the block below the Pad layer. The top's rows start
+4.32 um inside the outline on every side, and this margin holds no cells, so
+the chip's cells may be placed up to the outline. Inside, the top keeps its
+rows 1.08 um clear of every partition, and each partition keeps its cells
+2.0 um clear of its register files.
 
-The NIC times the block by the views of ``sou_top``, which contain the
-partitions. The flat run is the reference for any path that crosses a
-partition boundary.
+Placement and orientation
+-------------------------
+
+A copy is placed in N, which gives the pin sides above. The block may also be
+mirrored, since its abstract and timing views do not depend on the
+orientation, but mirroring moves pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - effect on the pins
+   * - FS (mirrored about the x axis)
+     - the register port moves to the south edge and the clocks, resets and
+       scan ports to the north, and ``in_data`` bit 0 becomes northmost.
+       West and east keep their ports.
+   * - FN (mirrored about the y axis)
+     - ingress moves to the east edge and completions and progress to the
+       west, and the register port to the east end of the north edge.
+   * - S
+     - both of the above.
+
+Each edge keeps its layer under mirroring (M4 on west and east, M5 on north
+and south), so every pin is reached along its layer's routing direction. A
+rotation by 90 degrees would put the M4 pins on horizontal edges, to be
+reached across their routing direction, and turn the M9 supply pins against
+M9's vertical direction, so the block is never rotated.
+
+Estimates and open figures
+--------------------------
+
+The register files (``fakeregfile_128x64``) have a typical-corner Liberty view
+only. Every path through them is timed on that view with a 10% derate instead
+of 5%, so every slack on such a path is an estimate. The kit has no layout for
+them, so they are empty cells in the GDS, and DRC and LVS treat them as black
+boxes. Their power is their typical view's at the workload's activity plus the
+specification's 1.5 mW each.
+
+The sign-off command judges neither power nor static drop at the top, because
+the register files sit inside the partitions. The top's drop is the project's
+own static drop check of the top's grid, so it is an estimate too. OpenROAD's
+solver, which feeds each partition at the centre of its M6 pin straps, reads
+up to 4.3% on the same top.
+
+The figures below are those of the current runs. A clean sign-off run will
+renew them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - worst setup slack at SS, ``sou_top``
+     - 51.8 ps
+     - whole sign-off of the top (SIGNOFF OPEN on power and IR drop), "First
+       whole sign-off of every level"
+   * - worst hold slack at FF, ``sou_top``
+     - 9.7 ps
+     - the same run
+   * - flat timing across both levels, setup at SS and hold at FF
+     - 26.6 ps and 9.7 ps
+     - "Flat timing across both levels", second run
+   * - power at TT, whole block
+     - 215.7 mW
+     - "Top: static drop of the top's grid"
+   * - static drop on the top's grid, ``VDD`` and ``VSS``
+     - 1.544% and 1.686% (estimate)
+     - the same run
+   * - static drop inside a partition, slice and admission
+     - 0.915% and 0.439%
+     - whole sign-off of each partition, "First whole sign-off of every level"
+   * - largest drop over both levels
+     - 2.49% (``VSS`` through ``u_slice1``, estimate)
+     - "Top: static drop of the top's grid"
