@@ -71,15 +71,15 @@ build/%/eco.def: build/%/final.def flow/%/eco.tcl flow/common/eco.tcl flow/commo
     constraints/%.func.sdc constraints/%.shift.sdc
 	FLOW_BLOCK=$* $(LAYOUT) flow/$*/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -30 $(@D)/eco.log; exit 1; }
-build/%/eco.v build/%/eco.rpt: build/%/eco.def ;
+build/%/eco.v build/%/eco.spef build/%/eco.rpt: build/%/eco.def ;
 
 # GDS: the routed DEF with the cells' layouts merged in by KLayout, under the
 # platform's layer map; the register files have no layout and stay empty
 CELL_LEFS := $(addprefix $(PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_128x64.lef)
 CELL_GDS := $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
 lefs_sou_top := $(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef)
-gds_sou_top := $(foreach block,$(PARTITIONS),build/$(block)/final.gds)
-build/sou_top/final.gds: $(gds_sou_top)
+gds_sou_top := $(foreach block,$(PARTITIONS),build/$(block)/eco.gds)
+build/sou_top/final.gds build/sou_top/eco.gds: $(gds_sou_top)
 
 build/%/final.gds: build/%/final.def flow/common/stream.py
 	klayout -zz -r flow/common/stream.py -rd design=$* -rd placed=$< \
@@ -87,8 +87,6 @@ build/%/final.gds: build/%/final.def flow/common/stream.py
 	  -rd cells="$(abspath $(CELL_GDS) $(gds_$*))" -rd allow_empty='fakeregfile_.*' -rd out=$@ \
 	  > $(@D)/stream.log 2>&1 || { tail -30 $(@D)/stream.log; exit 1; }
 
-# the top's ECO keeps the partitions' final layouts, whose views it is timed with
-build/sou_top/eco.gds: $(gds_sou_top)
 
 build/%/eco.gds: build/%/eco.def flow/common/stream.py
 	klayout -zz -r flow/common/stream.py -rd design=$* -rd placed=$< \
@@ -96,10 +94,10 @@ build/%/eco.gds: build/%/eco.def flow/common/stream.py
 	  -rd cells="$(abspath $(CELL_GDS) $(gds_$*))" -rd allow_empty='fakeregfile_.*' -rd out=$@ \
 	  > $(@D)/eco.stream.log 2>&1 || { tail -30 $(@D)/eco.stream.log; exit 1; }
 
-# abstracts of a routed partition: the LEF, and a Liberty view for each corner
-# written in a session of its own
+# abstracts of a routed partition after its ECO stage: the LEF, and a Liberty
+# view for each corner written in a session of its own
 VIEW_CORNERS := SS TT FF
-build/%/views.done: build/%/final.def flow/common/views.tcl flow/%/setup.tcl $(FLOW_COMMON) constraints/%.func.sdc
+build/%/views.done: build/%/eco.def flow/common/views.tcl flow/%/setup.tcl $(FLOW_COMMON) constraints/%.func.sdc
 	@mkdir -p $(@D)/views
 	for corner in $(VIEW_CORNERS); do \
 	  FLOW_BLOCK=$* FLOW_CORNER=$$corner $(LAYOUT) flow/common/views.tcl > $(@D)/views/$$corner.log 2>&1 \
@@ -111,12 +109,12 @@ build/%/place.png: build/%/place.def flow/common/picture.tcl
 	FLOW_BLOCK=$* FLOW_STAGE=place FLOW_PICTURE=$@ $(PICTURE) flow/common/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -30 $(@D)/picture.log; exit 1; }
 
-# pictures of the routed levels for the documents, in 64 colours
-doc/images/%.png: build/%/final.def flow/common/picture.tcl
+# pictures of the signed-off levels for the documents, in 64 colours
+doc/images/%.png: build/%/eco.def flow/common/picture.tcl
 	@mkdir -p $(@D)
-	FLOW_BLOCK=$* FLOW_STAGE=final FLOW_PICTURE=build/$*/final.png $(PICTURE) flow/common/picture.tcl > build/$*/picture.log 2>&1 \
+	FLOW_BLOCK=$* FLOW_STAGE=eco FLOW_PICTURE=build/$*/eco.png $(PICTURE) flow/common/picture.tcl > build/$*/picture.log 2>&1 \
 	  || { tail -30 build/$*/picture.log; exit 1; }
-	convert build/$*/final.png -colors 64 PNG8:$@
+	convert build/$*/eco.png -colors 64 PNG8:$@
 include ci.mk
 include signoff.mk
 include protocol/model.mk

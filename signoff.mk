@@ -34,14 +34,15 @@ flat-timing: scripts/flat_timing.tcl
 	exit $$status
 
 # sign-off of the whole design: every level rebuilt to GDS as far as its
-# inputs changed, the sign-off command on each level in turn, then the
-# project's own checks; every step runs and is reported, and the target fails
-# when any step failed or any level's verdict is short of SIGNOFF PASS
+# inputs changed, its ECO stage included, the sign-off command on each level
+# in turn, then the project's own checks; every step runs and is reported,
+# and the target fails when any step failed or any level's verdict is short
+# of SIGNOFF PASS
 
 SIGNOFF_RESULTS := build/signoff/steps
 SIGNOFF_STEP = python3 scripts/ci_steps.py run --results $(SIGNOFF_RESULTS)
 SIGNOFF_STEPS := $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) flat-timing \
-  scan-shift-sou_slice scan-shift-sou_admission xcheck targets
+  scan-shift-sou_slice scan-shift-sou_admission scan-shift-sou_top xcheck targets top-ir
 
 # a level passes on SIGNOFF PASS alone: OPEN and PARTIAL also end with exit 0
 signoff_level = signoff run signoff/$(1).toml --out build/signoff/$(1); \
@@ -51,10 +52,10 @@ signoff_level = signoff run signoff/$(1).toml --out build/signoff/$(1); \
 signoff:
 	@rm -rf $(SIGNOFF_RESULTS)
 	@mkdir -p $(SIGNOFF_RESULTS)
-	+@$(SIGNOFF_STEP) --name layout-sou_slice -- $(MAKE) --no-print-directory final-sou_slice views-sou_slice
-	+@$(SIGNOFF_STEP) --name layout-sou_admission -- $(MAKE) --no-print-directory final-sou_admission views-sou_admission
+	+@$(SIGNOFF_STEP) --name layout-sou_slice -- $(MAKE) --no-print-directory eco-sou_slice views-sou_slice
+	+@$(SIGNOFF_STEP) --name layout-sou_admission -- $(MAKE) --no-print-directory eco-sou_admission views-sou_admission
 	+@$(SIGNOFF_STEP) --name layout-sou_top --after layout-sou_slice --after layout-sou_admission \
-	  -- $(MAKE) --no-print-directory final-sou_top
+	  -- $(MAKE) --no-print-directory eco-sou_top
 	@$(SIGNOFF_STEP) --name signoff-sou_slice --after layout-sou_slice -- bash -c '$(call signoff_level,sou_slice)'
 	@$(SIGNOFF_STEP) --name signoff-sou_admission --after layout-sou_admission -- bash -c '$(call signoff_level,sou_admission)'
 	@$(SIGNOFF_STEP) --name signoff-sou_top --after layout-sou_top -- bash -c '$(call signoff_level,sou_top)'
@@ -62,8 +63,10 @@ signoff:
 	+@$(SIGNOFF_STEP) --name scan-shift-sou_slice --after layout-sou_slice -- $(MAKE) --no-print-directory scan-shift-sou_slice
 	+@$(SIGNOFF_STEP) --name scan-shift-sou_admission --after layout-sou_admission \
 	  -- $(MAKE) --no-print-directory scan-shift-sou_admission
+	+@$(SIGNOFF_STEP) --name scan-shift-sou_top --after layout-sou_top -- $(MAKE) --no-print-directory scan-shift-sou_top
 	+@$(SIGNOFF_STEP) --name xcheck -- $(MAKE) --no-print-directory xcheck
 	+@$(SIGNOFF_STEP) --name targets --after layout-sou_top -- $(MAKE) --no-print-directory targets
+	+@$(SIGNOFF_STEP) --name top-ir --after layout-sou_top -- $(MAKE) --no-print-directory top-ir
 	@echo
 	@for level in $(LEVELS); do \
 	  verdict=$$(grep -o '"verdict": "[A-Z]*"' build/signoff/$$level/report.json 2>/dev/null | cut -d'"' -f4); \

@@ -41,7 +41,7 @@ proc require_file {path} {
 # the very layout that the flow left; otherwise the flow's netlist and SPEF
 proc level_sources {level} {
   global build signoff_runs corner
-  set layout $build/$level/final.def
+  set layout $build/$level/eco.def
   if {[file readable $layout]} {
     set digest [lindex [exec sha256sum $layout] 0]
     set runs [concat [glob -nocomplain -type d $signoff_runs/$level] \
@@ -51,13 +51,13 @@ proc level_sources {level} {
       set handle [open $run/report.json]
       set report [read $handle]
       close $handle
-      set pattern "\"\[^\"\]*$level/final.def\": \"$digest\""
+      set pattern "\"\[^\"\]*$level/eco.def\": \"$digest\""
       if {[regexp $pattern $report] && [file readable $run/parasitics/$corner.spef] && [file readable $run/layout/final.v]} {
         return [list $run/layout/final.v $run/parasitics/$corner.spef "sign-off extraction of $run"]
       }
     }
   }
-  return [list $build/$level/final.v $build/$level/final.spef "flow extraction"]
+  return [list $build/$level/eco.v $build/$level/eco.spef "flow extraction"]
 }
 
 proc owner {pin} {

@@ -65,10 +65,10 @@ proc run_power {partition report} {
 # abstract now comes from
 proc same_layout {partition text} {
   global build
-  set layout $build/$partition/final.def
+  set layout $build/$partition/eco.def
   if {![file readable $layout]} { return "layout not found" }
   set digest [lindex [exec sha256sum $layout] 0]
-  if {[regexp "\"\[^\"\]*$partition/final.def\":\\s*\"$digest\"" $text]} { return "same layout" }
+  if {[regexp "\"\[^\"\]*$partition/eco.def\":\\s*\"$digest\"" $text]} { return "same layout" }
   return "an earlier layout"
 }
 

@@ -3,8 +3,8 @@ design = "designs/sou_admission.json"
 
 [files]
 synth = "build/sou_admission/synth.v"
-def = "build/sou_admission/final.def"
-gds = "build/sou_admission/final.gds"
+def = "build/sou_admission/eco.def"
+gds = "build/sou_admission/eco.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -3,8 +3,8 @@ design = "designs/sou_slice.json"
 
 [files]
 synth = "build/sou_slice/synth.v"
-def = "build/sou_slice/final.def"
-gds = "build/sou_slice/final.gds"
+def = "build/sou_slice/eco.def"
+gds = "build/sou_slice/eco.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/sou_top/synth.v"
-def = "build/sou_top/final.def"
-gds = "build/sou_top/final.gds"
+def = "build/sou_top/eco.def"
+gds = "build/sou_top/eco.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -14,13 +14,13 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "sou_slice"
 lef = "build/sou_slice/views/sou_slice.lef"
-gds = "build/sou_slice/final.gds"
+gds = "build/sou_slice/eco.gds"
 lib = { slow = "build/sou_slice/views/sou_slice_SS.lib", typical = "build/sou_slice/views/sou_slice_TT.lib", fast = "build/sou_slice/views/sou_slice_FF.lib" }
 
 [[macro]]
 name = "sou_admission"
 lef = "build/sou_admission/views/sou_admission.lef"
-gds = "build/sou_admission/final.gds"
+gds = "build/sou_admission/eco.gds"
 lib = { slow = "build/sou_admission/views/sou_admission_SS.lib", typical = "build/sou_admission/views/sou_admission_TT.lib", fast = "build/sou_admission/views/sou_admission_FF.lib" }
 
 [[mode]]

@@ -14,9 +14,9 @@ def layout(tmp_path):
     for level in LEVELS:
         folder = build / level
         folder.mkdir(parents=True)
-        shutil.copy(os.path.join(CASE, level + ".v"), folder / "final.v")
-        shutil.copy(os.path.join(CASE, level + ".spef"), folder / "final.spef")
-        (folder / "final.def").write_text("DESIGN %s ;\n" % level)
+        shutil.copy(os.path.join(CASE, level + ".v"), folder / "eco.v")
+        shutil.copy(os.path.join(CASE, level + ".spef"), folder / "eco.spef")
+        (folder / "eco.def").write_text("DESIGN %s ;\n" % level)
     return build
 
 
@@ -56,11 +56,11 @@ def test_signoff_extraction_of_the_same_layout_is_preferred(tmp_path):
     run = build / "signoff" / "flat_block"
     (run / "layout").mkdir(parents=True)
     (run / "parasitics").mkdir()
-    shutil.copy(build / "flat_block" / "final.v", run / "layout" / "final.v")
+    shutil.copy(build / "flat_block" / "eco.v", run / "layout" / "final.v")
     for corner in CORNERS:
-        shutil.copy(build / "flat_block" / "final.spef", run / "parasitics" / ("%s.spef" % corner))
-    digest = hashlib.sha256((build / "flat_block" / "final.def").read_bytes()).hexdigest()
-    (run / "report.json").write_text('{"inputs": {"build/flat_block/final.def": "%s"}}\n' % digest)
+        shutil.copy(build / "flat_block" / "eco.spef", run / "parasitics" / ("%s.spef" % corner))
+    digest = hashlib.sha256((build / "flat_block" / "eco.def").read_bytes()).hexdigest()
+    (run / "report.json").write_text('{"inputs": {"build/flat_block/eco.def": "%s"}}\n' % digest)
     code, summary = flat(tmp_path, build)
     assert code == 0, summary
     assert "sign-off extraction of %s" % run in summary
@@ -68,7 +68,7 @@ def test_signoff_extraction_of_the_same_layout_is_preferred(tmp_path):
 
 def test_buffer_removed_from_partition_fails(tmp_path):
     build = layout(tmp_path)
-    netlist = build / "flat_block" / "final.v"
+    netlist = build / "flat_block" / "eco.v"
     lines = netlist.read_text().splitlines()
     netlist.write_text("\n".join(line for line in lines if " u_out " not in line) + "\n")
     code, summary = flat(tmp_path, build)
@@ -81,10 +81,10 @@ def test_buffer_removed_from_partition_fails(tmp_path):
 
 def test_missing_parasitics_fail(tmp_path):
     build = layout(tmp_path)
-    os.remove(build / "flat_top" / "final.spef")
+    os.remove(build / "flat_top" / "eco.spef")
     code, summary = flat(tmp_path, build)
     assert code != 0
-    assert "missing %s" % (build / "flat_top" / "final.spef") in summary
+    assert "missing %s" % (build / "flat_top" / "eco.spef") in summary
 
 
 def test_negative_slack_fails(tmp_path):

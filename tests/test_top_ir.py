@@ -28,7 +28,7 @@ def partition_run(tmp_path, power_mw, same_layout=True):
     views.mkdir(parents=True)
     shutil.copy(os.path.join(CASE, BLOCK + ".lef"), views)
     shutil.copy(os.path.join(CASE, BLOCK + "_TT.lib"), views)
-    layout = tmp_path / "build" / BLOCK / "final.def"
+    layout = tmp_path / "build" / BLOCK / "eco.def"
     layout.write_text("DESIGN %s ;\n" % BLOCK)
     digest = hashlib.sha256(layout.read_bytes()).hexdigest() if same_layout else "0" * 64
     report = tmp_path / "run" / "report.json"
@@ -37,7 +37,7 @@ def partition_run(tmp_path, power_mw, same_layout=True):
         "name": BLOCK,
         "figures": {"power_mw": power_mw, "ir_drop_pct": 0.4},
         "checks": {"power": {"status": "pass"}, "ir": {"status": "pass"}},
-        "inputs": {"build/%s/final.def" % BLOCK: digest},
+        "inputs": {"build/%s/eco.def" % BLOCK: digest},
     }, indent=1))
     return report
 

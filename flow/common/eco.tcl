@@ -212,7 +212,7 @@ proc remove_wires {names} {
 # source, which would leave it older than the stage's own inputs
 proc keep_final_layout {} {
   global build
-  foreach kind {def v} {
+  foreach kind {def v spef} {
     file copy -force $build/final.$kind $build/eco.$kind
     file mtime $build/eco.$kind [clock seconds]
   }

@@ -1,6 +1,6 @@
 set corners $::env(FLOW_CORNER)
 source flow/$::env(FLOW_BLOCK)/setup.tcl
-read_def $build/final.def
+read_def $build/eco.def
 set_layer_parasitics
 
 # the constraints without the port drivers: the timing model would otherwise
@@ -17,7 +17,7 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $build/views/$block.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+read_spef $build/eco.spef
 
 write_timing_model -library_name ${block}_$corners -cell_name $block $build/views/${block}_$corners.lib
 if {$corners eq "SS"} {
