@@ -5,7 +5,7 @@
 TOP_IR = laypnr -threads 4 -exit
 
 TOP_IR_DESIGN ?= sou_top
-TOP_IR_DEF ?= build/sou_top/final.def
+TOP_IR_DEF ?= build/sou_top/eco.def
 TOP_IR_SDC ?= constraints/sou_top.func.sdc
 TOP_IR_BUILD ?= build
 # each partition with the sign-off run whose power its copies draw
