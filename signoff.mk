@@ -44,8 +44,12 @@ SIGNOFF_STEP = python3 scripts/ci_steps.py run --results $(SIGNOFF_RESULTS)
 SIGNOFF_STEPS := $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) flat-timing \
   scan-shift-sou_slice scan-shift-sou_admission scan-shift-sou_top xcheck targets top-ir
 
-# a level passes on SIGNOFF PASS alone: OPEN and PARTIAL also end with exit 0
-signoff_level = signoff run signoff/$(1).toml --out build/signoff/$(1); \
+# a level passes on SIGNOFF PASS alone: OPEN and PARTIAL also end with exit 0;
+# the core count is pinned so that a run repeats, and SIGNOFF_FLAGS=--record
+# writes the figures to runs/signoff.csv
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(1); \
   grep -q "\"verdict\": \"PASS\"" build/signoff/$(1)/report.json
 
 .PHONY: signoff
