@@ -283,10 +283,11 @@ Macros
   ``SLOTS`` = 8 at 49,210 cells a slice, and ``SLOTS`` stays at 4.
 
 Utilization
-  Each partition starts at 53% of its core, macros counted. The first
-  synthesis gave 5,178 um2 of cells and macros for a slice and 1,396 um2 for
-  the admission, and the floorplan sizes the cores from these figures at 53%:
-  10,418 um2 for a slice and 2,768 um2 for the admission. The plan's estimates of 24,000 cells for a slice,
+  Each partition starts at 53% of its core, macros counted. The floorplan
+  takes the synthesized area with every functional flop counted as its scan
+  twin: 5,509 um2 of cells and macros for a slice and 1,466 um2 for the
+  admission, which at 53% give cores of 10,396 um2 and 2,768 um2. The plan's
+  estimates of 24,000 cells for a slice,
   19,000 for the admission and 10,000 for the top's logic were replaced by
   27,367, 1,768 and 3,799 synthesized cells, and nothing was added to reach
   the estimates.
