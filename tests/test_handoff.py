@@ -84,3 +84,125 @@ def test_budget_pattern_matching_nothing_fails(tmp_path):
     result = run("port_budgets.py", DEF, "--sdc", str(sdc), "-o", str(tmp_path / "budgets.txt"))
     assert result.returncode != 0
     assert "valid" in result.stderr
+
+
+# read-back of the hand-off views
+
+LEF = os.path.join(CASE, "case_block.lef")
+PYTHON = os.environ.get("PYTHON_EXE", sys.executable)
+TECHNOLOGY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "KLayout", "asap7.lyt")
+PIN_LAYERS = {"M4": 40, "M5": 50, "M6": 60}
+
+
+def hand_off(folder, width=20.0, unlabelled=(), sdc=None):
+    """A one-level hand-off folder of case_block, with a GDS drawn from its LEF."""
+    import klayout.db as db
+
+    level = folder / "case_block"
+    level.mkdir(parents=True)
+    for name in ["case_block.lef", "case_block.v", "case_block_SS.lib", "case_block_TT.lib", "case_block_FF.lib"]:
+        (level / name).write_text(open(os.path.join(CASE, name)).read())
+    (level / "case_block.func.sdc").write_text(sdc or open(os.path.join(CASE, "case_block.handoff.sdc")).read())
+
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    top = layout.create_cell("case_block")
+    top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, width, 10))
+    pin = None
+    for line in open(LEF):
+        words = line.replace(";", " ").split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif words[:1] == ["LAYER"] and pin:
+            layer = PIN_LAYERS[words[1]]
+        elif words[:1] == ["RECT"] and pin:
+            box = db.DBox(*[float(value) for value in words[1:5]])
+            top.shapes(layout.layer(layer, 251)).insert(box)
+            if pin not in unlabelled:
+                top.shapes(layout.layer(layer, 2)).insert(db.DText(pin, box.center().x, box.center().y))
+        elif words[:1] == ["OBS"]:
+            pin = None
+    layout.write(str(level / "case_block.gds"))
+    return folder
+
+
+def read_back(folder, out):
+    return subprocess.run([PYTHON, os.path.join(ROOT, "scripts", "handoff_readback.py"), "level",
+                           "--level", "case_block", "--folder", str(folder), "--def", DEF, "--technology", TECHNOLOGY,
+                           "--signal-top", "6", "--obstruction-top", "6", "--supply-layer", "M6",
+                           "--mode", "func", "-o", str(out)], capture_output=True, text=True, cwd=ROOT)
+
+
+def test_readback_passes(tmp_path):
+    result = read_back(hand_off(tmp_path / "handoff"), tmp_path / "result.txt")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS  gds pins: all 7 LEF pins" in result.stdout
+
+
+def test_readback_gds_size_differs_from_lef(tmp_path):
+    result = read_back(hand_off(tmp_path / "handoff", width=20.5), tmp_path / "result.txt")
+    assert result.returncode != 0
+    assert "FAIL  gds size" in open(tmp_path / "result.txt").read()
+
+
+def test_readback_pin_without_label(tmp_path):
+    result = read_back(hand_off(tmp_path / "handoff", unlabelled=("ready",)), tmp_path / "result.txt")
+    assert result.returncode != 0
+    assert "FAIL  gds pins: 1 of 7" in result.stdout and "ready" in result.stdout
+
+
+def test_readback_unresolved_helper(tmp_path):
+    sdc = open(os.path.join(CASE, "case_block.func.sdc")).read()
+    result = read_back(hand_off(tmp_path / "handoff", sdc=sdc), tmp_path / "result.txt")
+    assert result.returncode != 0
+    assert "FAIL  sdc func text: unresolved: source /opt/signoff/sdc.tcl | set core [at_mean_arrival clk]" in result.stdout
+
+
+def test_readback_fast_view_with_slow_launch(tmp_path):
+    folder = hand_off(tmp_path / "handoff")
+    fast = folder / "case_block" / "case_block_FF.lib"
+    fast.write_text(fast.read_text().replace('values("30")', 'values("60")'))
+    result = read_back(folder, tmp_path / "result.txt")
+    assert result.returncode != 0
+    assert "FAIL  liberty corners" in result.stdout
+
+
+def test_signoff_run_on_other_layout(tmp_path):
+    run = tmp_path / "run"
+    run.mkdir()
+    (run / "report.json").write_text('{"name": "case_block", "verdict": "PASS", "inputs": {"build/case_block/eco.def": "%s"}}'
+                                     % ("0" * 64))
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "handoff_readback.py"), "signed",
+                             "--run", str(run), "--input", "build/case_block/eco.def=" + DEF, "-o", str(tmp_path / "out.txt")],
+                            capture_output=True, text=True, cwd=ROOT)
+    assert result.returncode != 0
+    assert "differs from the file that the run read" in result.stdout
+    assert "layout/final.v is missing" in result.stdout
+
+
+def timer(folder, out):
+    for corner in ["SS", "TT", "FF"]:
+        (folder / "case_block" / ("case_block_%s.spef" % corner)).write_text(
+            '*SPEF "ieee 1481-1999"\n*DESIGN "case_block"\n*DATE "0"\n*VENDOR "none"\n*PROGRAM "none"\n'
+            '*VERSION "0"\n*DESIGN_FLOW "NAME_SCOPE LOCAL"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER []\n'
+            '*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n\n'
+            '*D_NET ready 0.001\n*CONN\n*P ready O\n*I r_ready:QN O\n*CAP\n1 ready 0.001\n*END\n')
+    environment = dict(os.environ, HANDOFF_LEVEL="case_block", HANDOFF_FOLDER=str(folder), HANDOFF_PARTITIONS="",
+                       HANDOFF_READ="func", HANDOFF_RESULT=str(out))
+    return subprocess.run(["openroad", "-threads", "4", "-no_init", "-no_splash", "-exit",
+                           os.path.join(ROOT, "scripts", "handoff_timing.tcl")],
+                          capture_output=True, text=True, cwd=ROOT, env=environment)
+
+
+def test_timer_reads_resolved_sdc(tmp_path):
+    result = timer(hand_off(tmp_path / "handoff"), tmp_path / "timer.txt")
+    assert result.returncode == 0, result.stdout[-2000:]
+    assert open(tmp_path / "timer.txt").read().startswith("PASS setup_SS=")
+
+
+def test_timer_fails_on_helper_call(tmp_path):
+    sdc = open(os.path.join(CASE, "case_block.handoff.sdc")).read().replace(
+        "[list -clock clk -reference_pin [get_pins {r_ready/CLK}]]", "[at_mean_arrival clk]")
+    result = timer(hand_off(tmp_path / "handoff", sdc=sdc), tmp_path / "timer.txt")
+    assert result.returncode != 0
+    assert 'invalid command name "at_mean_arrival"' in open(tmp_path / "timer.txt").read()

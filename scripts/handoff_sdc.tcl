@@ -1,0 +1,102 @@
+set level $::env(HANDOFF_LEVEL)
+set mode $::env(HANDOFF_MODE)
+set layout $::env(HANDOFF_DEF)
+set parasitics $::env(HANDOFF_PARASITICS)
+set constraints constraints/$level.$mode.sdc
+set out $::env(HANDOFF_OUT)
+set corners {SS TT FF}
+set ::helper /opt/signoff/sdc.tcl
+
+source flow/common/platform.tcl
+suppress_message STA 1212
+
+# the signed-off layout with sign-off's own extraction at every corner
+read_platform $corners
+foreach lef [expr {[info exists ::env(HANDOFF_LEFS)] ? $::env(HANDOFF_LEFS) : {}}] { read_lef $lef }
+foreach lib [expr {[info exists ::env(HANDOFF_LIBS)] ? $::env(HANDOFF_LIBS) : {}}] {
+  regexp {_(SS|TT|FF)\.lib$} $lib -> corner
+  read_liberty -corner $corner $lib
+}
+read_def $layout
+foreach corner $corners { read_spef -corner $corner $parasitics/$corner.spef }
+
+# the helper's answers, recorded call by call as the constraints are read
+set ::clock_tree_built 1
+set ::handoff_answers {}
+rename ::source ::handoff_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::handoff_source {*}$args]]
+  if {[file normalize [lindex $args end]] eq [file normalize $::helper] && [info commands ::handoff_at_mean_arrival] eq ""} {
+    rename ::at_mean_arrival ::handoff_at_mean_arrival
+    proc ::at_mean_arrival {clock} {
+      set answer [::handoff_at_mean_arrival $clock]
+      lappend ::handoff_answers $clock $answer
+      return $answer
+    }
+  }
+  return $result
+}
+sta::redirect_string_begin
+set failed [catch { read_sdc $constraints } result]
+set messages [sta::redirect_string_end]
+rename ::source {}
+rename ::handoff_source ::source
+puts -nonewline $messages
+if {$failed} { error "$constraints: $result" }
+if {[regexp -nocase {warning|error} $messages]} { error "$constraints: reading it gave messages" }
+
+# each helper call becomes the words that it returned, with the pin by name
+set resolved {}
+set notes {}
+dict for {clock answer} $::handoff_answers {
+  set words [lrange $answer 0 1]
+  if {[lindex $words 0] ne "-clock" || [llength $answer] ni {2 4}} { error "at_mean_arrival $clock returned $answer" }
+  set text "-clock [lindex $words 1]"
+  if {[llength $answer] == 4} {
+    set pin [lindex $answer 3]
+    set name [get_full_name $pin]
+    if {[regexp {[{}\\]} $name]} { error "reference pin $name can't stand in braces" }
+    set text "$text -reference_pin \[get_pins {$name}\]"
+    lappend notes "# $clock: reference pin $name"
+    foreach corner $corners {
+      set mean [mean_clock_arrival $clock $corner]
+      lappend notes [format "#   %s: mean arrival %.1f ps" $corner $mean]
+    }
+  }
+  dict set resolved $clock "\[list $text\]"
+}
+
+# the committed file with the helper taken out
+set source [open $constraints]
+set lines [split [read $source] \n]
+close $source
+set output {}
+set calls 0
+foreach line $lines {
+  if {[regexp "^\\s*source\\s+[string map {. \\.} $::helper]\\s*$" $line]} {
+    lappend output "# the clock tree is built, so clocks propagate"
+    lappend output "set_propagated_clock \[all_clocks\]"
+    continue
+  }
+  while {[regexp {\[at_mean_arrival\s+([^]\s]+)\s*\]} $line whole clock]} {
+    if {![dict exists $resolved $clock]} { error "$constraints: at_mean_arrival $clock was never called in the session" }
+    set at [string first $whole $line]
+    set line [string replace $line $at [expr {$at + [string length $whole] - 1}] [dict get $resolved $clock]]
+    incr calls
+  }
+  if {[regexp {mean_clock_arrival|at_mean_arrival|clock_arrival::|\msource\M} $line]} {
+    error "$constraints: can't resolve: [string trim $line]"
+  }
+  lappend output $line
+}
+if {$calls != [dict size $resolved]} { error "$constraints: [dict size $resolved] helper calls in the session, $calls in the text" }
+
+set handle [open $out w]
+puts $handle "# $level, $mode mode: constraints/$level.$mode.sdc with the clock arrival helper resolved on"
+puts $handle "# [file tail $layout] [lindex [exec sha256sum $layout] 0], written by scripts/handoff_sdc.tcl"
+puts $handle "# with sign-off's extraction at SS, TT and FF loaded, each reference pin lies nearest the mean arrival at every corner"
+foreach note $notes { puts $handle $note }
+puts $handle ""
+puts -nonewline $handle [join $output \n]
+close $handle
+puts "handoff sdc: $out, [dict size $resolved] helper calls resolved"
