@@ -52,6 +52,7 @@
       "+test=backpressure",
       "+test=installs",
       "+test=resets",
+      "+test=register_resets",
       "+test=random +seed=1",
       "+test=random +seed=2 +reg_period_ns=7.97"
     ],

@@ -155,6 +155,13 @@ module sou_tb;
   int  register_reset_edges = 0;
   bit  reg_req_seen = 1'b0;
   bit  reg_ack_seen = 1'b0;
+  int  ack_rises = 0;
+  bit [31:0] rdata_at_reset = '0;
+
+  real clk_rise_ns = 0.0;
+  bit  ingress_open = 1'b0;
+  int  ingress_holds = 0;
+  bit [23:0] install_base_held = '0;
 
   typedef enum int {COMMAND_NONE, COMMAND_INSTALL, COMMAND_READ_MAP, COMMAND_READ_BASE} command_t;
   command_t  command_pending = COMMAND_NONE;
@@ -480,8 +487,18 @@ module sou_tb;
     end
     if (reg_rst_n)
       register_reset_edges = 0;
+    if (reg_ack === 1'b1 && !reg_ack_seen)
+      ack_rises++;
     reg_ack_seen = reg_ack === 1'b1;
     reg_req_seen = reg_req === 1'b1;
+  end
+
+  // ingress holds out of reset, one for each register command while cpl_ready stays high
+  always @(posedge clk) begin : ingress_edge
+    clk_rise_ns = $realtime;
+    if (rst_n && ingress_open && in_ready === 1'b0)
+      ingress_holds++;
+    ingress_open = rst_n && in_ready === 1'b1;
   end
 
   // register accesses, driven and sampled on the falling edge of reg_clk
@@ -837,12 +854,15 @@ module sou_tb;
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
     reg_reset_count++;
+    rdata_at_reset = reg_rdata;
     #0.002;
     if (reg_ack !== 1'b0)
       fail("reg_ack still high just after reg_rst_n was asserted");
   endtask
 
   task automatic register_reset_release();
+    if (outputs_checked && reg_rdata !== rdata_at_reset)
+      fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h during a register reset", rdata_at_reset, reg_rdata));
     reg_rst_n = 1'b1;
   endtask
 
@@ -2145,6 +2165,279 @@ module sou_tb;
     access(1'b0, ADDR_STATUS, '0, rdata, completed);
   endtask
 
+  // register resets against single accesses, in mid-traffic
+
+  typedef enum int {CUT_BASE_WRITE, CUT_COUNTER_CLEAR, CUT_MAP_READ} cut_kind_t;
+  typedef enum int {CUT_BEFORE_TAKEN, CUT_UNSEEN, CUT_ACKNOWLEDGED, CUT_STARTED, CUT_OPEN} cut_phase_t;
+
+  int expected_holds = 0;
+
+  function automatic bit [31:0] map_word(int index);
+    int set_index = int'(fold(conn_id[index]));
+    return {map_valid[conn_way[index]][set_index], 15'b0, map_conn[conn_way[index]][set_index]};
+  endfunction
+
+  function automatic bit [15:0] map_address(int index);
+    return ADDR_MAP + 16'(int'(fold(conn_id[index])) * 4 + conn_way[index]);
+  endfunction
+
+  // The request is raised at a falling edge of reg_clk, with the register side idle, so the next
+  // rising edge takes it. The reset comes cut_ns after that edge, or cut_ns after in_ready rises
+  // at the end of a command. A read of the outcome is raised in the first reg_clk cycle after the
+  // release, and every cut ends with the old access performed at most once, the read performed
+  // exactly once and answered with its own data.
+  task automatic cut_access(cut_kind_t kind, real cut_ns, bit after_hold, real width_ns);
+    bit [31:0] old_rdata;
+    bit        old_completed;
+    bit [31:0] new_rdata;
+    bit        new_completed;
+    bit [15:0] old_addr;
+    bit [31:0] old_wdata = '0;
+    bit [15:0] new_addr;
+    bit [31:0] unchanged = '0;
+    bit [31:0] changed = '0;
+    int        holds;
+    int        stalls;
+    int        taken;
+    int        rises;
+    int        performed;
+    real       taken_ns;
+    real       seen_ns;
+    real       cut_at_ns;
+    cut_phase_t phase;
+    string     what;
+
+    case (kind)
+      CUT_BASE_WRITE: begin
+        old_wdata = {8'(random32()), 24'(random32())};
+        if (old_wdata[23:0] == install_base_held)
+          old_wdata[0] = ~old_wdata[0];
+        old_addr = ADDR_INSTALL_BASE;
+        new_addr = ADDR_INSTALL_BASE;
+        unchanged = {8'b0, install_base_held};
+        changed = {8'b0, old_wdata[23:0]};
+        what = "INSTALL_BASE write";
+      end
+      CUT_COUNTER_CLEAR: begin
+        push(packet_record(unmapped_conn(), 24'(random32())));
+        wait_cycles(40);
+        old_wdata = random32();
+        old_addr = ADDR_COUNTERS + 16'(UNMAPPED);
+        new_addr = old_addr;
+        unchanged = counters[UNMAPPED];
+        what = "UNMAPPED clear";
+      end
+      default: begin
+        old_addr = map_address(0);
+        new_addr = map_address(1);
+        what = "MAP read";
+      end
+    endcase
+    if (after_hold)
+      what = $sformatf("%s cut %0.2f ns after the end of its ingress hold, reset %0.1f ns", what, cut_ns, width_ns);
+    else
+      what = $sformatf("%s cut %0.2f ns after the taking edge, reset %0.1f ns", what, cut_ns, width_ns);
+
+    repeat (6) @(negedge reg_clk);
+    holds = ingress_holds;
+    stalls = stall_count;
+    taken = accepted_total;
+    rises = ack_rises;
+    fork
+      access(kind != CUT_MAP_READ, old_addr, old_wdata, old_rdata, old_completed);
+      begin
+        @(negedge reg_clk);
+        taken_ns = $realtime + reg_period_ns / 2.0;
+        seen_ns = clk_rise_ns;
+        while (seen_ns <= taken_ns)
+          seen_ns += period_ns;
+        if (after_hold) begin
+          wait (ingress_holds != holds);
+          @(posedge clk);
+          wait (in_ready === 1'b1);
+          #(cut_ns);
+        end else begin
+          #(reg_period_ns / 2.0 + cut_ns);
+        end
+        cut_at_ns = $realtime;
+        if (reg_ack === 1'b1 || ack_rises != rises)
+          phase = CUT_ACKNOWLEDGED;
+        else if (ingress_holds != holds)
+          phase = CUT_STARTED;
+        else if (cut_at_ns < taken_ns)
+          phase = CUT_BEFORE_TAKEN;
+        else if (cut_at_ns < seen_ns)
+          phase = CUT_UNSEEN;
+        else
+          phase = CUT_OPEN;
+        register_reset_assert();
+        #(width_ns);
+        register_reset_release();
+        access(1'b0, new_addr, '0, new_rdata, new_completed);
+      end
+    join
+
+    if (!new_completed) begin
+      fail($sformatf("%s: the read raised after the release was not completed", what));
+      return;
+    end
+    case (kind)
+      CUT_MAP_READ: begin
+        performed = ingress_holds - holds - 1;
+        if (new_rdata !== map_word(1))
+          fail($sformatf("%s: the read after the release returned 0x%08h, its own entry holds 0x%08h",
+                         what, new_rdata, map_word(1)));
+        if (old_completed && old_rdata !== map_word(0))
+          fail($sformatf("%s: the acknowledged read returned 0x%08h, expected 0x%08h", what, old_rdata, map_word(0)));
+        if (performed < 0 || performed > 1)
+          fail($sformatf("%s: %0d ingress holds for the cut read and the read after it, expected 1 or 2",
+                         what, ingress_holds - holds));
+        expected_holds += 1 + (performed > 0 ? performed : 0);
+      end
+      default: begin
+        if (new_rdata === changed) begin
+          performed = 1;
+        end else if (new_rdata === unchanged) begin
+          performed = 0;
+        end else begin
+          performed = -1;
+          fail($sformatf("%s: the read after the release returned 0x%08h, expected 0x%08h if performed or 0x%08h if not",
+                         what, new_rdata, changed, unchanged));
+        end
+        if (ingress_holds != holds || stall_count != stalls)
+          fail($sformatf("%s: the ingress was held for %0d cycles", what, stall_count - stalls));
+      end
+    endcase
+    if (phase == CUT_BEFORE_TAKEN && performed > 0)
+      fail($sformatf("%s: performed although the reset came %0.3f ns before the edge that took it",
+                     what, taken_ns - cut_at_ns));
+    if (phase == CUT_UNSEEN && performed > 0)
+      fail($sformatf("%s: performed although the reset came %0.3f ns after the edge that took it, before the core could see it",
+                     what, cut_at_ns - taken_ns));
+    if (phase == CUT_STARTED && performed == 0)
+      fail($sformatf("%s: not performed although the core had started it", what));
+    if (phase == CUT_ACKNOWLEDGED && performed == 0)
+      fail($sformatf("%s: not performed although it was acknowledged", what));
+    if (accepted_total == taken)
+      fail($sformatf("%s: no record taken during the cut", what));
+    if (kind == CUT_BASE_WRITE && performed > 0)
+      install_base_held = changed[23:0];
+    if (kind == CUT_COUNTER_CLEAR && performed > 0)
+      counters[UNMAPPED] = '0;
+  endtask
+
+  // an install cut by a register reset some cycles after its ingress hold began, followed by a
+  // read of its entry in the first reg_clk cycle after the release
+  task automatic cut_install(int index, int delay, real width_ns);
+    bit [31:0] old_rdata;
+    bit        old_completed;
+    bit [31:0] new_rdata;
+    bit        new_completed;
+    bit [23:0] base_psn = 24'(random32()) & 24'h7F_FFF0;
+    bit [15:0] conn = conn_id[index];
+    int        holds;
+    string     what = $sformatf("install of conn 0x%04h cut %0d cycles into its hold, reset %0.1f ns",
+                                conn, delay, width_ns);
+
+    conn_active[index] = 1'b0;
+    wait_cycles(4);
+    reg_write_word(ADDR_INSTALL_CONN, {15'b0, 1'b1, conn});
+    reg_write_word(ADDR_INSTALL_BASE, {8'b0, base_psn});
+    install_base_held = base_psn;
+    staged_known = 1'b0;
+    repeat (6) @(negedge reg_clk);
+    holds = ingress_holds;
+    command_conn = conn;
+    command_valid = 1'b1;
+    command_base = base_psn;
+    command_way = conn_way[index];
+    command_taken = 1'b0;
+    command_pending = COMMAND_INSTALL;
+    fork
+      access(1'b1, ADDR_INSTALL, 32'(conn_way[index]), old_rdata, old_completed);
+      begin
+        wait (command_taken);
+        wait_cycles(delay);
+        #(period_ns * 0.37);
+        register_reset_assert();
+        #(width_ns);
+        register_reset_release();
+        access(1'b0, map_address(index), '0, new_rdata, new_completed);
+      end
+    join
+    command_pending = COMMAND_NONE;
+
+    if (old_completed)
+      fail($sformatf("%s: the install was acknowledged across the reset", what));
+    if (!new_completed)
+      fail($sformatf("%s: the read raised after the release was not completed", what));
+    else if (new_rdata !== {1'b1, 15'b0, conn})
+      fail($sformatf("%s: the entry reads 0x%08h after the release, expected 0x%08h", what, new_rdata, {1'b1, 15'b0, conn}));
+    if (ingress_holds - holds != 2)
+      fail($sformatf("%s: %0d ingress holds for the install and the read, expected 2", what, ingress_holds - holds));
+    expected_holds += 2;
+    generator_reset(index, base_psn);
+    conn_active[index] = 1'b1;
+  endtask
+
+  task automatic run_register_resets();
+    real early_cuts [14] = '{-1.5, 0.05, 0.6, 1.6, 2.6, 3.6, 5.1, 7.6, 11.6, 15.6, 19.6, 23.6, 27.6, 31.6};
+    real command_cuts [14] = '{-1.5, 0.05, 0.6, 2.6, 5.1, 8.1, 12.1, 20.1, 30.1, 40.1, 50.1, 60.1, 70.1, 80.1};
+    real late_cuts [10] = '{0.2, 1.2, 2.2, 3.2, 4.2, 6.2, 9.2, 13.2, 18.2, 24.2};
+    real widths [2] = '{0.8, 2.3 * reg_period_ns};
+    int  delays [3] = '{3, 20, 42};
+    real install_widths [3] = '{0.8, 2.3 * reg_period_ns, 9.0 * reg_period_ns};
+    int  holds;
+    int  stalls;
+
+    create_connections(8, 16'h4C21, 24'h000000);
+    start_traffic(0, 8);
+    wait_cycles(200);
+    reg_write_word(ADDR_INSTALL_BASE, 32'h0012_3456);
+    install_base_held = 24'h12_3456;
+    staged_known = 1'b0;
+    holds = ingress_holds;
+    stalls = stall_count;
+
+    // writes cut before they are taken, before the core can see them, and later
+    foreach (early_cuts[n])
+      foreach (widths[w]) begin
+        cut_access(CUT_BASE_WRITE, early_cuts[n], 1'b0, widths[w]);
+        cut_access(CUT_COUNTER_CLEAR, early_cuts[n], 1'b0, widths[w]);
+      end
+    if (ingress_holds != holds || stall_count != stalls)
+      fail($sformatf("cut register writes held the ingress for %0d cycles", stall_count - stalls));
+
+    // map reads cut while the command runs, and around its end, where the core's done can
+    // still be high at the release; the acknowledge is held for some of them
+    foreach (command_cuts[n])
+      foreach (widths[w])
+        cut_access(CUT_MAP_READ, command_cuts[n], 1'b0, widths[w]);
+    foreach (late_cuts[n])
+      foreach (widths[w]) begin
+        hold_after_ack = w == 1 ? 3 : 0;
+        cut_access(CUT_MAP_READ, late_cuts[n], 1'b1, widths[w]);
+      end
+    hold_after_ack = 0;
+
+    // installs cut in the drain, at the clear record and in the settling, some beyond their end
+    foreach (delays[d])
+      foreach (install_widths[w])
+        cut_install((d * 3 + w) % conn_count, delays[d], install_widths[w]);
+    wait_cycles(300);
+
+    // the map and the held base are what the performed accesses left
+    for (int i = 0; i < conn_count; i++)
+      read_entry_check(conn_id[i], conn_way[i], 1'b0);
+    expected_holds += conn_count;
+    reg_read_check(ADDR_INSTALL_BASE, {8'b0, install_base_held}, "INSTALL_BASE after the cut accesses");
+    if (ingress_holds - holds != expected_holds)
+      fail($sformatf("%0d ingress holds during the cut accesses, %0d expected from the commands performed",
+                     ingress_holds - holds, expected_holds));
+    traffic_on = 1'b0;
+    wait_input_drained();
+  endtask
+
   // random mix
 
   task automatic run_random();
@@ -2214,6 +2507,7 @@ module sou_tb;
       "backpressure": run_backpressure();
       "installs": run_installs();
       "resets": run_resets();
+      "register_resets": run_register_resets();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
