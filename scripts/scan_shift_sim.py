@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Shift a random pattern through every scan chain of a placed netlist and check that it
-comes out after the chain's length, inverted once for each flop."""
+comes out after the chain's length, inverted once for each flop and each inverter on the way.
+The chains of the partitions that the level holds are shifted from the level's own ports."""
 
 import argparse
 import os
@@ -11,6 +12,10 @@ import sys
 
 SHIFT_PERIOD_NS = 10
 SCAN_FLOP = re.compile(r"^\s*(SDF\w+)\s+\\?\S+\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\{.*?\}|[^()]*?)\s*\)", re.S)
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
 
 
 class ScanError(Exception):
@@ -27,7 +32,8 @@ def read_chains(path):
             if len(words) != 4 or not words[3].isdigit():
                 raise ScanError("%s:%d: unparsed line: %s" % (path, number, line.strip()))
             clock, scan_in, scan_out, length = words
-            chains.append({"clock": clock, "in": scan_in, "out": scan_out, "length": int(length)})
+            chains.append({"clock": clock, "in": scan_in, "out": scan_out, "length": int(length),
+                           "name": scan_out, "invert": int(length) % 2})
     if not chains:
         raise ScanError("%s lists no chain" % path)
     return chains
@@ -59,6 +65,101 @@ def port_bit(name, declared):
     if not match or match.group(1) not in declared:
         raise ScanError("no port %s in the netlist" % name)
     return match.group(1), match.group(2)
+
+
+def instances(text):
+    found = []
+    for master, name, body in INSTANCE.findall(text):
+        if master in KEYWORDS:
+            continue
+        pins = {}
+        for pin, value in PIN.findall(body):
+            pins[pin] = [bit.strip() for bit in value.strip("{}").split(",")] if value.startswith("{") else [value]
+        found.append((master, name.strip(), pins))
+    return found
+
+
+class Repeaters:
+    """Buffers and inverters of a module, walked from a net to the port that drives or takes it."""
+
+    def __init__(self, cells, declared):
+        self.declared = declared
+        self.driver = {}
+        self.loads = {}
+        for master, name, pins in cells:
+            if not REPEATER.match(master) or "A" not in pins or "Y" not in pins:
+                continue
+            invert = int(master.startswith(("INV", "CKINV")))
+            self.driver[pins["Y"][0]] = (pins["A"][0], invert)
+            self.loads.setdefault(pins["A"][0], []).append((pins["Y"][0], invert))
+
+    def is_port(self, net, direction):
+        match = re.match(r"^(\w+)(?:\[\d+\])?$", net)
+        return bool(match) and self.declared.get(match.group(1), ("",))[0] == direction
+
+    def source(self, net, what):
+        parity = 0
+        for _ in range(64):
+            if self.is_port(net, "input"):
+                return net, parity
+            if net not in self.driver:
+                raise ScanError("no input port drives %s" % what)
+            net, invert = self.driver[net]
+            parity ^= invert
+        raise ScanError("%s is driven through more than 64 repeaters" % what)
+
+    def sink(self, net, what):
+        parity = 0
+        for _ in range(64):
+            if self.is_port(net, "output"):
+                return net, parity
+            loads = self.loads.get(net, [])
+            if len(loads) != 1:
+                raise ScanError("%s reaches no output port through one line of repeaters" % what)
+            net, invert = loads[0]
+            parity ^= invert
+        raise ScanError("%s drives more than 64 repeaters" % what)
+
+
+def partition_chains(text, declared, module, chains):
+    """The chains of every instance of module, as runs from the level's ports to its ports."""
+    cells = instances(text)
+    repeaters = Repeaters(cells, declared)
+    found = []
+    for master, name, pins in cells:
+        if master != module:
+            continue
+        for chain in chains:
+            what = "%s %s" % (name, chain["in"])
+            scan_in = connection(pins, chain["in"], what)
+            scan_out = connection(pins, chain["out"], "%s %s" % (name, chain["out"]))
+            clock = connection(pins, chain["clock"], "%s %s" % (name, chain["clock"]))
+            port_in, parity_in = repeaters.source(scan_in, what)
+            port_out, parity_out = repeaters.sink(scan_out, "%s %s" % (name, chain["out"]))
+            port_clock, parity_clock = repeaters.source(clock, "%s %s" % (name, chain["clock"]))
+            if parity_clock:
+                raise ScanError("the clock of %s is inverted on its way from %s" % (what, port_clock))
+            found.append({"clock": port_clock, "in": port_in, "out": port_out, "length": chain["length"],
+                          "name": "%s (%s %s)" % (port_out, name, chain["out"]),
+                          "invert": (chain["length"] + parity_in + parity_out) % 2})
+    if not found:
+        raise ScanError("the level holds no instance of %s" % module)
+    return found
+
+
+def connection(pins, port, what):
+    match = re.match(r"^(\w+)(?:\[(\d+)\])?$", port)
+    if not match or match.group(1) not in pins:
+        raise ScanError("%s is not connected" % what)
+    bits = pins[match.group(1)]
+    index = int(match.group(2) or 0)
+    if index >= len(bits):
+        raise ScanError("%s is not connected" % what)
+    # a concatenation lists the high bit first
+    net = bits[len(bits) - 1 - index]
+    if not net or net.startswith(("1'b", "1'h")):
+        raise ScanError("%s is tied to %s" % (what, net or "nothing"))
+    return net
 
 
 def testbench(top, declared, chains, cycles, resets):
@@ -132,7 +233,7 @@ def judge(output, chains, cycles):
         pattern = patterns[index]
         seen = "".join(shifted[cycle][index] for cycle in range(cycles))
         if set(seen) - set("01"):
-            failures.append("%s is unknown while shifting" % chain["out"])
+            failures.append("%s is unknown while shifting" % chain["name"])
             continue
 
         def matches(length, invert):
@@ -140,17 +241,17 @@ def judge(output, chains, cycles):
                        for cycle in range(length - 1, cycles))
 
         length = chain["length"]
-        if matches(length, length % 2):
+        if matches(length, chain["invert"]):
             print("%s: %d flops, pattern out after %d cycles%s" % (
-                chain["out"], length, length, ", inverted" if length % 2 else ""))
+                chain["name"], length, length, ", inverted" if chain["invert"] else ""))
             continue
         found = [(other, invert) for other in range(1, cycles - 16) for invert in (0, 1) if matches(other, invert)]
         if found:
             other, invert = found[0]
             failures.append("%s: the pattern comes out after %d cycles%s, not after %d%s" % (
-                chain["out"], other, " inverted" if invert else "", length, " inverted" if length % 2 else ""))
+                chain["name"], other, " inverted" if invert else "", length, " inverted" if chain["invert"] else ""))
         else:
-            failures.append("%s: the pattern never comes out of the chain of %d flops" % (chain["out"], length))
+            failures.append("%s: the pattern never comes out of the chain of %d flops" % (chain["name"], length))
     return failures
 
 
@@ -160,6 +261,8 @@ def main():
     parser.add_argument("--netlist", action="append", required=True, help="placed netlist, the level's own first")
     parser.add_argument("--chains", required=True, help="chain report of the flow: clock scan_in scan_out length")
     parser.add_argument("--model", action="append", default=[], help="cell and macro models")
+    parser.add_argument("--partition", action="append", default=[], metavar="MODULE=CHAINS",
+                        help="a partition that the level holds, with its own chain report")
     parser.add_argument("--reset", action="append", default=[], help="an active-low reset input, held inactive")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--seed", type=int, default=1)
@@ -183,6 +286,23 @@ def main():
         flops = len(SCAN_FLOP.findall(text))
         if flops != stitched:
             raise ScanError("the netlist holds %d scan flops, the chains %d" % (flops, stitched))
+
+        # partitions: flops of one copy against its report, then every copy's chains
+        for partition in options.partition:
+            module, _, report = partition.partition("=")
+            if not report or not os.path.exists(report):
+                raise ScanError("no chain report for partition %s" % partition)
+            own = read_chains(report)
+            stitched = sum(chain["length"] for chain in own)
+            flops = len(SCAN_FLOP.findall(module_text(options.netlist, module)))
+            if flops != stitched:
+                raise ScanError("%s holds %d scan flops, its chains %d" % (module, flops, stitched))
+            chains += partition_chains(text, declared, module, own)
+        outputs = [chain["out"] for chain in chains]
+        shared = sorted({port for port in outputs if outputs.count(port) > 1})
+        if shared:
+            raise ScanError("more than one chain leaves at %s" % ", ".join(shared))
+        stitched = sum(chain["length"] for chain in chains)
 
         cycles = 2 * max(chain["length"] for chain in chains) + 64
         os.makedirs(options.out, exist_ok=True)

@@ -18,7 +18,8 @@ LIBERTY = [
 def models(tmp_path_factory):
     path = tmp_path_factory.mktemp("models") / "cells.v"
     command = [sys.executable, os.path.join(ROOT, "scripts", "liberty_models.py"), "-o", str(path),
-               "--netlist", os.path.join(CASES, "scan_chain_good.v")]
+               "--netlist", os.path.join(CASES, "scan_chain_good.v"),
+               "--netlist", os.path.join(CASES, "scan_chain_top.v")]
     for name in LIBERTY:
         command += ["--lib", os.path.join(LIBRARY, name)]
     subprocess.run(command, check=True, capture_output=True)
@@ -57,3 +58,43 @@ def test_chain_report_with_wrong_total_fails(models, tmp_path):
         capture_output=True, text=True)
     assert result.returncode == 1, result.stdout
     assert "the netlist holds 5 scan flops, the chains 3" in result.stdout
+
+
+def shift_level(case, models, out):
+    return subprocess.run(
+        [sys.executable, os.path.join(ROOT, "scripts", "scan_shift_sim.py"), "scan_top",
+         "--netlist", os.path.join(CASES, "scan_chain_%s.v" % case),
+         "--netlist", os.path.join(CASES, "scan_chain_good.v"),
+         "--chains", os.path.join(CASES, "scan_chain_top.chains"),
+         "--partition", "scan_case=" + os.path.join(CASES, "scan_chain.chains"),
+         "--model", str(models), "--reset", "rst_n", "--out", str(out), "--threads", "1"],
+        capture_output=True, text=True)
+
+
+def test_partition_chains_shift_from_the_level_ports(models, tmp_path):
+    result = shift_level("top", models, tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "scan_out[2]: 2 flops, pattern out after 2 cycles" in result.stdout
+    assert "scan_out[0] (u_part scan_out[0]): 3 flops, pattern out after 3 cycles, inverted" in result.stdout
+    assert "scan_out[1] (u_part scan_out[1]): 2 flops, pattern out after 2 cycles, inverted" in result.stdout
+    assert "scan_top: 3 chains, 7 flops" in result.stdout
+
+
+def test_cut_level_chain_fails(models, tmp_path):
+    result = shift_level("top_cut", models, tmp_path)
+    assert result.returncode == 1, result.stdout
+    assert "scan_out[2]: the pattern never comes out of the chain of 2 flops" in result.stdout
+    assert "scan_out[0] (u_part scan_out[0]): 3 flops, pattern out after 3 cycles, inverted" in result.stdout
+
+
+def test_partition_without_instance_fails(models, tmp_path):
+    result = subprocess.run(
+        [sys.executable, os.path.join(ROOT, "scripts", "scan_shift_sim.py"), "scan_case",
+         "--netlist", os.path.join(CASES, "scan_chain_good.v"),
+         "--netlist", os.path.join(CASES, "scan_chain_top.v"),
+         "--chains", os.path.join(CASES, "scan_chain.chains"),
+         "--partition", "scan_top=" + os.path.join(CASES, "scan_chain_top.chains"),
+         "--model", str(models), "--out", str(tmp_path)],
+        capture_output=True, text=True)
+    assert result.returncode == 1, result.stdout
+    assert "the level holds no instance of scan_top" in result.stdout
