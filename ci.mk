@@ -5,8 +5,11 @@ include tools/checks.mk
 
 build/ci/netlist/scan/%.v: build/%/place.def scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	NETLIST_DEF=$< NETLIST_OUT=$@ $(LAYOUT) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1 \
+	NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_LEFS='$(NETLIST_LEFS)' $(LAYOUT) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+# the top's partitions are instances of their abstracts, which its placement read
+build/ci/netlist/scan/sou_top.v: NETLIST_LEFS = $(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef)
 
 build/ci/netlist/functional/%.v: build/%/place.def scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -14,19 +17,30 @@ build/ci/netlist/functional/%.v: build/%/place.def scripts/write_netlist.tcl
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 
 # scan shift through every chain of a placed partition, with cell models
-# written from the slow corner's Liberty
+# written from the slow corner's Liberty; the top shifts its own chains and,
+# from its ports, those of every partition copy on the partitions' placed netlists
 
 SCAN_LIBS := $(wildcard $(foreach vt,RVT LVT SLVT,$(KIT_LIBRARY)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+SCAN_PARTITION_NETLISTS := $(foreach block,$(PARTITIONS),build/ci/netlist/scan/$(block).v)
 
 build/ci/scan/%/cells.v: build/ci/netlist/scan/%.v scripts/liberty_models.py
 	@mkdir -p $(@D)
-	python3 scripts/liberty_models.py $(addprefix --lib ,$(SCAN_LIBS)) --netlist $< --skip fakeregfile_128x64 -o $@
+	python3 scripts/liberty_models.py $(addprefix --lib ,$(SCAN_LIBS)) $(addprefix --netlist ,$(filter %.v,$^)) \
+	  --skip fakeregfile_128x64 -o $@
+build/ci/scan/sou_top/cells.v: $(SCAN_PARTITION_NETLISTS)
 
-.PHONY: $(foreach level,$(PARTITIONS),scan-shift-$(level))
+.PHONY: $(foreach level,$(LEVELS),scan-shift-$(level))
 $(foreach level,$(PARTITIONS),scan-shift-$(level)): scan-shift-%: build/ci/netlist/scan/%.v build/ci/scan/%/cells.v \
     build/%/scan_chains.txt scripts/scan_shift_sim.py
 	python3 scripts/scan_shift_sim.py $* --netlist build/ci/netlist/scan/$*.v --chains build/$*/scan_chains.txt \
 	  --model build/ci/scan/$*/cells.v --model sim/fakeregfile_128x64.sv --reset rst_n --out build/ci/scan/$*
+
+scan-shift-sou_top: build/ci/netlist/scan/sou_top.v build/ci/scan/sou_top/cells.v build/sou_top/scan_chains.txt \
+    $(SCAN_PARTITION_NETLISTS) $(foreach block,$(PARTITIONS),build/$(block)/scan_chains.txt) scripts/scan_shift_sim.py
+	python3 scripts/scan_shift_sim.py sou_top $(addprefix --netlist ,build/ci/netlist/scan/sou_top.v $(SCAN_PARTITION_NETLISTS)) \
+	  --chains build/sou_top/scan_chains.txt $(foreach block,$(PARTITIONS),--partition $(block)=build/$(block)/scan_chains.txt) \
+	  --model build/ci/scan/sou_top/cells.v --model sim/fakeregfile_128x64.sv --reset rst_n --reset reg_rst_n \
+	  --out build/ci/scan/sou_top
 
 # floorplan and targets of the placed levels
 
@@ -48,7 +62,7 @@ CI_STEP = python3 scripts/ci_steps.py run --results $(CI_RESULTS)
 CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) \
   place-sou_slice place-sou_admission synth-sou_top place-sou_top \
   equivalence-sou_slice $(foreach level,$(LEVELS),early-$(level)) \
-  floorplan-check-sou_slice scan-shift-sou_slice scan-shift-sou_admission xcheck targets pytest
+  floorplan-check-sou_slice $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck targets pytest
 
 .PHONY: ci ci-steps
 ci:
@@ -108,6 +122,10 @@ $(CI_RESULTS)/floorplan-check-sou_slice.result: | $(CI_RESULTS)/place-sou_slice.
 
 $(CI_RESULTS)/scan-shift-%.result: | $(CI_RESULTS)/place-%.result
 	+@$(CI_STEP) --name scan-shift-$* --after place-$* -- $(MAKE) --no-print-directory scan-shift-$*
+
+# the top's shift reads the partitions' netlists, so it waits for their own
+# shifts to write them rather than write them at the same time
+$(CI_RESULTS)/scan-shift-sou_top.result: | $(foreach block,$(PARTITIONS),$(CI_RESULTS)/scan-shift-$(block).result)
 
 $(CI_RESULTS)/xcheck.result:
 	+@$(CI_STEP) --name xcheck -- $(MAKE) --no-print-directory xcheck

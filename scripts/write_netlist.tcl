@@ -1,5 +1,6 @@
-# netlist of a placed partition: NETLIST_DEF in, NETLIST_OUT out, and the
-# output ports that match NETLIST_DROP taken off with nothing else changed
+# netlist of a placed level: NETLIST_DEF in, NETLIST_OUT out, the abstracts of
+# the partitions that it holds in NETLIST_LEFS, and the output ports that match
+# NETLIST_DROP taken off with nothing else changed
 source flow/common/platform.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -7,6 +8,9 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
+foreach abstract [expr {[info exists ::env(NETLIST_LEFS)] ? $::env(NETLIST_LEFS) : ""}] {
+  read_lef $abstract
+}
 read_def $::env(NETLIST_DEF)
 
 set patterns [expr {[info exists ::env(NETLIST_DROP)] ? $::env(NETLIST_DROP) : ""}]
