@@ -83,8 +83,9 @@ Checks seen to fail
 -------------------
 
 Each new check was seen to fail once on a scratch copy of the bench in which
-that check's expected outcome was inverted (16 copies, each failing with its
-own message), and on scratch copies of the bridge RTL:
+a plusarg inverts that check's expected outcome (16 inversions, each of which
+failed the run with the check's own message), and on scratch copies of the
+bridge RTL:
 
 .. list-table::
    :header-rows: 1
