@@ -63,7 +63,10 @@ module sou_top_bridge_reg (
       reg_rdata <= core_rdata;
   end
 
-  always_ff @(posedge reg_clk) begin
+  // the register reset clears the request level at once, before the core can
+  // take a request that it has not yet seen, and keeps an acknowledge in
+  // flight from loading reg_rdata; both flops stay off the scan chains
+  always_ff @(posedge reg_clk or negedge reg_rst_sync_n) begin
     if (!reg_rst_sync_n) begin
       req_level <= 1'b0;
       ack_q <= 1'b0;
@@ -80,6 +83,6 @@ module sou_top_bridge_reg (
     end
   end
 
-  assign reg_ack = ack_q & reg_rst_sync_n;
+  assign reg_ack = ack_q;
 
 endmodule
