@@ -389,7 +389,8 @@ The port uses a four-phase level handshake on ``reg_clk``:
 3. The host lowers ``reg_req``. The request fields may change from here on.
 4. The unit lowers ``reg_ack`` at the next ``reg_clk`` edge.
 
-``reg_rdata`` holds until the next read is acknowledged. A new request may be
+``reg_rdata`` holds the read data until the next access is acknowledged. An
+acknowledged write leaves it at zero. A new request may be
 raised once ``reg_ack`` is low. The unit takes it when its previous access has
 also been released on the core side, which takes up to four ``reg_clk``
 cycles, so ``reg_req`` must simply stay high until ``reg_ack`` rises. Every

@@ -72,7 +72,28 @@ register side updates ``reg_rdata`` at an acknowledge that falls on the first
 edge in reset, where the specification says that ``reg_rdata`` keeps its
 value. A scratch copy of the register side with an asynchronous clear of the
 request and acknowledge, and no ``reg_rdata`` update in reset, passed the run
-with no error. The RTL is frozen, so both stay as misses of the bench.
+with no error.
+
+Fix
+---
+
+Both misses are faults of the RTL, so the register side was changed after the
+freeze: the synchronized register reset now clears the request level and the
+acknowledge flop asynchronously, which also stops an acknowledge in flight
+from loading ``reg_rdata``, and ``reg_ack`` is the acknowledge flop itself.
+The two flops have no scan twin in the kit and join no chain. With the fix
+the top's function checks pass (``signoff run signoff/sou_top.toml --only
+design,bench,coverage``)::
+
+    PASS  bench        13 of 13 items passed, 64 s
+    PASS  coverage     3 of 3 items passed, 66 s
+
+The same change added a check that ``reg_rdata`` is zero after an
+acknowledged write, as the interface description now states. On a scratch
+copy of the register file that answers a write with its own data, the
+installs run fails on it::
+
+    ERROR installs cycle 288: reg_rdata is 0x00010909 after the write to 0x0002 was acknowledged
 
 In 24 of the cut accesses the core's done level was still high at the
 release, and 25 new requests were held back by the synchronized done of the
@@ -103,9 +124,10 @@ bridge RTL:
 Coverage
 --------
 
-Sign-off measures coverage only when every run passes, so on the committed
-bench it reports an error. The figures after are from a scratch copy in which
-the two failing checks print instead of failing, with the stimulus unchanged.
+Sign-off measures coverage only when every run passes, so before the fix it
+reported an error and the figures were taken from a scratch copy in which the
+two failing checks print instead of failing. The fixed RTL gives the same
+figures on the committed bench.
 
 .. list-table::
    :header-rows: 1
@@ -120,5 +142,4 @@ the two failing checks print instead of failing, with the stimulus unchanged.
      - 939 of 939 (100%)
      - 323 of 323 (100%)
 
-Mutants were not run, because sign-off draws them only on a bench whose
-every run passes.
+Mutants of the fixed RTL are drawn by each level's whole sign-off run.

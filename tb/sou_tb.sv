@@ -535,6 +535,8 @@ module sou_tb;
       end
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
+    if (write && reg_rdata !== '0)
+      fail($sformatf("reg_rdata is 0x%08h after the write to 0x%04h was acknowledged", reg_rdata, addr));
     if (!rst_n || $realtime < core_release_ns) begin
       if (raised_ns > core_assert_ns + 3.0 * reg_period_ns)
         fail($sformatf("reg_ack for the access to 0x%04h while the core is in reset", addr));
