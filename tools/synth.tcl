@@ -28,10 +28,12 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
 # every functional flop is DFFHQNx1, which the flow swaps for SDFHx1 after the
-# floorplan; the kit cells that the RTL instantiates stay as written
+# floorplan, except the register bridge's two flops with an asynchronous
+# clear, which become DFFASRHQNx1 and join no chain; the kit cells that the
+# RTL instantiates stay as written
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
-  DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFL* DHL* DLL* DFFASRHQNx1_* SDF* ICG*
+  DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFL* DHL* DLL* SDF* ICG*
 }
 
 set_register_policy keep
