@@ -33,11 +33,15 @@ partitions' views are delivered for rebuilding and timing the top flat.
      - ``sou_top_SS.lib``, ``sou_top_TT.lib``, ``sou_top_FF.lib``
      - port timing at each corner, from the routed layout
    * - netlist and parasitics
-     - ``sou_top.v``, ``sou_top.spef``
-     - routed netlist with the scan chains stitched, and its extracted wires
+     - ``sou_top.v``, ``sou_top_SS.spef``, ``sou_top_TT.spef``,
+       ``sou_top_FF.spef``
+     - routed netlist with the scan chains stitched, and its wires as the
+       sign-off extraction gives them at each corner
    * - constraints
      - ``sou_top.func.sdc``, ``sou_top.shift.sdc``
-     - clocks, port delays and exceptions of each mode
+     - clocks, port delays and exceptions of each mode, with each port delay
+       referred to one clock pin near the mean arrival, so that any timer
+       reads them
    * - pin order
      - ``sou_top_pins.txt``
      - every pin with its edge, layer and position
@@ -45,6 +49,13 @@ partitions' views are delivered for rebuilding and timing the top flat.
      - ``flat_timing.txt``
      - worst slack inside the partitions, across them, at the ports and in
        the top's logic, both modes at SS and FF
+
+The same views exist for ``sou_slice`` and ``sou_admission``, with their
+port budgets, for a flat rebuild of the top. In shift mode ``scan_en`` holds
+the test enable of every clock gate at 1, and OpenSTA then passes no clock
+edge through the gate, so a plain timer leaves the gated registers of shift
+mode untimed and reads better hold there than sign-off does. Shift-mode
+figures are those of the sign-off runs.
 
 Ports
 -----
@@ -207,18 +218,18 @@ The 37 chains hold 18,944 flops. A load takes 861 shift cycles, 8.61 us at
 Supply and IR drop
 ------------------
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps, 17 for each rail. The
-straps are 1.6 um wide, run north to south from y = 4.311 um to 179.289 um and
-repeat every 21.6 um, with ``VSS`` centred at x = 9.72 um and ``VDD`` at
-12.92 um, and the next pair 21.6 um further east. Beneath them the top's M8
-straps cross at the same pitch, and M7 straps every 10.8 um land on the
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each rail. The
+straps are 2.0 um wide, run north to south from y = 4.311 um to 179.289 um and
+repeat every 10.8 um, with ``VSS`` centred at x = 9.72 um and ``VDD`` at
+13.72 um, and the next pair 10.8 um further east. Beneath them the top's M8
+straps cross at the same pitch, and M7 straps every 5.4 um land on the
 partitions' M6 pin straps and on the rails of the top's own rows.
 
 The specification allows 3% static drop per rail, analysed at the typical
 0.7 V. The block takes all of it between its M9 pins and its cells: 2% on the
 top's grid and 1% on each partition's own grid, whose drops add. The block's
 figures take every M9 pin as an ideal source along its whole length. The chip's
-grid must therefore reach all 34 straps from the Pad layer above, and hold
+grid must therefore reach all 66 straps from the Pad layer above, and hold
 ``VDD`` and ``VSS`` at those pins with a drop that counts against the chip's
 own budget, since none of the block's 3% is left for it.
 

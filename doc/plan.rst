@@ -373,9 +373,12 @@ Every partition receives the raw ``rst_n`` and ``test_mode`` and has its own
 release on the second clock edge. The top has one synchronizer for each
 domain. ``test_mode`` bypasses the synchronizers. Functional registers take a
 synchronous reset from the synchronizer's output, since the kit's scan flop
-has no asynchronous reset. ``in_ready`` and ``reg_ack`` are gated by their own
-domain's synchronized reset, so neither accepts a transfer from the moment its
-reset is asserted.
+has no asynchronous reset. The exceptions are the register bridge's request
+level and acknowledge, which the synchronized register reset clears at once,
+so that the core never takes a request that a register reset has cut. These
+two flops are ``DFFASRHQNx1`` and join no scan chain. ``in_ready`` is gated by
+the core's synchronized reset and ``reg_ack`` falls with its flop, so neither
+port accepts a transfer from the moment its reset is asserted.
 
 In ``func`` both ``scan_en`` and ``test_mode`` are 0 by case analysis. In
 ``shift`` both are 1 and both clocks run at 10 ns.
