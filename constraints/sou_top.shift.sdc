@@ -88,11 +88,6 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # the tester changes the resets only between shifts, never near a clock edge
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# test_mode hands reg_rst_n straight to the reset gate of reg_ack, so the
-# reset's assertion reaches the port combinationally; it gets one core cycle
-# beyond the port's own budget
-set_max_delay 4200 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack]
-
 # clock crossings in the register bridge
 # the request fields are held stable while the request level passes a
 # two-flop synchronizer, so one core cycle bounds them; clock groups would
