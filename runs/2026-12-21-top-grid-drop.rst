@@ -56,3 +56,28 @@ layer's widest), doubles the die's supply pins to 34 a rail and the V8 cuts.
 Wider M7 straps (0.8 um) would take 0.2 to 0.5 points more but cost M7
 tracks, which the top's signals over the partitions use, so M7 stays at
 0.544 um. Step 3 went into the flow.
+
+Result
+------
+
+The whole sign-off of the top on the rebuilt grid (clean run of commit
+4c5114f, ``build/signoff/sou_top``) read the drop inside the limit, with the
+partitions at the power of their own runs of the same layouts::
+
+   PASS  power        4 of 4 items passed, 265 s
+           note: each sou_slice counts with the 45.89 mW of its own run
+           note: each sou_admission counts with the 29.72 mW of its own run
+   drop/VDD pass 1.351 % (at most 2), 9.46 mV at u_slice3 (279.279, 46.083)
+   drop/VSS pass 1.704 % (at most 2), 11.9 mV at u_slice1 (279.279, 137.133)
+   note: static, with ideal supplies: VDD over its 33 pin shapes on M9; VSS over its 33 pin shapes on M9
+
+The worst node is still the middle of an east slice, as on the floorplan. With
+each partition's own drop added (0.92% in a slice), the largest sum over both
+levels is 2.62% on ``VSS``, inside the specification's 3%. The top's routing
+stayed clean (no overflow, no marker) and its setup slack at SS is +49.1 ps.
+
+The project's own drop check (``make top-ir``) reads 0.26% on the same top.
+It takes the platform's layer and via resistances, which are far below the
+sign-off command's per-square and per-cut values, so it is kept only as a
+cross-check of the grid's connectivity, and the figures above are the judged
+ones. The pending rows of the top's power and drop were removed.
