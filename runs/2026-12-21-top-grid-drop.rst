@@ -73,7 +73,8 @@ partitions at the power of their own runs of the same layouts::
 
 The worst node is still the middle of an east slice, as on the floorplan. With
 each partition's own drop added (0.92% in a slice), the largest sum over both
-levels is 2.62% on ``VSS``, inside the specification's 3%. The top's routing
+levels is 2.51% on ``VSS`` through ``u_slice1`` (1.704% and the slice's own
+0.809%), inside the specification's 3%. The top's routing
 stayed clean (no overflow, no marker) and its setup slack at SS is +49.1 ps.
 
 The project's own drop check (``make top-ir``) reads 0.26% on the same top.
