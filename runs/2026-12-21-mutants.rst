@@ -194,6 +194,36 @@ Three survivors are left that no legal stimulus reaches:
   bypasses the synchronizer and is static in functional use, could give a
   reset of one edge.
 
-The admission's configuration still lists only the workload and hazards runs,
-so the window, backpressure, installs, resets and random runs count for the
-top alone.
+The admission's configuration listed only the workload and hazards runs at
+the time of these draws, so the window, backpressure, installs, resets and
+random runs counted for the top alone. Every level's configuration now lists
+every run of the bench.
+
+After the register bridge's fix
+-------------------------------
+
+The register bridge changed after these draws (its request level and
+acknowledge gained an asynchronous clear) and the bench gained the
+``register_resets`` run, which every level's configuration now lists. The
+whole sign-off runs of the clean run of commit 4c5114f drew the same mutants
+at every level and left the same survivors, so the reasons above still hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all
+     - control
+     - survivors
+   * - sou_top
+     - 29 of 30
+     - 19 of 20
+     - 18; 99
+   * - sou_slice
+     - 27 of 30
+     - 17 of 20
+     - 0, 9, 12; 95, 102, 103
+   * - sou_admission
+     - 29 of 30
+     - 18 of 20
+     - 5; 90, 96
