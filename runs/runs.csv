@@ -67,3 +67,14 @@ so-adm,2026-12-21,sou_admission,signoff,84.4,0.0,7.1,,0,452.4,57.9,6c41314,whole
 so-slc,2026-12-21,sou_slice,signoff,26.8,0.0,9.6,,0,4337.9,58.4,0bf93db,whole sign-off run: SIGNOFF PASS
 so-top,2026-12-21,sou_top,signoff,51.8,0.0,9.7,,0,913.9,75.6,b0687e2,whole sign-off run: SIGNOFF OPEN (power and ir stopped by the command)
 flat-2,2026-12-21,sou_top,flat,26.6,0.0,9.7,,,,,b0687e2,flat timing of the signed-off layouts of every level on sign-off's extraction; both modes pass at SS and FF
+top-grid,2026-12-21,sou_top,floorplan,,,,,,,,9833057,"drop probe on the floorplan with sign-off's resistances: 4.29% VSS at M7 10.8 um, M8/M9 21.6 um; 3.30% with M7 at 5.4; 2.30% with M8 at 10.8; 1.71% with M9 at 10.8 and 2.0 um straps"
+clean-1,2026-12-21,sou_slice,signoff,19.3,0.0,9.5,0,0,4338.4,58.5,4c5114f,"first clean make signoff: SIGNOFF PASS, figures recorded"
+clean-1,2026-12-21,sou_admission,signoff,87.5,0.0,8.6,0,0,453.1,57.9,4c5114f,"first clean make signoff: SIGNOFF PASS, figures recorded"
+clean-1,2026-12-21,sou_top,signoff,49.1,0.0,6.8,0,0,906.1,75.6,4c5114f,"first clean make signoff: SIGNOFF FAIL on a shift bound that matched no path and a pending row with nothing under it; drop 1.704%"
+release-1.0,2026-12-21,sou_slice,groute,11.2,0.0,8.5,0,,4302.3,58.1,37424bc,"clean release run, flow figures"
+release-1.0,2026-12-21,sou_admission,groute,76.4,0.0,8.3,0,,453.1,57.9,37424bc,"clean release run, flow figures"
+release-1.0,2026-12-21,sou_top,groute,45.1,0.0,9.9,0,,906.1,75.6,37424bc,"clean release run, flow figures"
+release-1.0,2026-12-21,sou_slice,signoff,19.3,0.0,9.5,0,0,4338.4,58.5,37424bc,"make signoff SIGNOFF_FLAGS=--release from a fresh clone: SIGNOFF PASS"
+release-1.0,2026-12-21,sou_admission,signoff,87.5,0.0,8.6,0,0,453.1,57.9,37424bc,"make signoff SIGNOFF_FLAGS=--release from a fresh clone: SIGNOFF PASS"
+release-1.0,2026-12-21,sou_top,signoff,49.1,0.0,6.8,0,0,906.1,75.6,37424bc,"make signoff SIGNOFF_FLAGS=--release from a fresh clone: SIGNOFF PASS; drop 1.351% VDD, 1.704% VSS"
+release-1.0,2026-12-21,sou_top,flat,19.3,0.0,6.8,,,,,37424bc,"flat timing of every level on sign-off's extraction, both modes at SS and FF: pass"
