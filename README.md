@@ -10,60 +10,81 @@ logic, with 28 register-file macros.
 
 <img src="doc/images/sou_top.png" width="480" alt="sou_top routed: admission at the west, four slices, merge strip at the east">
 
+## Release 1.0
+
+Release 1.0 is commit 37424bc, tagged `v1.0`. One `make signoff
+SIGNOFF_FLAGS=--release` and one `make handoff` in a fresh clone of that
+commit, with an empty build folder, gave SIGNOFF PASS at the release bars for
+`sou_slice`, `sou_admission` and `sou_top`, passed every check of the
+project's own (scan shift, four-state outputs after reset, flat timing,
+targets, top drop) and wrote the hand-off set with every view read back. The
+design is signed off. `signoff/pending` is empty. The run is recorded in
+`runs/runs.csv` and in the record "Release 1.0: clean sign-off run and
+hand-off".
+
 ## Targets and results
 
-Figures come from the whole sign-off runs of commits 6c41314 (admission), 0bf93db (slice) and
-b0687e2 (top), whose RTL, constraints and layouts are those of this commit, and
-from the runs named in the last column (`runs/runs.csv` and the records beside
-it).
+Every figure comes from the clean run of commit 37424bc: `make signoff
+SIGNOFF_FLAGS=--release` and then `make handoff` in a fresh clone with an
+empty build folder (record "Release 1.0: clean sign-off run and hand-off" in
+`runs/`). The commits after it change only documents and records.
 
 | target (the specification's) | result | run |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | worst setup slack +26.8 ps (slice), +84.4 ps (admission), +51.8 ps (top), every mode and corner | `signoff run` of each level |
-| hold at FF with 10 ps uncertainty | worst hold slack +9.6 ps (slice), +7.1 ps (admission), +9.7 ps (top) | `signoff run` of each level |
-| same targets in flat timing across both levels, extracted | setup +26.6 ps, hold +9.7 ps, both modes at SS and FF | flat timing (`make flat-timing`) |
-| one record per cycle, no stall | 1.000 records per cycle | bench `+test=workload` |
-| completion at most 15 cycles after ingress | 13 cycles at most | bench `+test=workload` |
-| SLVT at most 25% of cells | 0% | `make targets` |
+| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty, every mode | worst setup slack +19.3 ps (slice), +87.5 ps (admission), +49.1 ps (top) | `signoff run --release` of each level |
+| hold at FF with 10 ps uncertainty | worst hold slack +9.5 ps (slice), +8.6 ps (admission), +6.8 ps (top) | the same runs |
+| the same targets in flat timing across both levels, extracted | setup +19.3 ps at SS, hold +6.8 ps at FF, both modes pass | `make flat-timing` |
+| register port at 125 MHz, asynchronous; scan shift at 100 MHz | both timed in their modes and passing; shift setup +545.7 ps or more | `signoff run --release` |
+| one record per cycle, no stall | 1.000 records per cycle | bench run `workload` |
+| completion at most 15 cycles after ingress | 13 cycles at most | bench run `workload` |
+| SLVT at most 25% of cells | 0% at every level | `make targets` |
 | starting utilization 53% per partition | slice 53.5%, admission 53.9% | `make targets` |
 | plain channels at most 12 um | widest 11.88 um | `make targets` |
-| outline 2:1, long west to east | 367.2 x 183.6 um | top layout |
-| static IR drop within 3% per rail (1% per partition, 2% top grid) | slice 0.92%, admission 0.44%; top grid 1.69% by the project's check (estimate, see below) | `signoff run`; `make top-ir` |
-| about 125,000 cells, 28 macros | 139,128 placed cells (4 x 32,659, 3,018 and 5,474), 28 macros; 113,896 synthesized | layouts |
+| outline 2:1, long west to east; die-area goals | 367.2 x 183.6 um; dies 10,852, 3,002 and 67,418 um2 against goals of 10,857, 3,003 and 67,418 | `signoff run` goals |
+| static IR drop within 3% per rail, 1.5 mW per macro (2% top grid, 1% each partition) | top 1.351% VDD, 1.704% VSS; slice 0.915% and 0.809%; admission 0.300% and 0.564%; largest sum 2.51% (VSS through a slice) | `signoff run --release` |
+| full scan, scan shift through every chain | 37 chains, 18,944 flops shifted from the top's ports | `make scan-shift-sou_top` |
+| no control output unknown after reset | 0 unknown | `make xcheck` |
+| about 125,000 cells, 28 macros | 139,006 placed cells (4 x 32,645, 3,032 and 5,394), 113,698 synthesized, 28 macros | layouts of the run |
+| hand-off from one clean run | GDS, LEF, Liberty per corner, netlist, SPEF per corner, resolved SDC per mode, pin orders, budgets and flat timing of every level, 39 files, all read back | `make handoff` |
 
-## State
+## Closed and open
 
-Both partitions are signed off: `signoff run` gives SIGNOFF PASS for
-`sou_slice` and `sou_admission` on their routed layouts (whole runs,
-`build/signoff/sou_slice` and `build/signoff/sou_admission`, recorded in
-`runs/signoff.csv`). The top is not signed off: `signoff run` on `sou_top` gives SIGNOFF OPEN, with every check
-passing except power and IR drop, which the command cannot judge at this top
-(below). Since the top is not signed off, the design as a whole is not signed
-off.
+Closed: every target above at every level and flat, the release bars of the
+sign-off command at every level, the function (8 bench runs plus the
+`register_resets` run, 100% of lines and branches), mutants (top 29 of 30 and
+19 of 20, slice 27 of 30 and 17 of 20, admission 29 of 30 and 18 of 20),
+equivalence, crossings, DRC and LVS, and the hand-off.
 
-Open, by class (each row of `signoff/pending` gives its figure):
+Open, or resting on estimates:
 
-- Command: at the top, `signoff` cannot judge power and static IR drop. The
-  locked limits give the register files 1.5 mW each, but those macros sit
-  inside the hardened partitions and the command stops. The project's
-  `make top-ir` stands in: 1.69% worst drop on the top's grid (VSS at
-  `u_slice1`), 2.49% with the slice's own 0.81% added. OpenROAD's own solver
-  reads 4.3% on the same top, because it feeds each partition at the centre of
-  its M6 pin straps, so this figure is an estimate.
 - Estimates: every path through a register file rests on the kit's
   typical-only view of `fakeregfile_128x64`, derated 10%, and the macro has no
-  layout, so DRC and LVS treat it as a black box.
+  layout, so DRC and LVS treat it as a black box. The sign-off command's DRC
+  ran on its own sample of windows (36 of 126 in a slice, 141 of 703 at the
+  top), and ASAP7 has no antenna rules and no LVS deck, so LVS traced metal to
+  the cells' pins.
 - Verification weaknesses: eleven mutants survive over the three levels'
-  draws (2 at the top, 6 in the slice, 3 in the admission), each with the
-  reason why no legal stimulus reaches it in `runs/2026-12-21-mutants.rst`; the
-  testbench holds `test_mode` and `scan_en` at 0, so the synchronizers' test
-  bypass is simulated only by the scan shift runs of the partitions, and the
-  top's own three chains are not shift-simulated; two lines of the register
-  bridge (a request withdrawn by a register reset in mid-access) are not
-  reached.
-
-The RTL is frozen: later changes need a reason from a report, a review or a
-failing test, given in the commit.
+  draws (top 18, 99; slice 0, 9, 12, 95, 102, 103; admission 5, 90, 96), each
+  with the reason why no legal stimulus reaches it in the record "Mutants of
+  every level". The testbench holds `test_mode` and `scan_en` at 0. The scan
+  shift runs on the placed netlists, so it does not cover buffers that the
+  clock tree and later repairs put into the chains. The register bridge's
+  request and acknowledge flops have an asynchronous clear and join no scan
+  chain. The floorplan check in CI covers the main partition only.
+- Own top drop check: `make top-ir` reads 0.26% on the top, against
+  sign-off's 1.704%, because it takes the platform's layer and via
+  resistances. It is kept as a cross-check of the grid's connectivity only.
+- Hand-off: a plain timer leaves the gated registers of shift mode untimed
+  (each clock gate's test enable is held at 1), so shift-mode slack in the
+  hand-off constraints reads better than sign-off's. The three SPEF files of a
+  level are equal, since the kit has one set of extraction rules.
+- Lock: the locked `cells` values are twice the specification's estimates
+  (48,000 for a 24,000-cell slice, 38,000 and 20,000). Nothing fails on them,
+  but they are not the specification's planned size.
+- Process: the RTL changed after its freeze once, in the register bridge, to
+  clear two misses of the `register_resets` run against the interface
+  description (record "Register reset against single accesses"). The
+  protocol models ran after the slice's first RTL, not before it.
 
 ## Layout of the repository
 
@@ -71,15 +92,15 @@ failing test, given in the commit.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; kit macros, clock gates and synchronizers behind wrappers |
 | `sim/` | simulation models of the kit cells and of the register file, for the project's own simulations |
-| `tb/` | self-checking top-level testbench and its reference of the window rules (its misses would stand in `signoff/pending`) |
+| `tb/` | self-checking top-level testbench and its reference of the window rules |
 | `model/` | reference model in Python |
 | `protocol/` | Murphi models of the window rules and of the slice pipeline (`make model`) |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, placement, clock tree, routing and view scripts per level |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and view scripts per level |
 | `tools/` | synthesis script, tool commands and versions: read `tools/README.rst` |
-| `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
+| `signoff/` | sign-off configurations, the locked limits and `signoff/pending` (empty) |
 | `designs/` | design descriptions for sign-off |
-| `scripts/` | the project's own checks: floorplan, targets, scan shift, unknown outputs after reset, flat timing, top IR |
+| `scripts/` | the project's own checks: floorplan, targets, scan shift, unknown outputs after reset, flat timing, top drop, hand-off read-back |
 | `doc/` | the plan, the interface specification, the review table and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -93,7 +114,7 @@ to `build/`, which is best a link to a folder outside the checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function sign-off of every level with coverage and mutants at the top, the flow through placement, equivalence of the placed slice, early sign-off of every level, the floorplan and scan checks and the unit tests (`.ci/run` installs what it needs and calls it) |
-| `make final-LEVEL` | one level from synthesis to GDS (`sou_slice`, `sou_admission`, `sou_top`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and budgets of every level, with the flat timing summary |
+| `make eco-LEVEL` | one level from synthesis to its signed GDS (`sou_slice`, `sou_admission`, `sou_top`); the ECO stage repairs a routed layout only where an endpoint fails |
+| `make signoff` | every level to GDS, `signoff run` on each level on 8 cores and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level, pin orders, port budgets and the flat timing summary, each read back, with a manifest |
 | `make model` | the protocol models, outside CI (Debian package rumur) |
