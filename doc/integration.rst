@@ -36,7 +36,8 @@ partitions' views are delivered for rebuilding and timing the top flat.
      - ``sou_top.v``, ``sou_top_SS.spef``, ``sou_top_TT.spef``,
        ``sou_top_FF.spef``
      - routed netlist with the scan chains stitched, and its wires as the
-       sign-off extraction gives them at each corner
+       sign-off extraction gives them at each corner (the kit has one set of
+       extraction rules, so the three files are equal)
    * - constraints
      - ``sou_top.func.sdc``, ``sou_top.shift.sdc``
      - clocks, port delays and exceptions of each mode, with each port delay
@@ -276,8 +277,8 @@ rotation by 90 degrees would put the M4 pins on horizontal edges, to be
 reached across their routing direction, and turn the M9 supply pins against
 M9's vertical direction, so the block is never rotated.
 
-Estimates and open figures
---------------------------
+Estimates and figures
+---------------------
 
 The register files (``fakeregfile_128x64``) have a typical-corner Liberty view
 only. Every path through them is timed on that view with a 10% derate instead
@@ -286,40 +287,27 @@ them, so they are empty cells in the GDS, and DRC and LVS treat them as black
 boxes. Their power is their typical view's at the workload's activity plus the
 specification's 1.5 mW each.
 
-The sign-off command judges neither power nor static drop at the top, because
-the register files sit inside the partitions. The top's drop is the project's
-own static drop check of the top's grid, so it is an estimate too. OpenROAD's
-solver, which feeds each partition at the centre of its M6 pin straps, reads
-up to 4.3% on the same top.
-
-The figures below are those of the current runs. A clean sign-off run will
-renew them.
+The figures below are those of release 1.0, from the record "Release 1.0:
+clean sign-off run and hand-off".
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-     - run
-   * - worst setup slack at SS, ``sou_top``
-     - 51.8 ps
-     - whole sign-off of the top (SIGNOFF OPEN on power and IR drop), "First
-       whole sign-off of every level"
-   * - worst hold slack at FF, ``sou_top``
-     - 9.7 ps
-     - the same run
+   * - worst setup slack at SS, ``sou_top``, either mode
+     - +49.1 ps
+   * - worst hold slack at FF, ``sou_top``, either mode
+     - +6.8 ps
    * - flat timing across both levels, setup at SS and hold at FF
-     - 26.6 ps and 9.7 ps
-     - "Flat timing across both levels", second run
-   * - power at TT, whole block
-     - 215.7 mW
-     - "Top: static drop of the top's grid"
+     - +19.3 ps and +6.8 ps
+   * - power at TT on the sustained workload, whole block
+     - 214.93 mW
    * - static drop on the top's grid, ``VDD`` and ``VSS``
-     - 1.544% and 1.686% (estimate)
-     - the same run
-   * - static drop inside a partition, slice and admission
-     - 0.915% and 0.439%
-     - whole sign-off of each partition, "First whole sign-off of every level"
+     - 1.351% and 1.704%
+   * - static drop inside a slice, ``VDD`` and ``VSS``
+     - 0.915% and 0.809%
+   * - static drop inside the admission, ``VDD`` and ``VSS``
+     - 0.300% and 0.564%
    * - largest drop over both levels
-     - 2.49% (``VSS`` through ``u_slice1``, estimate)
-     - "Top: static drop of the top's grid"
+     - 2.51% (``VSS`` through ``u_slice1``)
