@@ -1,46 +1,49 @@
 include tools/checks.mk
 
-# netlists of a placed level, with its scan ports for the shift simulation
-# and without its scan outputs for the equivalence check
+# netlists of a level with its scan ports for the shift simulation, placed
+# in CI and signed in sign-off (SCAN_STAGE=eco), each in a folder of its own
+SCAN_STAGE ?= place
+SCAN_DIR = build/scan/$(SCAN_STAGE)
 
-build/ci/netlist/scan/%.v: build/%/place.def scripts/write_netlist.tcl
+$(SCAN_DIR)/netlist/%.v: build/%/$(SCAN_STAGE).def scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_LEFS='$(NETLIST_LEFS)' $(LAYOUT) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 
 # the top's partitions are instances of their abstracts, which its placement read
-build/ci/netlist/scan/sou_top.v: NETLIST_LEFS = $(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef)
+$(SCAN_DIR)/netlist/sou_top.v: NETLIST_LEFS = $(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef)
 
+# the placed netlist without its scan outputs for the equivalence check
 build/ci/netlist/functional/%.v: build/%/place.def scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_DROP='scan_out*' $(LAYOUT) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 
-# scan shift through every chain of a placed partition, with cell models
-# written from the slow corner's Liberty; the top shifts its own chains and,
-# from its ports, those of every partition copy on the partitions' placed netlists
+# scan shift through every chain of a partition, with cell models written
+# from the slow corner's Liberty; the top shifts its own chains and, from its
+# ports, those of every partition copy on the partitions' netlists of the same stage
 
 SCAN_LIBS := $(wildcard $(foreach vt,RVT LVT SLVT,$(KIT_LIBRARY)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
-SCAN_PARTITION_NETLISTS := $(foreach block,$(PARTITIONS),build/ci/netlist/scan/$(block).v)
+SCAN_PARTITION_NETLISTS = $(foreach block,$(PARTITIONS),$(SCAN_DIR)/netlist/$(block).v)
 
-build/ci/scan/%/cells.v: build/ci/netlist/scan/%.v scripts/liberty_models.py
+$(SCAN_DIR)/%/cells.v: $(SCAN_DIR)/netlist/%.v scripts/liberty_models.py
 	@mkdir -p $(@D)
 	python3 scripts/liberty_models.py $(addprefix --lib ,$(SCAN_LIBS)) $(addprefix --netlist ,$(filter %.v,$^)) \
 	  --skip fakeregfile_128x64 -o $@
-build/ci/scan/sou_top/cells.v: $(SCAN_PARTITION_NETLISTS)
+$(SCAN_DIR)/sou_top/cells.v: $(SCAN_PARTITION_NETLISTS)
 
 .PHONY: $(foreach level,$(LEVELS),scan-shift-$(level))
-$(foreach level,$(PARTITIONS),scan-shift-$(level)): scan-shift-%: build/ci/netlist/scan/%.v build/ci/scan/%/cells.v \
+$(foreach level,$(PARTITIONS),scan-shift-$(level)): scan-shift-%: $(SCAN_DIR)/netlist/%.v $(SCAN_DIR)/%/cells.v \
     build/%/scan_chains.txt scripts/scan_shift_sim.py
-	python3 scripts/scan_shift_sim.py $* --netlist build/ci/netlist/scan/$*.v --chains build/$*/scan_chains.txt \
-	  --model build/ci/scan/$*/cells.v --model sim/fakeregfile_128x64.sv --reset rst_n --out build/ci/scan/$*
+	python3 scripts/scan_shift_sim.py $* --netlist $(SCAN_DIR)/netlist/$*.v --chains build/$*/scan_chains.txt \
+	  --model $(SCAN_DIR)/$*/cells.v --model sim/fakeregfile_128x64.sv --reset rst_n --out $(SCAN_DIR)/$*
 
-scan-shift-sou_top: build/ci/netlist/scan/sou_top.v build/ci/scan/sou_top/cells.v build/sou_top/scan_chains.txt \
+scan-shift-sou_top: $(SCAN_DIR)/netlist/sou_top.v $(SCAN_DIR)/sou_top/cells.v build/sou_top/scan_chains.txt \
     $(SCAN_PARTITION_NETLISTS) $(foreach block,$(PARTITIONS),build/$(block)/scan_chains.txt) scripts/scan_shift_sim.py
-	python3 scripts/scan_shift_sim.py sou_top $(addprefix --netlist ,build/ci/netlist/scan/sou_top.v $(SCAN_PARTITION_NETLISTS)) \
+	python3 scripts/scan_shift_sim.py sou_top $(addprefix --netlist ,$(SCAN_DIR)/netlist/sou_top.v $(SCAN_PARTITION_NETLISTS)) \
 	  --chains build/sou_top/scan_chains.txt $(foreach block,$(PARTITIONS),--partition $(block)=build/$(block)/scan_chains.txt) \
-	  --model build/ci/scan/sou_top/cells.v --model sim/fakeregfile_128x64.sv --reset rst_n --reset reg_rst_n \
-	  --out build/ci/scan/sou_top
+	  --model $(SCAN_DIR)/sou_top/cells.v --model sim/fakeregfile_128x64.sv --reset rst_n --reset reg_rst_n \
+	  --out $(SCAN_DIR)/sou_top
 
 # floorplan and targets of the placed levels
 

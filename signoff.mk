@@ -64,10 +64,10 @@ signoff:
 	@$(SIGNOFF_STEP) --name signoff-sou_admission --after layout-sou_admission -- bash -c '$(call signoff_level,sou_admission)'
 	@$(SIGNOFF_STEP) --name signoff-sou_top --after layout-sou_top -- bash -c '$(call signoff_level,sou_top)'
 	+@$(SIGNOFF_STEP) --name flat-timing --after layout-sou_top -- $(MAKE) --no-print-directory flat-timing
-	+@$(SIGNOFF_STEP) --name scan-shift-sou_slice --after layout-sou_slice -- $(MAKE) --no-print-directory scan-shift-sou_slice
+	+@$(SIGNOFF_STEP) --name scan-shift-sou_slice --after layout-sou_slice -- $(MAKE) --no-print-directory scan-shift-sou_slice SCAN_STAGE=eco
 	+@$(SIGNOFF_STEP) --name scan-shift-sou_admission --after layout-sou_admission \
-	  -- $(MAKE) --no-print-directory scan-shift-sou_admission
-	+@$(SIGNOFF_STEP) --name scan-shift-sou_top --after layout-sou_top -- $(MAKE) --no-print-directory scan-shift-sou_top
+	  -- $(MAKE) --no-print-directory scan-shift-sou_admission SCAN_STAGE=eco
+	+@$(SIGNOFF_STEP) --name scan-shift-sou_top --after layout-sou_top -- $(MAKE) --no-print-directory scan-shift-sou_top SCAN_STAGE=eco
 	+@$(SIGNOFF_STEP) --name xcheck -- $(MAKE) --no-print-directory xcheck
 	+@$(SIGNOFF_STEP) --name targets --after layout-sou_top -- $(MAKE) --no-print-directory targets
 	+@$(SIGNOFF_STEP) --name top-ir --after layout-sou_top -- $(MAKE) --no-print-directory top-ir

@@ -209,11 +209,12 @@ and has its own ``scan_in`` and ``scan_out`` bit.
      - ``clk``
      - 861
    * - ``[36]``
-     - the top's ``reg_clk`` flops
+     - the top's ``reg_clk`` flops, but for the register bridge's request
+       and acknowledge flops, which have an asynchronous clear
      - ``reg_clk``
-     - 75
+     - 73
 
-The 37 chains hold 18,944 flops. A load takes 861 shift cycles, 8.61 us at
+The 37 chains hold 18,942 flops. A load takes 861 shift cycles, 8.61 us at
 100 MHz.
 
 Supply and IR drop

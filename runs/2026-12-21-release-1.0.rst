@@ -124,10 +124,25 @@ partitions, +59.1 ps at the top's ports and +48.6 ps in the top's logic; hold
 at FF +8.6 ps inside the admission, +27.5 ps across partitions, +6.8 ps at the
 top's ports and +8.4 ps in the top's logic. Both modes pass at both corners.
 
-The scan shift passed all 37 chains (18,944 flops) from the top's ports on
+The scan shift passed all 37 chains (18,942 flops) from the top's ports on
 the placed netlists, the four-state simulation found no unknown control
 output after reset, ``make targets`` passed, and the project's own drop check
 of the top read 0.26%.
+
+Scan shift on the signed netlists
+---------------------------------
+
+The release run shifted every chain on the placed netlists, as CI does, so the
+buffers that the clock tree and the repairs put into the chains were not
+simulated. After the release the same script ran on netlists written from the
+release's ``eco.def`` of every level (``make scan-shift-LEVEL SCAN_STAGE=eco``
+in the release's build), and passed::
+
+   sou_slice: 8 chains, 4217 flops, 1120 shift cycles: PASS
+   sou_admission: 2 chains, 652 flops, 716 shift cycles: PASS
+   sou_top: 37 chains, 18942 flops, 1786 shift cycles: PASS
+
+``make signoff`` now runs the shift on those netlists.
 
 Hand-off
 --------

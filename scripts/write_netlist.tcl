@@ -1,4 +1,4 @@
-# netlist of a placed level: NETLIST_DEF in, NETLIST_OUT out, the abstracts of
+# netlist of a placed or routed level: NETLIST_DEF in, NETLIST_OUT out, the abstracts of
 # the partitions that it holds in NETLIST_LEFS, and the output ports that match
 # NETLIST_DROP taken off with nothing else changed
 source flow/common/platform.tcl
@@ -25,5 +25,5 @@ foreach pattern $patterns {
   if {!$dropped} { error "netlist: no output port matches $pattern" }
 }
 
-# tap cells carry no signal and no function
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(NETLIST_OUT)
+# tap and fill cells carry no signal and no function
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER*} $::env(NETLIST_OUT)

@@ -27,7 +27,8 @@ hand-off".
 Every figure comes from the clean run of commit 37424bc: `make signoff
 SIGNOFF_FLAGS=--release` and then `make handoff` in a fresh clone with an
 empty build folder (record "Release 1.0: clean sign-off run and hand-off" in
-`runs/`). The commits after it change only documents and records.
+`runs/`). The commits after it change only documents and records, and the
+scan shift of `make signoff`, which now runs on the signed netlists.
 
 | target (the specification's) | result | run |
 |---|---|---|
@@ -42,7 +43,7 @@ empty build folder (record "Release 1.0: clean sign-off run and hand-off" in
 | plain channels at most 12 um | widest 11.88 um | `make targets` |
 | outline 2:1, long west to east; die-area goals | 367.2 x 183.6 um; dies 10,852, 3,002 and 67,418 um2 against goals of 10,857, 3,003 and 67,418 | `signoff run` goals |
 | static IR drop within 3% per rail, 1.5 mW per macro (2% top grid, 1% each partition) | top 1.351% VDD, 1.704% VSS; slice 0.915% and 0.809%; admission 0.300% and 0.564%; largest sum 2.51% (VSS through a slice) | `signoff run --release` |
-| full scan, scan shift through every chain | 37 chains, 18,944 flops shifted from the top's ports | `make scan-shift-sou_top` |
+| full scan, scan shift through every chain | 37 chains, 18,942 flops shifted from the top's ports (the two register bridge flops with an asynchronous clear are not scanned) | `make scan-shift-sou_top` |
 | no control output unknown after reset | 0 unknown | `make xcheck` |
 | about 125,000 cells, 28 macros | 139,006 placed cells (4 x 32,645, 3,032 and 5,394), 113,698 synthesized, 28 macros | layouts of the run |
 | hand-off from one clean run | GDS, LEF, Liberty per corner, netlist, SPEF per corner, resolved SDC per mode, pin orders, budgets and flat timing of every level, 39 files, all read back | `make handoff` |
@@ -66,9 +67,10 @@ Open, or resting on estimates:
 - Verification weaknesses: eleven mutants survive over the three levels'
   draws (top 18, 99; slice 0, 9, 12, 95, 102, 103; admission 5, 90, 96), each
   with the reason why no legal stimulus reaches it in the record "Mutants of
-  every level". The testbench holds `test_mode` and `scan_en` at 0. The scan
-  shift runs on the placed netlists, so it does not cover buffers that the
-  clock tree and later repairs put into the chains. The register bridge's
+  every level". The testbench holds `test_mode` and `scan_en` at 0. The release
+  run shifted the chains on the placed netlists. The same script then passed
+  on the signed netlists of the release layouts (37 chains, 18,942 flops),
+  and `make signoff` now shifts those. The register bridge's
   request and acknowledge flops have an asynchronous clear and join no scan
   chain. The floorplan check in CI covers the main partition only.
 - Own top drop check: `make top-ir` reads 0.26% on the top, against
