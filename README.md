@@ -54,7 +54,9 @@ Closed: every target above at every level and flat, the release bars of the
 sign-off command at every level, the function (8 bench runs plus the
 `register_resets` run, 100% of lines and branches), mutants (top 29 of 30 and
 19 of 20, slice 27 of 30 and 17 of 20, admission 29 of 30 and 18 of 20),
-equivalence, crossings, DRC and LVS, and the hand-off.
+equivalence, crossings, DRC and LVS, and the hand-off. CI (`.ci/run` in a
+fresh clone with an empty HOME) passed all 18 steps in 576 s at commit
+79fd618.
 
 Open, or resting on estimates:
 
