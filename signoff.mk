@@ -17,7 +17,7 @@ FLAT_ENV = FLAT_TOP='$(FLAT_TOP)' FLAT_PARTITIONS='$(FLAT_PARTITIONS)' FLAT_MODE
 
 # the corners run side by side; a corner that ends without its summary fails
 .PHONY: flat-timing
-flat-timing: scripts/flat_timing.tcl
+flat-timing: scripts/flat_timing.tcl scripts/flat_load.tcl
 	@rm -rf $(FLAT_OUT)
 	@mkdir -p $(FLAT_OUT)
 	@status=0; pids=""; \
@@ -31,6 +31,33 @@ flat-timing: scripts/flat_timing.tcl
 	  else echo "corner $$corner"; echo "  flat timing $$corner FAIL: no summary, see $(FLAT_OUT)/$$corner.log"; status=1; fi; \
 	done > $(FLAT_OUT)/summary.txt; \
 	cat $(FLAT_OUT)/summary.txt; \
+	exit $$status
+
+# clock insertion delay and skew flat across both levels, on the inputs of
+# flat timing; every clock names the groups that must hold its registers
+SKEW_CORNERS ?= $(FLAT_CORNERS)
+SKEW_CLOCKS ?= clk {u_slice0 u_slice1 u_slice2 u_slice3 u_admission $(FLAT_TOP)} reg_clk {$(FLAT_TOP)}
+SKEW_MACRO_CELLS ?= fakeregfile_128x64
+SKEW_BUDGET ?= 100
+SKEW_OUT ?= $(FLAT_BUILD)/skew
+SKEW_ENV = SKEW_CLOCKS='$(SKEW_CLOCKS)' SKEW_MACRO_CELLS='$(SKEW_MACRO_CELLS)' SKEW_BUDGET='$(SKEW_BUDGET)' SKEW_OUT='$(SKEW_OUT)'
+
+.PHONY: clock-skew
+clock-skew: scripts/clock_skew.tcl scripts/flat_load.tcl
+	@rm -rf $(SKEW_OUT)
+	@mkdir -p $(SKEW_OUT)
+	@status=0; pids=""; \
+	for corner in $(SKEW_CORNERS); do \
+	  FLAT_CORNER=$$corner $(FLAT_ENV) $(SKEW_ENV) $(FLAT_TIMING) scripts/clock_skew.tcl > $(SKEW_OUT)/$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	echo "clock insertion delay and skew flat across both levels, written by make clock-skew" > $(SKEW_OUT)/summary.txt; \
+	for corner in $(SKEW_CORNERS); do \
+	  if [ -f $(SKEW_OUT)/$$corner/summary.txt ]; then cat $(SKEW_OUT)/$$corner/summary.txt; \
+	  else echo "corner $$corner"; echo "  clock skew $$corner FAIL: no summary, see $(SKEW_OUT)/$$corner.log"; status=1; fi; \
+	done >> $(SKEW_OUT)/summary.txt; \
+	cat $(SKEW_OUT)/summary.txt; \
 	exit $$status
 
 # sign-off of the whole design: every level rebuilt to GDS as far as its

@@ -1,0 +1,213 @@
+source [file join [file dirname [info script]] flat_load.tcl]
+
+set out $::env(SKEW_OUT)/$corner
+file mkdir $out
+set clocks $::env(SKEW_CLOCKS)
+set macro_cells $::env(SKEW_MACRO_CELLS)
+set budget $::env(SKEW_BUDGET)
+set rows {}
+set skews {}
+set over 0
+set reached {}
+
+proc group {pin} {
+  global instances top
+  set head [lindex [split [get_full_name $pin] /] 0]
+  if {$head in $instances} { return $head }
+  return $top
+}
+
+# the edge (rise or fall) that a register's clock pin acts on, from the
+# clock-to-output and setup arcs of its Liberty cell
+proc active_edge {pin} {
+  global edges
+  set cell [[$pin instance] liberty_cell]
+  set port [[$pin liberty_port] name]
+  set key [$cell name]/$port
+  if {![info exists edges($key)]} {
+    set found {}
+    foreach arcs [$cell timing_arc_sets] {
+      if {[$arcs role] ni {"Reg Clk to Q" setup} || [[$arcs from] name] ne $port} continue
+      foreach arc [$arcs timing_arcs] {
+        if {[$arc from_edge_name] ni $found} { lappend found [$arc from_edge_name] }
+      }
+    }
+    set edges($key) $found
+  }
+  return $edges($key)
+}
+
+if {$loaded && [catch {
+
+# clock pins of the macros, the write clock included, which is no register
+# clock pin to the timer because no output follows it
+set macro_pins {}
+foreach instance [get_cells -hierarchical *] {
+  if {![$instance is_leaf] || [$instance liberty_cell] eq "NULL" || [[$instance liberty_cell] name] ni $macro_cells} continue
+  foreach pin [get_pins -of_objects $instance] {
+    if {[$pin liberty_port] ne "NULL" && [llength [active_edge $pin]]} { dict set macro_pins [get_full_name $pin] $pin }
+  }
+}
+
+set arrivals [open $out/arrivals.txt w]
+puts $arrivals "# clock mode group pin early late (ps)"
+
+foreach mode $modes {
+  set_mode $mode
+  set scene ${mode}_$corner
+  dict for {clock expected} $clocks {
+    set object [get_clocks -quiet $clock]
+    if {$object eq ""} {
+      lappend problems "$mode: no clock $clock"
+      continue
+    }
+    lassign [lmap time [$object waveform] { sta::time_sta_ui $time }] rise_time fall_time
+
+    # early and late latency of every register clock pin; a macro pin that
+    # this clock doesn't reach belongs to another clock
+    set candidates {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] { dict set candidates [get_full_name $pin] $pin }
+    set candidates [dict merge $macro_pins $candidates]
+    set sinks {}
+    set unread {}
+    dict for {name pin} $candidates {
+      set edge [active_edge $pin]
+      if {[llength $edge] != 1} {
+        lappend problems "$mode $clock: no single active edge at $name ($edge)"
+        continue
+      }
+      set transition [expr {$edge eq "rise" ? "r" : "f"}]
+      with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+      set found {}
+      foreach line [split $text \n] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> source mark rise_early rise_late fall_early fall_late]} {
+          lappend problems "$mode $clock: unparsed arrival at $name: $line"
+          continue
+        }
+        if {$source ne $clock} continue
+        lassign [expr {$transition eq "r" ? [list $rise_early $rise_late] : [list $fall_early $fall_late]}] early late
+        if {![string is double -strict $early] || ![string is double -strict $late]} continue
+        set origin [expr {$mark eq "^" ? $rise_time : $fall_time}]
+        lappend found [list [expr {$early - $origin}] [expr {$late - $origin}]]
+      }
+      if {![llength $found] && [dict exists $macro_pins $name]} continue
+      if {[llength $found] != 1} {
+        lappend unread $name
+        continue
+      }
+      dict set reached $mode $name 1
+      lassign [lindex $found 0] early late
+      set kind [expr {[dict exists $macro_pins $name] ? "macros" : "flops"}]
+      dict lappend sinks [list [group $pin] $kind] [list $name $early $late]
+      puts $arrivals [format "%s %s %s %s %.3f %.3f" $clock $mode [group $pin] $name $early $late]
+    }
+    if {[llength $unread]} {
+      lappend problems "$mode $clock: [llength $unread] register clock pins without one arrival of the active edge, first [lindex $unread 0]"
+    }
+    if {![dict size $sinks]} {
+      lappend problems "$mode: $clock reaches no register"
+      continue
+    }
+    foreach name $expected {
+      if {![dict exists $sinks [list $name flops]]} { lappend problems "$mode $clock: no register of $name" }
+    }
+
+    # insertion delay of each group, flops first, then macros
+    set extremes {}
+    foreach name [concat $instances [list $top]] {
+      foreach kind {flops macros} {
+        if {![dict exists $sinks [list $name $kind]]} continue
+        set pins [dict get $sinks [list $name $kind]]
+        set mid [lmap entry $pins { expr {([lindex $entry 1] + [lindex $entry 2]) / 2} }]
+        set earliest [lindex [lsort -real -index 1 $pins] 0]
+        set latest [lindex [lsort -real -index 2 $pins] end]
+        set row [list $clock $mode $name $kind [llength $pins] [tcl::mathfunc::min {*}$mid] \
+          [expr {[tcl::mathop::+ {*}$mid] / [llength $mid]}] [tcl::mathfunc::max {*}$mid] \
+          [lindex $earliest 1] [lindex $latest 2]]
+        lappend rows $row
+        if {$kind eq "flops"} {
+          dict set extremes $name [list [lindex $row 5] [lindex $row 7] $earliest $latest]
+        }
+      }
+    }
+
+    # skew between groups: the latest late arrival in one group minus the
+    # earliest early arrival in another, so the derate of the whole tree is
+    # counted and the shared part of the tree is not credited back
+    set worst {}
+    dict for {late_group late_figures} $extremes {
+      dict for {early_group early_figures} $extremes {
+        if {$late_group eq $early_group} continue
+        set spread [expr {[lindex $late_figures 1] - [lindex $early_figures 0]}]
+        set skew [expr {[lindex $late_figures 3 2] - [lindex $early_figures 2 1]}]
+        if {$worst eq "" || $skew > [lindex $worst 1]} {
+          set worst [list $spread $skew $late_group [lindex $late_figures 3 0] $early_group [lindex $early_figures 2 0]]
+        }
+      }
+    }
+    if {$worst eq ""} {
+      lappend skews [list $clock $mode {}]
+    } else {
+      if {[lindex $worst 1] > $budget} { set over 1 }
+      lappend skews [list $clock $mode $worst]
+    }
+  }
+}
+close $arrivals
+
+# a register that none of the clocks above reaches has no insertion delay
+foreach mode $modes {
+  set_mode $mode
+  set unclocked {}
+  foreach pin [all_registers -edge_triggered -clock_pins] { dict set unclocked [get_full_name $pin] 1 }
+  dict for {name pin} [dict merge $macro_pins $unclocked] {
+    if {![dict exists $reached $mode $name]} { lappend problems "$mode: no clock reaches $name" }
+  }
+}
+
+} error]} {
+  lappend problems "stopped: $error"
+}
+
+# summary of this corner
+set handle [open $out/summary.txt w]
+puts $handle "corner $corner"
+dict for {level files} $sources {
+  lassign $files netlist spef origin
+  puts $handle [format "  %-14s %s, %s (%s)" $level $netlist $spef $origin]
+}
+puts $handle "  sinks: clock pins of the edge-triggered flops; the read and write clock pins of the macros ([join $macro_cells {, }]) stand on lines of their own and are left out of the skew"
+puts $handle "  arrival in ps: min, mean and max of the mid arrival, midway between early and late; early min and late max are the timer's early and late arrivals, the constraints' derate included"
+puts $handle [format "  %-7s %-6s %-18s %6s %8s %8s %8s %9s %9s" clock mode group sinks "min" "mean" "max" "early min" "late max"]
+foreach row $rows {
+  lassign $row clock mode name kind count low mean high early late
+  set label [expr {$kind eq "macros" ? "$name macros" : $name}]
+  puts $handle [format "  %-7s %-6s %-18s %6d %8.1f %8.1f %8.1f %9.1f %9.1f" $clock $mode $label $count $low $mean $high $early $late]
+}
+puts $handle "  skew between groups: the latest late arrival in one group minus the earliest early arrival in another, no credit for the shared tree"
+foreach entry $skews {
+  lassign $entry clock mode worst
+  if {$worst eq ""} {
+    puts $handle [format "  %-7s %-6s skew none, registers in one group only" $clock $mode]
+    continue
+  }
+  lassign $worst spread skew late_group late_pin early_group early_pin
+  puts $handle [format "  %-7s %-6s skew %.1f ps, budget %.1f ps, %s: late %s, early %s (mid arrivals of %s and %s %.1f ps apart)" \
+    $clock $mode $skew $budget [expr {$skew > $budget ? "FAIL" : "PASS"}] $late_pin $early_pin $late_group $early_group $spread]
+}
+foreach problem [lrange $problems 0 49] { puts $handle "  problem: $problem" }
+if {[llength $problems] > 50} { puts $handle "  problem: [expr {[llength $problems] - 50}] more in the log" }
+if {[llength $problems]} {
+  set verdict "FAIL: [llength $problems] input or constraint problems"
+} elseif {$over} {
+  set verdict "FAIL: skew over the budget of [format %.1f $budget] ps"
+} else {
+  set verdict PASS
+}
+puts $handle "  clock skew $corner $verdict"
+close $handle
+
+foreach problem $problems { puts "problem: $problem" }
+puts "clock skew $corner $verdict"
+exit [expr {$verdict ne "PASS"}]
