@@ -11,7 +11,7 @@ LEVELS := sou_slice sou_admission sou_top
 PARTITIONS := sou_slice sou_admission
 RTL := $(sort $(wildcard rtl/*.sv))
 # the procedures that every stage sources through the level's setup
-FLOW_COMMON := $(addprefix flow/common/,platform.tcl floorplan.tcl power.tcl pins.tcl scan.tcl report.tcl) tools/layout.tcl
+FLOW_COMMON := $(addprefix flow/common/,platform.tcl floorplan.tcl power.tcl pins.tcl scan.tcl spares.tcl report.tcl) tools/layout.tcl
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 STAGES := synth floorplan place clock groute route final eco views
@@ -115,6 +115,12 @@ doc/images/%.png: build/%/eco.def flow/common/picture.tcl
 	FLOW_BLOCK=$* FLOW_STAGE=eco FLOW_PICTURE=build/$*/eco.png $(PICTURE) flow/common/picture.tcl > build/$*/picture.log 2>&1 \
 	  || { tail -30 build/$*/picture.log; exit 1; }
 	convert build/$*/eco.png -colors 64 PNG8:$@
+
+# the signed layouts with their spare cells marked
+SPARE_PICTURE_LEFS := $(addprefix $(PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_128x64.lef)
+doc/images/%-spares.png: build/%/eco.def scripts/spare_picture.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_picture.py --def $< --lef $(SPARE_PICTURE_LEFS) $(lefs_$*) --out $@
 include ci.mk
 include signoff.mk
 include protocol/model.mk

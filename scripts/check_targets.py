@@ -160,13 +160,39 @@ class Targets:
             area += width * height
         return area / core_area(design)
 
-    def check_partition(self, level, floorplan, placed):
+    def spares(self, level, design, cells):
+        """Spare cells (instances spare_*), beside the level's other logic cells."""
+        count = 0
+        area = 0.0
+        logic_area = 0.0
+        for component in design["components"]:
+            master = self.master(component["master"])
+            if master["class"] != "CORE" or component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
+                continue
+            width, height = master["size"]
+            logic_area += width * height
+            if component["name"].startswith("spare_"):
+                count += 1
+                area += width * height
+        if not count:
+            self.failures.append("%s: no spare cell" % level)
+            return 0.0
+        self.figure(level, "cells_without_spares", cells - count)
+        self.figure(level, "spare_cells", count)
+        self.figure(level, "spare_share_pct", "%.1f" % (100.0 * count / cells))
+        self.figure(level, "spare_area_um2", "%.1f" % area)
+        self.figure(level, "spare_area_share_pct", "%.1f" % (100.0 * area / logic_area))
+        return area
+
+    def check_partition(self, level, floorplan, placed, spare_area):
         unplaced = [component["name"] for component in placed["components"] if not component["placed"]]
         if unplaced:
             raise TargetError("%s leaves %d cells unplaced, such as %s" % (placed["path"], len(unplaced), unplaced[0]))
         starting = self.utilization(floorplan)
         final = self.utilization(placed)
         self.figure(level, "starting_utilization_pct", "%.1f" % (100 * starting))
+        self.figure(level, "starting_utilization_with_spares_pct",
+                    "%.1f" % (100 * (starting + spare_area / core_area(floorplan))))
         self.figure(level, "placed_utilization_pct", "%.1f" % (100 * final))
         if not STARTING_UTILIZATION - UTILIZATION_BELOW <= starting <= STARTING_UTILIZATION + UTILIZATION_ABOVE:
             self.failures.append("%s: starting utilization %.1f%%, not %.0f%%" % (
@@ -236,11 +262,12 @@ def main():
             total = sum(cells.values())
             targets.figure(level, "cells", total)
             targets.figure(level, "slvt_pct", "%.1f" % (100.0 * cells.get("SL", 0) / total if total else 0.0))
+            spare_area = targets.spares(level, placed, total)
             if level in partitions:
                 floorplan = os.path.join(options.build, level, "floorplan.def")
                 if not os.path.exists(floorplan):
                     raise TargetError("missing %s" % floorplan)
-                targets.check_partition(level, read_def(floorplan), placed)
+                targets.check_partition(level, read_def(floorplan), placed, spare_area)
             else:
                 targets.check_channels(level, placed, partitions)
         targets.check_share(counts)

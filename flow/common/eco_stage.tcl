@@ -4,6 +4,7 @@ file delete $build/eco.def $build/eco.v $build/eco.spef $build/eco.rpt
 
 # the routed layout with both modes and its extracted wires
 read_def $build/final.def
+keep_spare_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_layer_parasitics
 limit_repairs_over_partitions

@@ -3,6 +3,9 @@ load_stage floorplan
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# spare cells beside the placed logic, legalized with it below
+insert_spare_cells $spare_pitch $spare_halo
+
 # scan chains by location
 stitch_scan_chains $scan_chains 1000 5.0 $build/scan_chains.txt
 

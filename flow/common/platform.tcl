@@ -64,6 +64,7 @@ proc load_netlist {} {
 proc load_stage {stage} {
   global block build signal_layers
   read_def $build/$stage.def
+  keep_spare_cells
   read_constraints
   set_routing_layers -signal $signal_layers
   set_layer_parasitics

@@ -3,6 +3,7 @@ source flow/common/floorplan.tcl
 source flow/common/power.tcl
 source flow/common/pins.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/report.tcl
 
 set block sou_slice
@@ -35,6 +36,10 @@ set hold_margin 8.0
 
 # placement
 set place_density 0.65
+
+# spare cells: a cluster at each point of a square grid over the standard-cell area
+set spare_pitch 15.0
+set spare_halo $macro_halo
 
 # scan: eight chains on clk
 set synchronizer_pattern {u_stage[12]$}

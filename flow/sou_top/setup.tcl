@@ -3,6 +3,7 @@ source flow/common/floorplan.tcl
 source flow/common/power.tcl
 source flow/common/pins.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/report.tcl
 
 set block sou_top
@@ -47,6 +48,10 @@ set hold_margin 5.0
 
 # placement
 set place_density 0.60
+
+# spare cells: a cluster at each point of a square grid over the standard-cell area
+set spare_pitch 40.0
+set spare_halo $partition_halo
 
 # scan: chains 0 to 33 run inside the partitions; the top's clk flops take 34
 # and 35, its reg_clk flops 36
