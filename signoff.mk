@@ -68,7 +68,7 @@ clock-skew: scripts/clock_skew.tcl scripts/flat_load.tcl
 
 SIGNOFF_RESULTS := build/signoff/steps
 SIGNOFF_STEP = python3 scripts/ci_steps.py run --results $(SIGNOFF_RESULTS)
-SIGNOFF_STEPS := $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) flat-timing \
+SIGNOFF_STEPS := $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) flat-timing clock-skew \
   scan-shift-sou_slice scan-shift-sou_admission scan-shift-sou_top xcheck targets top-ir
 
 # a level passes on SIGNOFF PASS alone: OPEN and PARTIAL also end with exit 0;
@@ -91,6 +91,7 @@ signoff:
 	@$(SIGNOFF_STEP) --name signoff-sou_admission --after layout-sou_admission -- bash -c '$(call signoff_level,sou_admission)'
 	@$(SIGNOFF_STEP) --name signoff-sou_top --after layout-sou_top -- bash -c '$(call signoff_level,sou_top)'
 	+@$(SIGNOFF_STEP) --name flat-timing --after layout-sou_top -- $(MAKE) --no-print-directory flat-timing
+	+@$(SIGNOFF_STEP) --name clock-skew --after layout-sou_top -- $(MAKE) --no-print-directory clock-skew
 	+@$(SIGNOFF_STEP) --name scan-shift-sou_slice --after layout-sou_slice -- $(MAKE) --no-print-directory scan-shift-sou_slice SCAN_STAGE=eco
 	+@$(SIGNOFF_STEP) --name scan-shift-sou_admission --after layout-sou_admission \
 	  -- $(MAKE) --no-print-directory scan-shift-sou_admission SCAN_STAGE=eco

@@ -95,7 +95,7 @@ reason = "test_mode is held for a whole test session and is 0 in functional use"
 [[allow]]
 what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no writable register has bits 31 to 24: the widest, INSTALL_BASE, holds a 24-bit PSN, and a counter write clears whatever is written"
+reason = "no register stores bits 31 to 24 of a write: the widest written field, INSTALL_BASE, holds a 24-bit PSN, and a counter write uses no data bit above bit 0"
 
 [[allow]]
 what = "constant_output"
