@@ -14,3 +14,6 @@ LAYOUT = FLOW_TOOL_PROCS=tools/layout.tcl laypnr -exit
 
 # pictures: laypnr draws none, so OpenROAD's viewer renders the DEF off screen
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# the metal ECO stage: the same router with the procedures of tools/eco.tcl
+ECO_LAYOUT = FLOW_TOOL_PROCS=tools/eco.tcl laypnr -exit
