@@ -55,16 +55,53 @@ def read_def(path):
     return units, die, cells
 
 
+def net_paths(path, names, units):
+    """Wire centre lines of the named nets: {net: [[(x, y), ...], ...]} in um."""
+    paths = {}
+    inside = False
+    current = None
+    with open(path) as text:
+        for line in text:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                current = stripped.split()[1] if stripped.split()[1] in names else None
+            if current is None or ("ROUTED" not in stripped and not stripped.startswith("NEW")):
+                continue
+            points = []
+            last = None
+            stripped = re.sub(r"RECT\s*\([^)]*\)", "", stripped)
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", stripped):
+                x = last[0] if x == "*" else float(x) / units
+                y = last[1] if y == "*" else float(y) / units
+                last = (x, y)
+                points.append(last)
+            if len(points) > 1:
+                paths.setdefault(current, []).append(points)
+    return paths
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--window", nargs=4, type=float, help="x0 y0 x1 y1 in um; default the die")
+    parser.add_argument("--used", nargs="*", default=[], help="spare cells drawn in blue, as used by an ECO")
+    parser.add_argument("--nets", nargs="*", default=[], help="nets whose wires are drawn in green")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
     sizes = lef_sizes(options.lef)
     units, die, cells = read_def(options.layout)
+    if options.window:
+        die = [value * units for value in options.window]
     die_width = (die[2] - die[0]) / units
     die_height = (die[3] - die[1]) / units
     scale = options.width / die_width
@@ -80,6 +117,7 @@ def main():
     blocks = []
     logic = []
     spares = []
+    used = []
     missing = set()
     for name, master, x, y, orient in cells:
         if master.startswith(("FILLER", "TAPCELL")):
@@ -93,13 +131,15 @@ def main():
         place = (x / units, y / units, width, cell_height)
         if width > 5.0 and cell_height > 5.0:
             blocks.append((name, place))
+        elif name in options.used:
+            used.append(place)
         elif name.startswith("spare_"):
             spares.append(place)
         else:
             logic.append(place)
     if missing:
         raise SystemExit("spare picture: no LEF size for %s" % ", ".join(sorted(missing)))
-    if not spares:
+    if not spares and not used:
         raise SystemExit("spare picture: %s holds no spare cell" % options.layout)
 
     parts = ['<svg xmlns="http://www.w3.org/2000/svg" width="%d" height="%d">' % (options.width, height),
@@ -113,6 +153,15 @@ def main():
     for place in spares:
         px, py, pw, ph = box(*place, minimum=3.0)
         parts.append('<rect x="%.2f" y="%.2f" width="%.2f" height="%.2f" fill="#e00000"/>' % (px, py, pw, ph))
+    for net, lines in sorted(net_paths(options.layout, set(options.nets), units).items()):
+        for points in lines:
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                parts.append('<line x1="%.1f" y1="%.1f" x2="%.1f" y2="%.1f" stroke="#00c000" stroke-width="3"/>' % (
+                    (x0 - die[0] / units) * scale, height - (y0 - die[1] / units) * scale,
+                    (x1 - die[0] / units) * scale, height - (y1 - die[1] / units) * scale))
+    for place in used:
+        px, py, pw, ph = box(*place, minimum=6.0)
+        parts.append('<rect x="%.2f" y="%.2f" width="%.2f" height="%.2f" fill="#0040ff"/>' % (px, py, pw, ph))
     parts.append("</svg>")
 
     with tempfile.NamedTemporaryFile("w", suffix=".svg") as svg:

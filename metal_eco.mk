@@ -1,0 +1,50 @@
+# revision 1.1 as a metal-only ECO on the signed top of the spare-cell base:
+# the changed netlist is mapped onto spare cells, the edit list is applied to
+# the routed database, and only the nets that it touches are routed again
+
+METAL_ECO := build/metal_eco
+METAL_ECO_TOP := $(METAL_ECO)/sou_top
+METAL_ECO_LIBRARY := $(PLATFORM)/lib/NLDM
+METAL_ECO_LIBERTY := $(foreach vt,RVT LVT,$(METAL_ECO_LIBRARY)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*) \
+  $(METAL_ECO_LIBRARY)/fakeregfile_128x64.lib $(foreach block,$(PARTITIONS),build/$(block)/views/$(block)_SS.lib)
+# the register address takes the decoded values in most samples, so that the
+# decodes of the identification and counter registers are exercised
+METAL_ECO_VALUES := u_bridge_core.acc_addr=0,1,2,3,4,0x10,0x11,0x12,0x13,0x14,0x15,0x16,0x17
+
+.PHONY: metal-eco-sou_top
+metal-eco-sou_top: $(METAL_ECO_TOP)/eco.gds $(METAL_ECO_TOP)/changes.rpt $(addprefix $(METAL_ECO)/,$(PARTITIONS))
+
+$(METAL_ECO_TOP)/edits.tcl: build/sou_top/eco.def $(ECO_DIR)/synth.v scripts/eco_map.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_map.py --base build/sou_top/eco.v --base-def build/sou_top/eco.def --new $(ECO_DIR)/synth.v \
+	  --top sou_top --liberty $(METAL_ECO_LIBERTY) --hold scan_en=0 test_mode=0 \
+	  --ignore 'scan_out\[\d+\]' 'scan_in\[\d+\]' --values $(METAL_ECO_VALUES) \
+	  --edits $@.partial --report $(@D)/map.rpt > $(@D)/map.log 2>&1 || { tail -20 $(@D)/map.log; exit 1; }
+	mv $@.partial $@
+
+$(METAL_ECO_TOP)/eco.def: $(METAL_ECO_TOP)/edits.tcl build/sou_top/eco.def flow/sou_top/metal_eco.tcl flow/common/metal_eco.tcl \
+    flow/common/eco.tcl $(ROUTE_SCRIPTS) flow/sou_top/setup.tcl $(FLOW_COMMON) tools/eco.tcl \
+    constraints/sou_top.func.sdc constraints/sou_top.shift.sdc
+	FLOW_BLOCK=sou_top METAL_ECO_OUT=$(@D) METAL_ECO_EDITS=$< $(ECO_LAYOUT) flow/sou_top/metal_eco.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -30 $(@D)/eco.log; exit 1; }
+$(METAL_ECO_TOP)/eco.v $(METAL_ECO_TOP)/eco.spef $(METAL_ECO_TOP)/eco.rpt: $(METAL_ECO_TOP)/eco.def ;
+
+$(METAL_ECO_TOP)/eco.gds: $(METAL_ECO_TOP)/eco.def flow/common/stream.py $(gds_sou_top)
+	klayout -zz -r flow/common/stream.py -rd design=sou_top -rd placed=$< \
+	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(abspath $(CELL_LEFS) $(lefs_sou_top))" \
+	  -rd cells="$(abspath $(CELL_GDS) $(gds_sou_top))" -rd allow_empty='fakeregfile_.*' -rd out=$@ \
+	  > $(@D)/eco.stream.log 2>&1 || { tail -30 $(@D)/eco.stream.log; exit 1; }
+
+# what the ECO changed against the base, for the record
+$(METAL_ECO_TOP)/changes.rpt: $(METAL_ECO_TOP)/eco.def build/sou_top/eco.def scripts/eco_changes.py
+	python3 scripts/eco_changes.py build/sou_top/eco.def $< --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef > $@
+
+# the partitions as the base has them, so that flat timing, scan shift and the
+# hand-off read the ECO's top beside them
+$(addprefix $(METAL_ECO)/,$(PARTITIONS)):
+	@mkdir -p $(@D)
+	ln -sfn ../$(@F) $@
+
+# the changed region with the spare cells marked
+doc/images/sou_top-eco.png: $(METAL_ECO_TOP)/eco.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $< --lef $(SPARE_PICTURE_LEFS) $(lefs_sou_top) --out $@
