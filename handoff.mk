@@ -41,7 +41,10 @@ handoff_views = $(HANDOFF_BUILD)/$(1)/views/$(1)
 handoff_signed_inputs = $(call handoff_layout,$(1)).def $(call handoff_layout,$(1)).gds \
   $(if $(filter sou_top,$(1)),$(foreach block,$(PARTITIONS),$(call handoff_layout,$(block)).gds \
     $(call handoff_views,$(block)).lef $(foreach corner,$(VIEW_CORNERS),$(call handoff_views,$(block))_$(corner).lib)))
-handoff_key = build/$(patsubst $(HANDOFF_BUILD)/%,%,$(1))
+# a file's name among a sign-off run's inputs: the project's build folder,
+# unless a run read it where it lies (HANDOFF_KEEP_PATHS, patterns)
+HANDOFF_KEEP_PATHS ?=
+handoff_key = $(if $(filter $(HANDOFF_KEEP_PATHS),$(1)),$(1),build/$(patsubst $(HANDOFF_BUILD)/%,%,$(1)))
 
 HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(call handoff_signed_inputs,$(level)) \
   $(call handoff_views,$(level)).lef $(foreach corner,$(VIEW_CORNERS),$(call handoff_views,$(level))_$(corner).lib))

@@ -48,3 +48,49 @@ $(addprefix $(METAL_ECO)/,$(PARTITIONS)):
 # the changed region with the spare cells marked
 doc/images/sou_top-eco.png: $(METAL_ECO_TOP)/eco.def scripts/spare_picture.py
 	python3 scripts/spare_picture.py --def $< --lef $(SPARE_PICTURE_LEFS) $(lefs_sou_top) --out $@
+
+# scan shift through every chain from the top's ports on the ECO's netlist,
+# beside the partitions' signed netlists of the base
+METAL_ECO_SCAN := build/scan/metal_eco
+METAL_ECO_SCAN_PARTITIONS := $(foreach block,$(PARTITIONS),build/scan/eco/netlist/$(block).v)
+
+$(METAL_ECO_SCAN)/netlist/sou_top.v: $(METAL_ECO_TOP)/eco.def scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_LEFS='$(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef)' \
+	  $(LAYOUT) scripts/write_netlist.tcl > $(@D)/sou_top.log 2>&1 || { tail -20 $(@D)/sou_top.log; exit 1; }
+
+$(METAL_ECO_SCAN)/sou_top/cells.v: $(METAL_ECO_SCAN)/netlist/sou_top.v $(METAL_ECO_SCAN_PARTITIONS) scripts/liberty_models.py
+	@mkdir -p $(@D)
+	python3 scripts/liberty_models.py $(addprefix --lib ,$(SCAN_LIBS)) $(addprefix --netlist ,$(filter %.v,$^)) \
+	  --skip fakeregfile_128x64 -o $@
+
+.PHONY: scan-shift-sou_top-eco
+scan-shift-sou_top-eco: $(METAL_ECO_SCAN)/netlist/sou_top.v $(METAL_ECO_SCAN)/sou_top/cells.v $(METAL_ECO_SCAN_PARTITIONS) \
+    build/sou_top/scan_chains.txt $(foreach block,$(PARTITIONS),build/$(block)/scan_chains.txt) scripts/scan_shift_sim.py
+	python3 scripts/scan_shift_sim.py sou_top $(addprefix --netlist ,$(METAL_ECO_SCAN)/netlist/sou_top.v $(METAL_ECO_SCAN_PARTITIONS)) \
+	  --chains build/sou_top/scan_chains.txt $(foreach block,$(PARTITIONS),--partition $(block)=build/$(block)/scan_chains.txt) \
+	  --model $(METAL_ECO_SCAN)/sou_top/cells.v --model sim/fakeregfile_128x64.sv --reset rst_n --reset reg_rst_n \
+	  --out $(METAL_ECO_SCAN)/sou_top
+
+# the top's abstract and timing views from the ECO's layout, one corner a
+# session as for the base
+$(METAL_ECO_TOP)/views.done: $(METAL_ECO_TOP)/eco.def flow/common/views.tcl flow/metal_eco/setup.tcl flow/sou_top/setup.tcl \
+    $(FLOW_COMMON) constraints/sou_top.func.sdc
+	@mkdir -p $(@D)/views
+	for corner in $(VIEW_CORNERS); do \
+	  FLOW_BLOCK=metal_eco FLOW_CORNER=$$corner $(LAYOUT) flow/common/views.tcl > $(@D)/views/$$corner.log 2>&1 \
+	    || { tail -30 $(@D)/views/$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# the hand-off set from the ECO's layout: the partitions as signed at their
+# own level, the top as signed by sou_top-eco
+METAL_ECO_SIGNOFF := $(METAL_ECO)/signoff
+.PHONY: handoff-eco
+handoff-eco: $(METAL_ECO_TOP)/views.done $(addprefix $(METAL_ECO)/,$(PARTITIONS))
+	mkdir -p $(METAL_ECO_SIGNOFF)
+	for level in $(PARTITIONS); do ln -sfn ../../signoff/$$level $(METAL_ECO_SIGNOFF)/$$level; done
+	ln -sfn ../../signoff/sou_top-eco $(METAL_ECO_SIGNOFF)/sou_top
+	+$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(METAL_ECO) HANDOFF_SIGNOFF=$(METAL_ECO_SIGNOFF) \
+	  HANDOFF=$(METAL_ECO)/handoff HANDOFF_WORK=$(METAL_ECO)/handoff-readback FLAT_BUILD=$(METAL_ECO) \
+	  FLAT_SIGNOFF=build/signoff HANDOFF_KEEP_PATHS='$(METAL_ECO_TOP)/%'

@@ -69,7 +69,8 @@ clock-skew: scripts/clock_skew.tcl scripts/flat_load.tcl
 SIGNOFF_RESULTS := build/signoff/steps
 SIGNOFF_STEP = python3 scripts/ci_steps.py run --results $(SIGNOFF_RESULTS)
 SIGNOFF_STEPS := $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) flat-timing clock-skew \
-  scan-shift-sou_slice scan-shift-sou_admission scan-shift-sou_top xcheck targets top-ir
+  scan-shift-sou_slice scan-shift-sou_admission scan-shift-sou_top xcheck targets top-ir \
+  layout-sou_top-eco signoff-sou_top-eco flat-timing-eco scan-shift-sou_top-eco
 
 # a level passes on SIGNOFF PASS alone: OPEN and PARTIAL also end with exit 0;
 # the core count is pinned so that a run repeats, and SIGNOFF_FLAGS=--record
@@ -99,10 +100,16 @@ signoff:
 	+@$(SIGNOFF_STEP) --name xcheck -- $(MAKE) --no-print-directory xcheck
 	+@$(SIGNOFF_STEP) --name targets --after layout-sou_top -- $(MAKE) --no-print-directory targets
 	+@$(SIGNOFF_STEP) --name top-ir --after layout-sou_top -- $(MAKE) --no-print-directory top-ir
+	+@$(SIGNOFF_STEP) --name layout-sou_top-eco --after layout-sou_top -- $(MAKE) --no-print-directory metal-eco-sou_top
+	@$(SIGNOFF_STEP) --name signoff-sou_top-eco --after layout-sou_top-eco -- bash -c '$(call signoff_level,sou_top-eco)'
+	+@$(SIGNOFF_STEP) --name flat-timing-eco --after layout-sou_top-eco \
+	  -- $(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(METAL_ECO) FLAT_SIGNOFF=build/signoff
+	+@$(SIGNOFF_STEP) --name scan-shift-sou_top-eco --after layout-sou_top-eco -- $(MAKE) --no-print-directory scan-shift-sou_top-eco SCAN_STAGE=eco
 	@echo
-	@for level in $(LEVELS); do \
+	@for level in $(LEVELS) sou_top-eco; do \
 	  verdict=$$(grep -o '"verdict": "[A-Z]*"' build/signoff/$$level/report.json 2>/dev/null | cut -d'"' -f4); \
 	  echo "$$level: SIGNOFF $${verdict:-not run}"; \
 	done
 	@grep -h 'flat timing' $(FLAT_OUT)/summary.txt 2>/dev/null || echo "flat timing: not run"
+	@grep -h 'flat timing' $(METAL_ECO)/flat/summary.txt 2>/dev/null | sed 's/^/ECO: /' || echo "ECO flat timing: not run"
 	@python3 scripts/ci_steps.py summary --results $(SIGNOFF_RESULTS) $(SIGNOFF_STEPS)
