@@ -291,8 +291,10 @@ connection in any order.
 Counters
 --------
 
-Seven 32-bit counters in the ``clk`` domain count events. They wrap, and a
-write of any value to a counter clears it.
+Seven 32-bit counters in the ``clk`` domain count events, and they wrap. A
+write with ``wdata[0]`` at 1 clears a counter. A write with ``wdata[0]`` at 0
+is acknowledged and leaves the counter counting. The other bits of the write
+data are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +332,7 @@ and every access is acknowledged. Writes to read-only registers are ignored.
    * - ``0x0000``
      - ID
      - RO
-     - ``32'h534F_0001``
+     - ``32'h534F_0101``
    * - ``0x0001``
      - STATUS
      - RO
@@ -352,7 +354,7 @@ and every access is acknowledged. Writes to read-only registers are ignored.
    * - ``0x0010`` to ``0x0016``
      - UNMAPPED, STALE, OUTSIDE, SIG_REJECT, SLOT_FULL, COMPLETIONS, RECORDS
      - RW
-     - count, a write clears
+     - count, a write with ``wdata[0]`` at 1 clears
    * - ``0x1000 + set*4 + way``
      - MAP
      - RO
@@ -501,8 +503,10 @@ Late duplicate in a done range
   STALE.
 
 Counter write against an event
-  A write to a counter clears it, and events in the cycle of the write are not
-  counted. A read returns the count of the cycle in which the core samples it.
+  A write with ``wdata[0]`` at 1 clears the counter, and events in the cycle of
+  the write are not counted. A write with ``wdata[0]`` at 0 changes nothing,
+  so the events of its cycle are counted. A read returns the count of the
+  cycle in which the core samples it.
 
 Completion FIFO
   Every record that may produce a completion holds one of 24 credits until its
@@ -649,3 +653,25 @@ ports. The record bus and the results use the crossing budget of the plan.
      - events for the counters, cycle 11
 
 A clear record gives neither ``retire`` nor an event.
+
+Revisions
+---------
+
+This document describes revision 1.1 of the register interface. Release 1.0
+implements revision 1.0, and revision 1.1 is made as a metal-only ECO of the
+top level of that release. Software tells the two apart by the ID register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ID
+     - counter write
+   * - 1.0
+     - ``32'h534F_0001``
+     - any write clears the counter
+   * - 1.1
+     - ``32'h534F_0101``
+     - only a write with ``wdata[0]`` at 1 clears the counter
+
+Nothing else differs between the two revisions.
