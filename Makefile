@@ -126,3 +126,4 @@ include signoff.mk
 include protocol/model.mk
 include handoff.mk
 include tools/checks_ir.mk
+include eco.mk
