@@ -127,3 +127,4 @@ include protocol/model.mk
 include handoff.mk
 include tools/checks_ir.mk
 include eco.mk
+include metal_eco.mk
