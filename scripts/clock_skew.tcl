@@ -37,6 +37,61 @@ proc active_edge {pin} {
   return $edges($key)
 }
 
+# the top-level clock path of a sink, from the cell that drives it back to
+# the clock port: a partition's sink enters through the partition's clock
+# pin; each step is the output pin of a buffer, inverter or clock gate
+proc clock_path {name} {
+  global instances
+  set head [lindex [split $name /] 0]
+  if {$head in $instances} {
+    set pin [get_pins $head/clk]
+  } else {
+    set pin [get_pins $name]
+  }
+  set path {}
+  for {set step 0} {$step < 64} {incr step} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver ""
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_property $other direction] eq "output" && [[$other instance] is_leaf]} { set driver $other; break }
+    }
+    if {$driver eq ""} break
+    lappend path [get_full_name $driver]
+    set instance [$driver instance]
+    set next ""
+    foreach input [get_pins -of_objects $instance] {
+      if {[get_property $input direction] ne "input"} continue
+      if {[[$input liberty_port] name] in {A CLK}} { set next $input; break }
+    }
+    if {$next eq ""} break
+    set pin $next
+  }
+  return $path
+}
+
+# late minus early arrival of the clock at a pin of the shared tree, which
+# both ends of a pair see once and which the pair's skew gives back
+proc shared_credit {late_pin early_pin clock scene} {
+  set late_path [clock_path $late_pin]
+  set early_path [clock_path $early_pin]
+  set common ""
+  foreach first [lreverse $late_path] second [lreverse $early_path] {
+    if {$first ne $second || $first eq ""} break
+    set common $first
+  }
+  if {$common eq ""} { return [list 0.0 "the clock port"] }
+  with_output_to_variable text { report_arrival -scene $scene -digits 6 [get_pins $common] }
+  set credit ""
+  foreach line [split $text \n] {
+    if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f} [string trim $line] -> source early late] && $source eq $clock} {
+      set credit [expr {$late - $early}]
+    }
+  }
+  if {$credit eq ""} { error "no arrival of $clock at the shared pin $common" }
+  list $credit $common
+}
+
 if {$loaded && [catch {
 
 # clock pins of the macros, the write clock included, which is no register
@@ -133,16 +188,18 @@ foreach mode $modes {
     }
 
     # skew between groups: the latest late arrival in one group minus the
-    # earliest early arrival in another, so the derate of the whole tree is
-    # counted and the shared part of the tree is not credited back
+    # earliest early arrival in another, less the late-early difference that
+    # both see on their shared clock path: the skew and the OCV of the
+    # unshared paths, as the crossing budget counts them
     set worst {}
     dict for {late_group late_figures} $extremes {
       dict for {early_group early_figures} $extremes {
         if {$late_group eq $early_group} continue
         set spread [expr {[lindex $late_figures 1] - [lindex $early_figures 0]}]
-        set skew [expr {[lindex $late_figures 3 2] - [lindex $early_figures 2 1]}]
+        lassign [shared_credit [lindex $late_figures 3 0] [lindex $early_figures 2 0] $clock $scene] credit common
+        set skew [expr {[lindex $late_figures 3 2] - [lindex $early_figures 2 1] - $credit}]
         if {$worst eq "" || $skew > [lindex $worst 1]} {
-          set worst [list $spread $skew $late_group [lindex $late_figures 3 0] $early_group [lindex $early_figures 2 0]]
+          set worst [list $spread $skew $late_group [lindex $late_figures 3 0] $early_group [lindex $early_figures 2 0] $credit $common]
         }
       }
     }
@@ -185,16 +242,16 @@ foreach row $rows {
   set label [expr {$kind eq "macros" ? "$name macros" : $name}]
   puts $handle [format "  %-7s %-6s %-18s %6d %8.1f %8.1f %8.1f %9.1f %9.1f" $clock $mode $label $count $low $mean $high $early $late]
 }
-puts $handle "  skew between groups: the latest late arrival in one group minus the earliest early arrival in another, no credit for the shared tree"
+puts $handle "  skew between groups: the latest late arrival in one group minus the earliest early arrival in another, less the late-early difference at the last clock pin that both share"
 foreach entry $skews {
   lassign $entry clock mode worst
   if {$worst eq ""} {
     puts $handle [format "  %-7s %-6s skew none, registers in one group only" $clock $mode]
     continue
   }
-  lassign $worst spread skew late_group late_pin early_group early_pin
-  puts $handle [format "  %-7s %-6s skew %.1f ps, budget %.1f ps, %s: late %s, early %s (mid arrivals of %s and %s %.1f ps apart)" \
-    $clock $mode $skew $budget [expr {$skew > $budget ? "FAIL" : "PASS"}] $late_pin $early_pin $late_group $early_group $spread]
+  lassign $worst spread skew late_group late_pin early_group early_pin credit common
+  puts $handle [format "  %-7s %-6s skew %.1f ps, budget %.1f ps, %s: late %s, early %s, shared to %s (%.1f ps given back; mid arrivals of %s and %s %.1f ps apart)" \
+    $clock $mode $skew $budget [expr {$skew > $budget ? "FAIL" : "PASS"}] $late_pin $early_pin $common $credit $late_group $early_group $spread]
 }
 foreach problem [lrange $problems 0 49] { puts $handle "  problem: $problem" }
 if {[llength $problems] > 50} { puts $handle "  problem: [expr {[llength $problems] - 50}] more in the log" }

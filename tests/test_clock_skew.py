@@ -44,15 +44,16 @@ def test_three_groups_pass(tmp_path):
         assert "clk     %-6s skew" % mode in summary
     assert "PASS: late u_" in summary
     assert "early r_top/CLK" in summary
+    assert "shared to u_clk/Y" in summary
     assert "(flow extraction)" in summary
 
 
 def test_budget_below_the_skew_fails(tmp_path):
-    code, summary = skew(tmp_path, layout(tmp_path), budget=1)
+    code, summary = skew(tmp_path, layout(tmp_path), budget=0.01)
     assert code != 0
     for corner in CORNERS:
-        assert "clock skew %s FAIL: skew over the budget of 1.0 ps" % corner in summary
-    assert "budget 1.0 ps, FAIL" in summary
+        assert "clock skew %s FAIL: skew over the budget of 0.0 ps" % corner in summary
+    assert "budget 0.0 ps, FAIL" in summary
 
 
 def test_group_without_registers_fails(tmp_path):
