@@ -62,7 +62,7 @@ targets: $(foreach level,$(LEVELS),build/$(level)/place.def)
 CI_RESULTS := build/ci/results
 CI_JOBS ?= 4
 CI_STEP = python3 scripts/ci_steps.py run --results $(CI_RESULTS)
-CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) \
+CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) function-sou_top-eco \
   place-sou_slice place-sou_admission synth-sou_top place-sou_top \
   equivalence-sou_slice $(foreach level,$(LEVELS),early-$(level)) \
   floorplan-check-sou_slice $(foreach level,$(LEVELS),scan-shift-$(level)) xcheck targets pytest
@@ -87,6 +87,11 @@ $(CI_RESULTS)/function-%.result:
 $(CI_RESULTS)/function-sou_top.result:
 	@$(CI_STEP) --name function-sou_top -- signoff run signoff/sou_top.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci-sou_top-function
+
+# the ECO's patched copy: its design description and testbench
+$(CI_RESULTS)/function-sou_top-eco.result:
+	+@$(CI_STEP) --name function-sou_top-eco -- bash -c '$(MAKE) --no-print-directory eco-source && \
+	  signoff run signoff/sou_top-eco.toml --only lock,design,bench --out build/signoff/ci-sou_top-eco-function'
 
 # the flow through placement: the slice is the main partition; the top is
 # synthesized against the partitions' views, which the flow takes from their

@@ -349,12 +349,12 @@ slice they sit along the edge away from the ports with the pins facing the
 datapath, and in the admission along its south edge.
 
 The first floorplan assumed about 300 um by 150 um. The slice abstract is
-134.028 um by 81 um and the admission's 63.18 um by 47.52 um. Two slice rows,
+133.974 um by 81 um and the admission's 63.18 um by 47.52 um. Two slice rows,
 the central channel of 11.88 um and a die margin of 4.32 um on each side give
 182.52 um, rounded up to the 2.16 um grid, so the die is 183.6 um high and,
 at 2:1, 367.2 um wide. Along the width, the margin, the admission, the west
 channel of 8.64 um, two slice columns 2.16 um apart and the east channel of
-4.32 um leave a merge strip of 12.2 um. The records in ``runs/`` give the
+4.32 um leave a merge strip of 12.3 um. The records in ``runs/`` give the
 later changes.
 
 Clocks, resets and modes
@@ -386,7 +386,9 @@ In ``func`` both ``scan_en`` and ``test_mode`` are 0 by case analysis. In
 Scan
 ----
 
-Every flop outside the synchronizers is a scan flop. Chains stay inside one
+Every flop is a scan flop except the synchronizer stages, the register
+bridge's two flops with an asynchronous clear (``DFFASRHQNx1``, see above)
+and the spare flops. Chains stay inside one
 partition and one clock domain with at most 1,000 flops each, and each chain
 has its own ``scan_in`` and ``scan_out`` bit on the south edge.
 
@@ -537,6 +539,72 @@ Layers and cells
 ----------------
 
 SLVT cells are at most 25% of all cells. RVT and LVT carry the rest.
+
+Spare cells
+-----------
+
+Every level carries spare cells so that a later change can be made in the
+metal layers alone. They stand in clusters, one at each point of a square
+grid over the standard-cell area. A grid point that falls on a partition or
+a macro moves to the nearest free spot just outside it, if one lies within
+half a pitch, so that channels narrower than the pitch get clusters too.
+The clusters are inserted after global placement, legalized with the logic,
+and kept unchanged by every later stage.
+
+A cluster holds the gates that small fixes of this block need: two INVx2,
+a BUFx2, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, AOI21x1, OAI21x1,
+AOI22x1, OAI22x1, an AO22x1, an XOR2x1 and an XNOR2x1, all RVT. The kit
+has no MUX2, so the AO22x1 with one of the inverters serves as one. Every
+input sits on the cluster's own TIELOx1, and a TIEHIx1 stands by for a
+constant 1. A cluster within 10 um of a register also has a DFFHQNx1 with
+its D pin on the low tie and its clock on that register's clock, so that
+the tree builder takes it as a sink. Spare flops join no scan chain,
+because their state is constant until a change uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pitch
+     - clusters
+     - flops
+     - spare cells
+     - share of cells
+     - area
+     - share of cell area
+   * - slice
+     - 15 um
+     - 39
+     - 39
+     - 741
+     - 2.4%
+     - 81.9 um2
+     - 2.0%
+   * - admission
+     - 15 um
+     - 6
+     - 6
+     - 114
+     - 4.7%
+     - 12.6 um2
+     - 3.1%
+   * - top
+     - 40 um
+     - 18
+     - 7 (6 on ``clk``, 1 on ``reg_clk``)
+     - 331
+     - 6.3%
+     - 34.6 um2
+     - 3.9%
+
+In the partitions a 15 um pitch keeps every point of the standard-cell area
+within about 11 um of a cluster at about 2% of the cell area. The top's own
+logic is small and spread thinly along its channels, so there the grid, not
+the cell count, sets the share, and a 40 um pitch keeps the top near 4% of
+its cell area. The partitions start at 53.5% (slice) and 53.9% (admission)
+with their functional cells, as the specification asks, and at 54.3% and
+54.4% with the spare cells. Figures are from ``make targets`` on the placed
+levels of the spare-cell base (run record "Spare-cell base").
 
 Verification
 ------------

@@ -78,3 +78,8 @@ release-1.0,2026-12-21,sou_slice,signoff,19.3,0.0,9.5,0,0,4338.4,58.5,37424bc,"m
 release-1.0,2026-12-21,sou_admission,signoff,87.5,0.0,8.6,0,0,453.1,57.9,37424bc,"make signoff SIGNOFF_FLAGS=--release from a fresh clone: SIGNOFF PASS"
 release-1.0,2026-12-21,sou_top,signoff,49.1,0.0,6.8,0,0,906.1,75.6,37424bc,"make signoff SIGNOFF_FLAGS=--release from a fresh clone: SIGNOFF PASS; drop 1.351% VDD, 1.704% VSS"
 release-1.0,2026-12-21,sou_top,flat,19.3,0.0,6.8,,,,,37424bc,"flat timing of every level on sign-off's extraction, both modes at SS and FF: pass"
+base-1.1,2026-12-21,sou_slice,signoff,27.5,0.0,9.0,0,0,4443.7,59.5,8d53115,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of the spare-cell base: SIGNOFF PASS"
+base-1.1,2026-12-21,sou_admission,signoff,66.5,0.0,7.5,0,0,459.2,58.1,8d53115,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of the spare-cell base: SIGNOFF PASS"
+base-1.1,2026-12-21,sou_top,signoff,39.0,0.0,4.3,0,0,951.0,75.6,8d53115,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of the spare-cell base: SIGNOFF PASS; drop 1.356% VDD, 1.711% VSS"
+base-1.1,2026-12-21,sou_top,flat,27.4,0.0,4.2,,,,,8d53115,"flat timing of every level on sign-off's extraction, both modes at SS and FF: pass"
+base-1.1,2026-12-21,sou_top,skew,,,,,,,,4d3a1f1,"clock skew between partitions 95.8 ps at SS and 66.4 ps at FF against 100 ps, on the layouts of the base run; 108.6 ps at SS and a fail before the shared-path credit at 8d53115"
