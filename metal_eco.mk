@@ -45,9 +45,12 @@ $(addprefix $(METAL_ECO)/,$(PARTITIONS)):
 	@mkdir -p $(@D)
 	ln -sfn ../$(@F) $@
 
-# the changed region with the spare cells marked
-doc/images/sou_top-eco.png: $(METAL_ECO_TOP)/eco.def scripts/spare_picture.py
-	python3 scripts/spare_picture.py --def $< --lef $(SPARE_PICTURE_LEFS) $(lefs_sou_top) --out $@
+# the changed region: spare cells in red, those that the ECO uses in blue,
+# the rerouted nets in green
+doc/images/sou_top-eco.png: $(METAL_ECO_TOP)/eco.def $(METAL_ECO_TOP)/edits.tcl scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $< --lef $(SPARE_PICTURE_LEFS) $(lefs_sou_top) --width 800 --around 30 \
+	  --used $$(sed -n 's/^eco_connect {\(spare_[^}]*\)}.*/\1/p' $(METAL_ECO_TOP)/edits.tcl | sort -u) \
+	  --nets $$(sed -n 's/^  rerouted \([^,]*\).*/\1/p' $(METAL_ECO_TOP)/eco.rpt) --out $@
 
 # scan shift through every chain from the top's ports on the ECO's netlist,
 # beside the partitions' signed netlists of the base

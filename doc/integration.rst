@@ -143,6 +143,38 @@ two clocks. The timing views carry each clock's insertion delay from its pin,
 and the chip's tree must balance ``clk`` at the block's pin against the
 registers on the far side of the west and east ports accordingly.
 
+The insertion delay from the ``clk`` pin to the registers, flat across both
+levels on the signed layouts (``make clock-skew``), is below in ps, as the
+mean of the early and late arrival, 5% OCV included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - SS min / mean / max
+     - FF min / mean / max
+   * - ``u_slice0``, ``u_slice2``
+     - 405.6 / 415.2 / 427.5
+     - 205.4 / 213.1 / 227.0
+   * - ``u_slice1``, ``u_slice3``
+     - 419.6 / 429.2 / 441.5
+     - 218.7 / 226.3 / 240.3
+   * - ``u_admission``
+     - 401.0 / 406.4 / 409.8
+     - 201.5 / 205.6 / 209.3
+   * - the top's own ``clk`` registers
+     - 416.0 / 423.5 / 427.9
+     - 211.8 / 217.1 / 222.4
+   * - the top's ``reg_clk`` registers
+     - 227.7 / 232.6 / 234.5
+     - 119.7 / 124.6 / 126.5
+
+Between partitions, the latest late arrival in one and the earliest early
+arrival in another, less the derate of the clock path that both share, is
+95.8 ps at SS and 66.4 ps at FF, within the plan's 100 ps for skew and OCV
+between partitions (record "Spare-cell base: clean sign-off run"). The east
+slices are clocked about 14 ps after the west ones.
+
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain, both
 active low. Either may be asserted and released at any time, independently
 of the other and of its clock. Each is released inside through a two-flop
@@ -215,7 +247,23 @@ and has its own ``scan_in`` and ``scan_out`` bit.
      - 73
 
 The 37 chains hold 18,942 flops. A load takes 861 shift cycles, 8.61 us at
-100 MHz.
+100 MHz. Three kinds of flop join no chain: the synchronizer stages, the
+register bridge's request and acknowledge flops, and the spare flops (39 in
+each slice, 6 in the admission, 6 on ``clk`` and 1 on ``reg_clk`` in the
+top), whose D pins are tied low until a change uses them.
+
+Spare cells and changes
+-----------------------
+
+Every level carries clusters of spare gates and flops on a square grid, 15 um
+apart in the partitions and 40 um in the top, for changes in the metal layers
+alone (the plan, section Spare cells). Their inputs are tied low. Release 1.1
+made revision 1.1 of the register interface that way: three spare gates of
+the top (two AND2 and one OR2) took up the change, ten nets were routed
+again, and masks M1 to M5 and V1 to V4 changed. No cell was added, removed,
+moved or resized, and the masks from V5 up, the clock tree, the pins and the
+outline are those of the base (record "Revision 1.1 as a metal-only ECO").
+The hand-off of release 1.1 is built from that layout.
 
 Supply and IR drop
 ------------------

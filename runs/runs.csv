@@ -83,3 +83,4 @@ base-1.1,2026-12-21,sou_admission,signoff,66.5,0.0,7.5,0,0,459.2,58.1,8d53115,"m
 base-1.1,2026-12-21,sou_top,signoff,39.0,0.0,4.3,0,0,951.0,75.6,8d53115,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of the spare-cell base: SIGNOFF PASS; drop 1.356% VDD, 1.711% VSS"
 base-1.1,2026-12-21,sou_top,flat,27.4,0.0,4.2,,,,,8d53115,"flat timing of every level on sign-off's extraction, both modes at SS and FF: pass"
 base-1.1,2026-12-21,sou_top,skew,,,,,,,,4d3a1f1,"clock skew between partitions 95.8 ps at SS and 66.4 ps at FF against 100 ps, on the layouts of the base run; 108.6 ps at SS and a fail before the shared-path credit at 8d53115"
+eco-1.1,2026-12-21,sou_top,signoff,41.4,0.0,4.3,0,0,951.0,75.6,4d3a1f1,"signoff run signoff/sou_top-eco.toml --record on the metal ECO of the base run: SIGNOFF PASS; frozen 0 cells added, removed, moved or resized, 10 nets rerouted, masks M1 to M5 and V1 to V4 changed"

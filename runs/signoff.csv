@@ -47,3 +47,19 @@ sou_top,setup_slack_ns,0.038987
 sou_top,synth_cells,3770
 sou_top,timed_endpoints,7384
 sou_top,wire_length_um,124509
+sou_top-eco,bench_cycles,21648
+sou_top-eco,bench_latency_max_cycles,13
+sou_top-eco,bench_records_per_cycle,1
+sou_top-eco,cell_area_um2,950.981
+sou_top-eco,core_area_um2,62733.7
+sou_top-eco,die_area_um2,67417.9
+sou_top-eco,excepted_endpoints,996
+sou_top-eco,exceptions,16
+sou_top-eco,hold_slack_ns,0.0043
+sou_top-eco,max_delays_ns,11
+sou_top-eco,period_ns,1
+sou_top-eco,power_mw,215.678
+sou_top-eco,setup_slack_ns,0.041375
+sou_top-eco,synth_cells,3743
+sou_top-eco,timed_endpoints,7384
+sou_top-eco,wire_length_um,124631

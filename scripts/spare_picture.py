@@ -95,11 +95,20 @@ def main():
     parser.add_argument("--window", nargs=4, type=float, help="x0 y0 x1 y1 in um; default the die")
     parser.add_argument("--used", nargs="*", default=[], help="spare cells drawn in blue, as used by an ECO")
     parser.add_argument("--nets", nargs="*", default=[], help="nets whose wires are drawn in green")
+    parser.add_argument("--around", type=float, help="a window this many um around the used spare cells")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
     sizes = lef_sizes(options.lef)
     units, die, cells = read_def(options.layout)
+    if options.around is not None:
+        spots = [(x / units, y / units) for name, master, x, y, orient in cells if name in options.used]
+        if not spots:
+            raise SystemExit("spare picture: none of the used cells is in %s" % options.layout)
+        options.window = [max(die[0] / units, min(x for x, y in spots) - options.around),
+                          max(die[1] / units, min(y for x, y in spots) - options.around),
+                          min(die[2] / units, max(x for x, y in spots) + options.around),
+                          min(die[3] / units, max(y for x, y in spots) + options.around)]
     if options.window:
         die = [value * units for value in options.window]
     die_width = (die[2] - die[0]) / units
