@@ -17,8 +17,10 @@ def check(case):
 def test_targets_met_pass():
     result = check("good")
     assert result.returncode == 0, result.stdout
-    assert "block slvt_pct 13.3" in result.stdout
+    assert "block slvt_pct 12.5" in result.stdout
     assert "sou_top widest_channel_um 10.80" in result.stdout
+    assert "sou_slice spare_cells 1" in result.stdout
+    assert "sou_top spare_share_pct 50.0" in result.stdout
 
 
 def test_wide_channel_slvt_and_small_start_fail():
@@ -27,6 +29,7 @@ def test_wide_channel_slvt_and_small_start_fail():
     assert "sou_top: a channel of 14.00 um between u_slice0 and u_slice1" in result.stdout
     assert "sou_slice: starting utilization 28.8%, not 53%" in result.stdout
     assert "block: SLVT is 46.2% of 13 cells, above 25%" in result.stdout
+    assert "sou_slice: no spare cell" in result.stdout
 
 
 def test_missing_level_fails():

@@ -12,7 +12,7 @@ COMPONENTS 7 ;
     - u_cell2 DFFHQNx1_ASAP7_75t_R + PLACED ( 1080 1350 ) N ;
     - u_cell3 DFFHQNx1_ASAP7_75t_R + PLACED ( 2160 1350 ) N ;
     - u_cell4 INVx1_ASAP7_75t_R + PLACED ( 1080 1620 ) N ;
-    - u_cell5 INVx1_ASAP7_75t_R + PLACED ( 2160 1620 ) N ;
+    - spare_000_inv0 INVx1_ASAP7_75t_R + PLACED ( 2160 1620 ) N ;
     - u_cell6 INVx1_ASAP7_75t_SL + PLACED ( 1080 1890 ) N ;
 END COMPONENTS
 END DESIGN
