@@ -289,8 +289,9 @@ Utilization
   admission, which at 53% give cores of 10,396 um2 and 2,768 um2. The plan's
   estimates of 24,000 cells for a slice,
   19,000 for the admission and 10,000 for the top's logic were replaced by
-  27,367, 1,768 and 3,799 synthesized cells, and nothing was added to reach
-  the estimates.
+  27,060, 1,764 and 3,770 synthesized cells (sign-off's count in the run
+  record "Spare-cell base: clean sign-off run"), and nothing was added to
+  reach the estimates.
 
 Channel tracks
   The top's track grid has seven M2 tracks in every 270 nm row and M4 and M6
@@ -454,9 +455,9 @@ clock-to-output delay and the top wire, which must cover the skew between the
 partitions at FF. The top's tree balances the partitions to within the
 100 ps above, and the flat timing run with extracted parasitics of both
 levels checks setup at SS and hold at FF on every crossing. On the
-signed-off layouts it gives 167.5 ps of setup slack on the worst crossing (the
-admission to ``u_slice3``) and 24.7 ps of hold slack (run record "Flat timing
-across both levels", second run).
+signed-off layouts of the spare-cell base it gives 264.3 ps of setup slack on
+the worst crossing (the admission to ``u_slice3``) and 30.3 ps of hold slack
+across partitions (run record "Spare-cell base: clean sign-off run").
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +559,11 @@ has no MUX2, so the AO22x1 with one of the inverters serves as one. Every
 input sits on the cluster's own TIELOx1, and a TIEHIx1 stands by for a
 constant 1. A cluster within 10 um of a register also has a DFFHQNx1 with
 its D pin on the low tie and its clock on that register's clock, so that
-the tree builder takes it as a sink. Spare flops join no scan chain,
-because their state is constant until a change uses them.
+the tree builder takes it as a sink. The spare flops are connected before the
+clock tree is built and carry the same keep mark as the gates, and the tree
+builder hangs every one of them on a leaf net of the tree (in the slice, for
+example, ``spare_000_flop`` on ``clknet_leaf_5_clk``). Spare flops join no
+scan chain, because their state is constant until a change uses them.
 
 .. list-table::
    :header-rows: 1
@@ -775,6 +779,12 @@ RTL freeze
 The RTL is frozen from the first whole sign-off of every level (the slice and
 the admission signed off, the top open only on power and IR drop, which the
 sign-off command cannot judge at the top). A later change to ``rtl/`` needs a
-reason from a report, a review or a failing test, given in its commit, and an
-engineering change is made as a script on the routed database
-(``make eco-LEVEL``), with any RTL change as a patch under ``eco/``.
+reason from a report, a review or a failing test, given in its commit. A
+timing repair on a routed layout is the ECO stage (``make eco-LEVEL``). A
+functional change after a release is a metal-only ECO on the signed
+database: its RTL and test change is a patch under ``eco/`` that make applies
+to a copy, the changed netlist is mapped onto spare cells
+(``make metal-eco-sou_top``), and it has a sign-off configuration of its own
+whose frozen table holds the base layers and the upper masks. Revision 1.1 of
+the register interface was made so (run record "Revision 1.1 as a metal-only
+ECO").

@@ -100,3 +100,15 @@ from the tree.
 The loading steps of flat timing now stand in ``scripts/flat_load.tcl``,
 which both checks source. Flat timing gave the same summary and the same path
 reports on the release layouts after the change.
+
+Later change
+------------
+
+The figure above counts the derate of the clock path that both ends share,
+so it overstates the plan's budget, which is skew and OCV on unshared paths.
+On the spare-cell base it read 108.6 ps at SS and failed (record "Spare-cell
+base: clean sign-off run"). Commit 4d3a1f1 gives back the late-early
+difference at the last pin that both ends' clock paths share (the root
+buffer, 12.7 ps at SS), and the base's layouts then read 95.8 ps at SS and
+66.4 ps at FF. ``runs/clock_skew.txt`` now holds the summary of the release
+1.1 run.
