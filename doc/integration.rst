@@ -336,8 +336,9 @@ them, so they are empty cells in the GDS, and DRC and LVS treat them as black
 boxes. Their power is their typical view's at the workload's activity plus the
 specification's 1.5 mW each.
 
-The figures below are those of release 1.0, from the record "Release 1.0:
-clean sign-off run and hand-off".
+The figures below are those of release 1.1, from the record "Release 1.1:
+clean sign-off run and hand-off". The block is the ECO's layout of the top
+over the partitions of the spare-cell base.
 
 .. list-table::
    :header-rows: 1
@@ -345,18 +346,20 @@ clean sign-off run and hand-off".
    * - figure
      - value
    * - worst setup slack at SS, ``sou_top``, either mode
-     - +49.1 ps
+     - +41.4 ps
    * - worst hold slack at FF, ``sou_top``, either mode
-     - +6.8 ps
+     - +4.3 ps
    * - flat timing across both levels, setup at SS and hold at FF
-     - +19.3 ps and +6.8 ps
+     - +27.4 ps and +4.2 ps (+264.3 ps and +30.3 ps on the crossings between partitions)
+   * - clock skew and OCV between partitions, SS and FF
+     - 95.8 ps and 66.4 ps, against 100 ps
    * - power at TT on the sustained workload, whole block
-     - 214.93 mW
+     - 215.68 mW
    * - static drop on the top's grid, ``VDD`` and ``VSS``
-     - 1.351% and 1.704%
+     - 1.356% and 1.711%
    * - static drop inside a slice, ``VDD`` and ``VSS``
      - 0.915% and 0.809%
    * - static drop inside the admission, ``VDD`` and ``VSS``
-     - 0.300% and 0.564%
+     - 0.319% and 0.374%
    * - largest drop over both levels
-     - 2.51% (``VSS`` through ``u_slice1``)
+     - 2.52% (``VSS`` through ``u_slice1``)
