@@ -26,10 +26,10 @@ Release 1.1 is commit f40a53a, tagged `v1.1`. It has two parts:
 One `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` and
 `make handoff-eco`, in a fresh clone of f40a53a with an empty build folder,
 gave SIGNOFF PASS at the release bars for `sou_slice`, `sou_admission`,
-`sou_top` (the base) and `sou_top-eco`, and passed every check of the
-project's own. `make handoff` wrote the base's 39 hand-off files and read every one back. `make handoff-eco` wrote the 39 files of release 1.1 with the ECO's top and read them back, with one timer figure 0.4 ps beyond its tolerance (below, and in `signoff/pending`). The base DEF digests of that run equal those of the
+`sou_top` (the base) and `sou_top-eco`, and passed all 18 steps of
+`make signoff` (the project's own checks among them). `make handoff` wrote the base's 39 hand-off files and read every one back. `make handoff-eco` wrote the 39 files of release 1.1 with the ECO's top and read them back, with one timer figure 0.4 ps beyond its tolerance (below, and in `signoff/pending`). The base DEF digests of that run equal those of the
 base record. The run is recorded in `runs/runs.csv` and in the record
-"Release 1.1: clean sign-off run and hand-off". No sign-off check is open; `signoff/pending` holds one row of the project's own, the hand-off read-back below.
+"Release 1.1: clean sign-off run and hand-off". No sign-off check is open; `signoff/pending` holds one row of the project's own, the hand-off read-back below. The commits after f40a53a change only this README, the records, `runs/runs.csv` and `signoff/pending`.
 
 Release 1.0 (commit 37424bc, tag `v1.0`) still builds and signs off at its
 own commit.
