@@ -1,0 +1,40 @@
+# Tywyn-SOU admission partition, placed once, 1.1 GHz speed grade: the specification's targets at the grade's clock
+kind = "block"
+kit = "asap7"
+cells = 38000                 # twice the estimate of 19,000
+
+[[corner]]
+name = "SS"
+role = "slow"
+[[corner]]
+name = "TT"
+role = "typical"
+[[corner]]
+name = "FF"
+role = "fast"
+
+[limits]
+ir_drop_pct = 1.0              # partition's share of the 3% rail budget; the top grid keeps 2%
+
+[power]
+macro_mw = { fakeregfile_128x64 = 1.65 }   # the specification's 1.5 mW at 1.0 GHz, scaled to 1.1 GHz
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.909               # 1.1 GHz
+uncertainty_ns = [0.01, 0.03]
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
+
+# the compact release's admission strip, unchanged: 18.576 x 161.46 um, 53% starting utilization, macros counted
+[[goal]]
+figure = "die_area_um2"
+max = 3000
