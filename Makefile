@@ -14,15 +14,21 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := $(addprefix flow/common/,platform.tcl floorplan.tcl power.tcl pins.tcl scan.tcl spares.tcl report.tcl) tools/layout.tcl
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-# the compact outline of release 1.2 builds every level again in folders of
-# its own (build/sou_slice-compact); a variant has its own setup, which
-# sources its level's, and floorplan, and takes the rest from its level
-VARIANTS := compact
+# the compact outline of release 1.2 and the speed grade of release 1.3 build
+# every level again in folders of their own (build/sou_slice-compact); a
+# variant has its own setup, which sources its level's, and floorplan, and
+# takes the rest from its level; the speed grade also has constraints of its
+# own and sources the compact setup
+VARIANTS := compact speed
 CONFIGS := $(LEVELS) $(foreach variant,$(VARIANTS),$(addsuffix -$(variant),$(LEVELS)))
 COMPACT := $(addsuffix -compact,$(LEVELS))
 COMPACT_PARTITIONS := $(addsuffix -compact,$(PARTITIONS))
+SPEED := $(addsuffix -speed,$(LEVELS))
+SPEED_PARTITIONS := $(addsuffix -speed,$(PARTITIONS))
 level_of = $(firstword $(subst -, ,$(1)))
-setup_of = flow/$(1)/setup.tcl $(if $(findstring -,$(1)),flow/$(call level_of,$(1))/setup.tcl)
+setup_of = flow/$(1)/setup.tcl $(if $(findstring -,$(1)),flow/$(call level_of,$(1))/setup.tcl) \
+  $(if $(findstring -speed,$(1)),flow/$(call level_of,$(1))-compact/setup.tcl)
+constraints_of = $(or $(wildcard constraints/$(1).$(2).sdc),constraints/$(call level_of,$(1)).$(2).sdc)
 .SECONDEXPANSION:
 
 STAGES := synth floorplan place clock groute route final eco views
@@ -43,46 +49,51 @@ blocks_sou_top := $(PARTITIONS)
 build/sou_top/synth.v: $(foreach block,$(PARTITIONS),build/$(block)/views.done)
 build/sou_top/floorplan.def: $(foreach block,$(PARTITIONS),build/$(block)/views.done)
 build/sou_top-compact/floorplan.def: $(foreach block,$(PARTITIONS),build/$(block)-compact/views.done)
+build/sou_top-speed/floorplan.def: $(foreach block,$(PARTITIONS),build/$(block)-speed/views.done)
 
 build/%/synth.v: $(RTL) constraints/%.func.sdc tools/synth.tcl
 	@mkdir -p $(@D)
 	$(SYNTHESIZE) $* $(@D) constraints/$*.func.sdc $(blocks_$*) > $(@D)/synth.log 2>&1 \
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 
-# the compact partitions are the same netlists in other outlines
+# the compact partitions are the same netlists in other outlines, and the
+# speed grade's partitions the same again, sped up after placement
 build/sou_slice-compact/synth.v build/sou_admission-compact/synth.v: build/%-compact/synth.v: build/%/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+build/sou_slice-speed/synth.v build/sou_admission-speed/synth.v: build/%-speed/synth.v: build/%/synth.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 build/%/floorplan.def: build/%/synth.v $$(call setup_of,$$*) flow/%/floorplan.tcl $(FLOW_COMMON) \
-    constraints/$$(call level_of,$$*).func.sdc
+    $$(call constraints_of,$$*,func)
 	FLOW_BLOCK=$* $(LAYOUT) flow/$*/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
 	  || { tail -30 $(@D)/floorplan.log; exit 1; }
 
 build/%/place.def: build/%/floorplan.def flow/common/place.tcl $$(call setup_of,$$*) $(FLOW_COMMON) \
-    constraints/$$(call level_of,$$*).func.sdc
+    $$(call constraints_of,$$*,func)
 	FLOW_BLOCK=$* $(LAYOUT) flow/common/place.tcl > $(@D)/place.log 2>&1 \
 	  || { tail -30 $(@D)/place.log; exit 1; }
 
 build/%/clock.def: build/%/place.def $$(call setup_of,$$*) flow/$$(call level_of,$$*)/clock.tcl flow/common/clock.tcl \
-    $(FLOW_COMMON) constraints/$$(call level_of,$$*).func.sdc
+    $(FLOW_COMMON) $$(call constraints_of,$$*,func)
 	FLOW_BLOCK=$* $(LAYOUT) flow/$(call level_of,$*)/clock.tcl > $(@D)/clock.log 2>&1 \
 	  || { tail -30 $(@D)/clock.log; exit 1; }
 
 ROUTE_SCRIPTS := flow/common/route.tcl
 
 build/%/groute.def: build/%/clock.def flow/common/groute.tcl $(ROUTE_SCRIPTS) $$(call setup_of,$$*) $(FLOW_COMMON) \
-    constraints/$$(call level_of,$$*).func.sdc
+    $$(call constraints_of,$$*,func)
 	FLOW_BLOCK=$* $(LAYOUT) flow/common/groute.tcl > $(@D)/groute.log 2>&1 \
 	  || { tail -30 $(@D)/groute.log; exit 1; }
 
 build/%/route.def: build/%/groute.def flow/common/droute.tcl $(ROUTE_SCRIPTS) $$(call setup_of,$$*) $(FLOW_COMMON) \
-    constraints/$$(call level_of,$$*).func.sdc
+    $$(call constraints_of,$$*,func)
 	FLOW_BLOCK=$* $(LAYOUT) flow/common/droute.tcl > $(@D)/route.log 2>&1 \
 	  || { tail -30 $(@D)/route.log; exit 1; }
 
 build/%/final.def: build/%/route.def flow/common/final.tcl $(ROUTE_SCRIPTS) $$(call setup_of,$$*) $(FLOW_COMMON) \
-    constraints/$$(call level_of,$$*).func.sdc
+    $$(call constraints_of,$$*,func)
 	FLOW_BLOCK=$* $(LAYOUT) flow/common/final.tcl > $(@D)/final.log 2>&1 \
 	  || { tail -30 $(@D)/final.log; exit 1; }
 build/%/final.v build/%/final.spef: build/%/final.def ;
@@ -92,7 +103,7 @@ build/%/final.v build/%/final.spef: build/%/final.def ;
 # else eco.def is a copy of final.def
 build/%/eco.def: build/%/final.def flow/$$(call level_of,$$*)/eco.tcl flow/common/eco.tcl flow/common/eco_stage.tcl \
     $(ROUTE_SCRIPTS) $$(call setup_of,$$*) $(FLOW_COMMON) \
-    constraints/$$(call level_of,$$*).func.sdc constraints/$$(call level_of,$$*).shift.sdc
+    $$(call constraints_of,$$*,func) $$(call constraints_of,$$*,shift)
 	FLOW_BLOCK=$* $(LAYOUT) flow/$(call level_of,$*)/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -30 $(@D)/eco.log; exit 1; }
 build/%/eco.v build/%/eco.spef build/%/eco.rpt: build/%/eco.def ;
@@ -105,8 +116,17 @@ lefs_sou_top := $(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef)
 gds_sou_top := $(foreach block,$(PARTITIONS),build/$(block)/eco.gds)
 lefs_sou_top-compact := $(foreach block,$(PARTITIONS),build/$(block)-compact/views/$(block).lef)
 gds_sou_top-compact := $(foreach block,$(PARTITIONS),build/$(block)-compact/eco.gds)
+lefs_sou_top-speed := $(foreach block,$(PARTITIONS),build/$(block)-speed/views/$(block).lef)
+gds_sou_top-speed := $(foreach block,$(PARTITIONS),build/$(block)-speed/eco.gds)
 build/sou_top/final.gds build/sou_top/eco.gds: $(gds_sou_top)
 build/sou_top-compact/final.gds build/sou_top-compact/eco.gds: $(gds_sou_top-compact)
+build/sou_top-speed/final.gds build/sou_top-speed/eco.gds: $(gds_sou_top-speed)
+
+# the speed grade's cells include SLVT
+SLVT_LEF := $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SLVT_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(foreach config,$(SPEED),$(eval lefs_$(config) += $(SLVT_LEF)))
+$(foreach config,$(SPEED),$(eval gds_$(config) += $(SLVT_GDS)))
 
 build/%/final.gds: build/%/final.def flow/common/stream.py
 	klayout -zz -r flow/common/stream.py -rd design=$(call level_of,$*) -rd placed=$< \
@@ -125,7 +145,7 @@ build/%/eco.gds: build/%/eco.def flow/common/stream.py
 # view for each corner written in a session of its own
 VIEW_CORNERS := SS TT FF
 build/%/views.done: build/%/eco.def flow/common/views.tcl $$(call setup_of,$$*) $(FLOW_COMMON) \
-    constraints/$$(call level_of,$$*).func.sdc
+    $$(call constraints_of,$$*,func)
 	@mkdir -p $(@D)/views
 	for corner in $(VIEW_CORNERS); do \
 	  FLOW_BLOCK=$* FLOW_CORNER=$$corner $(LAYOUT) flow/common/views.tcl > $(@D)/views/$$corner.log 2>&1 \
@@ -157,3 +177,4 @@ include tools/checks_ir.mk
 include eco.mk
 include metal_eco.mk
 include compact.mk
+include speed.mk

@@ -31,10 +31,9 @@ proc define_modes {} {
 # read after the parasitics, so that the port budgets count from the mean
 # clock arrival on extracted wires, as sign-off counts them
 proc read_mode_constraints {} {
-  global block
   set ::clock_tree_built 1
   foreach mode {func shift} {
-    with_output_to_variable messages { read_sdc -mode $mode constraints/$block.$mode.sdc }
+    with_output_to_variable messages { read_sdc -mode $mode [constraint_file $mode] }
     puts -nonewline $messages
     if {[regexp {not found} $messages]} { error "constraints: a name in the $mode constraints matches nothing" }
     set_mode $mode

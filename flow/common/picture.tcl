@@ -5,6 +5,7 @@ set build build/$::env(FLOW_BLOCK)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 foreach view [glob -nocomplain build/*$variant/views/*.lef] {
   set name [file rootname [file tail $view]]

@@ -9,20 +9,24 @@ if {[info exists ::env(FLOW_BLOCK)]} { regexp -- {-[a-z]+$} $::env(FLOW_BLOCK) v
 # limit_top_repairs), from the tool's folder; the viewer needs none
 if {[info exists ::env(FLOW_TOOL_PROCS)]} { source $::env(FLOW_TOOL_PROCS) }
 
+# threshold voltages that repair may choose from; the speed grade adds SLVT
+if {![info exists threshold_voltages]} { set threshold_voltages {RVT LVT} }
+
 # one corner, or several for the steps that repair hold
 proc read_platform {corners} {
-  global platform
+  global platform threshold_voltages
 
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  if {"SLVT" in $threshold_voltages} { read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef }
   read_lef $platform/lef/fakeregfile_128x64.lef
 
   if {[llength $corners] > 1} { define_corners {*}$corners }
   set library $platform/lib/NLDM
   foreach corner $corners {
     set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    foreach vt {RVT LVT} {
+    foreach vt $threshold_voltages {
       read_liberty {*}$scope $library/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
       read_liberty {*}$scope $library/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
       read_liberty {*}$scope $library/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
@@ -51,10 +55,18 @@ proc set_layer_parasitics {} {
   source $platform/setRC.tcl
 }
 
+# a variant with a clock of its own has constraints of its own
+# (constraints/sou_slice-speed.func.sdc); the others share their level's
+proc constraint_file {mode} {
+  global block variant
+  set own constraints/$block$variant.$mode.sdc
+  if {[file exists $own]} { return $own }
+  return constraints/$block.$mode.sdc
+}
+
 # a constraint that matches nothing stops the flow
 proc read_constraints {} {
-  global block
-  with_output_to_variable messages { read_sdc constraints/$block.func.sdc }
+  with_output_to_variable messages { read_sdc [constraint_file func] }
   puts -nonewline $messages
   if {[regexp {not found} $messages]} { error "constraints: a name matches nothing" }
 }

@@ -7,7 +7,7 @@ set_layer_parasitics
 # count the clock port's driving cell into every arc, and the top brings its
 # own drivers
 file mkdir $build/views
-set source [open constraints/$block.func.sdc]
+set source [open [constraint_file func]]
 set copy [open $build/views/$block.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* [string trim $line]]} { puts $copy $line }

@@ -1,4 +1,4 @@
-source flow/sou_admission-compact/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 load_netlist
 
 # outline: the core width is fixed by the top's west column, its height by the

@@ -1,4 +1,4 @@
-source flow/sou_slice-compact/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 load_netlist
 
 # outline: the core height is fixed by the top's rows, its width by the

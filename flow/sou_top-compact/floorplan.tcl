@@ -1,4 +1,4 @@
-source flow/sou_top-compact/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 load_netlist
 
 proc master_size {name} {

@@ -1,0 +1,3 @@
+# the speed grade may use SLVT, within a quarter of the cells
+set threshold_voltages {RVT LVT SLVT}
+source flow/sou_top-compact/setup.tcl
