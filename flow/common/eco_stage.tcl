@@ -46,7 +46,7 @@ if {![failing_endpoints $before]} {
   detailed_route -output_drc $build/eco.drc.rpt -verbose 1
 
   # fill and supplies as in the final stage
-  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  filler_placement [filler_cells]
   connect_supplies
   check_placement
   require_supplies

@@ -10,7 +10,7 @@ time_after_tree
 # n-wells that reach no tap; decap cells are left out, since they can break
 # spacing to the wires already there
 foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement [filler_cells]
 connect_supplies
 check_placement
 require_supplies

@@ -12,6 +12,14 @@ if {[info exists ::env(FLOW_TOOL_PROCS)]} { source $::env(FLOW_TOOL_PROCS) }
 # threshold voltages that repair may choose from; the speed grade adds SLVT
 if {![info exists threshold_voltages]} { set threshold_voltages {RVT LVT} }
 
+# fill for every threshold voltage in use, since each has its own implant
+proc filler_cells {} {
+  global threshold_voltages
+  set cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  if {"SLVT" in $threshold_voltages} { lappend cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL }
+  return $cells
+}
+
 # one corner, or several for the steps that repair hold
 proc read_platform {corners} {
   global platform threshold_voltages
