@@ -471,6 +471,88 @@ Top drop
   The flatter slice has 14 M6 pin straps a rail instead of 15, so the top's
   M7 straps land on fewer feed points in each slice.
 
+Speed grade
+-----------
+
+Release 1.3 is the unit of release 1.2 for the NIC's 1.1 GHz bin. ``clk``
+runs at a period of 0.909 ns in ``func``, so one record per cycle is 1.1 G
+records/s, and the unit takes release 1.2's place in the NIC floorplan. The
+RTL and the function, the compact outline, the partition shapes, the pin
+positions and bit order, the spare-cell grids and the layers stay as in
+release 1.2. The bound of 15 cycles is counted in cycles of the faster clock.
+The variant is named ``speed``. Its configurations ``sou_slice-speed``,
+``sou_admission-speed`` and ``sou_top-speed`` include locked limits of the
+same names, which hold the grade's period and release 1.2's outlines as die
+goals (10,625, 3,000 and 59,720 um2). Each level is built in a folder of its
+own on the compact floorplan, by a setup that allows SLVT and sources the
+compact setup, and has constraints of its own in both modes.
+
+Netlists
+  The partitions place the synthesized netlists of release 1.2 unchanged. The
+  compact slice starts at 53.5% of its 10,392 um2 core (54.3% with its spare
+  cells), which leaves about 50 um2 before 54%, and a synthesis for a period
+  9% shorter would grow by more than that. A later synthesis of a partition
+  for 0.909 ns may replace its netlist only if its area is no larger. The top
+  is synthesized again from the revision 1.1 sources at 0.909 ns, against the
+  routed views of the grade's partitions.
+
+Clocks and I/O delays
+  The specification gives the I/O delays in ps, so they keep their values and
+  take a larger share of the shorter cycle. After the ingress input delay and
+  the setup uncertainty, 429 ps are left to the first register
+  (909 - 450 - 30), and 379 ps are left before the completion output delay
+  (909 - 500 - 30). Corners, OCV and the hold side of every port are as in
+  release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - speed grade
+   * - ``clk`` in ``func``
+     - 909 ps (1.1 GHz)
+   * - ``reg_clk``
+     - 8 ns, asynchronous to ``clk``
+   * - ``shift``
+     - both clocks at 10 ns
+   * - uncertainty
+     - 30 ps setup, 10 ps hold
+   * - ``in_valid``, ``in_data``, ``cpl_ready``
+     - input delay 450 ps, 429 ps left to the first register
+   * - ``in_ready``, ``cpl_valid``, ``cpl_data``, ``prg_valid``, ``prg_data``
+     - output delay 500 ps, 379 ps left from the clock to the pin
+   * - register port
+     - 3.2 ns (40% of 8 ns) both ways
+   * - ``rst_n`` at the partitions, ``rst_n`` and ``reg_rst_n`` at the top in
+       ``func``, both directions between ``reg_clk`` and ``clk``
+     - maximum delay 909 ps (one core cycle)
+
+In ``shift`` the top's resets keep the 10 ns shift cycle. The admission's path
+from ``rst_n`` to ``in_ready`` has 270 ps there (909 - 639), against 300 ps in
+release 1.2.
+
+Threshold voltages and sizing
+  The grade takes its speed from the layout. Repair after placement swaps
+  cells to lower threshold voltages and sizes them. The R, L and SL versions
+  of an ASAP7 cell share one footprint, so a swap moves no cell and costs no
+  area. SLVT is used in this grade alone and stays within 25% of the cells of
+  each level. Each threshold voltage has its own implant, so the rows are
+  filled with SLVT fillers as well as RVT and LVT ones.
+
+Hold
+  SLVT launch flops and faster cones take from the hold margin at FF. Hold is
+  repaired on the routed database with RVT delay cells.
+
+Clock tree
+  Skew and OCV between partitions are budgeted at 90 ps, about 10% of the
+  period. Release 1.2 reads 97.4 ps at SS against its 100 ps (record
+  "Release 1.2: clean sign-off run and hand-off"). Only the root buffer is
+  shared by the two registers of that figure, and the west slices are clocked
+  about 10 ps after the east ones, so shorter trees inside the partitions
+  recover little. The grade's top tree shares a deeper trunk between the
+  partitions and clocks the west and east slices level. ``make clock-skew-speed``
+  measures the skew across both levels against 90 ps.
+
 Clocks, resets and modes
 ------------------------
 
@@ -653,6 +735,57 @@ reach the top's synchronizers within 1 ns in ``func`` and within one 10 ns
 shift cycle in ``shift``, where ``test_mode`` hands them to all 1,400 top
 registers.
 
+Speed grade budget
+~~~~~~~~~~~~~~~~~~
+
+At 0.909 ns every term of the crossing but the uncertainty is shorter. The
+grade's partitions are constrained for the split below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of a crossing
+     - setup budget at SS
+     - constraint
+   * - launch partition, register clock to pin
+     - 240 ps
+     - output delay 639 ps
+   * - top wire with repeaters
+     - 200 ps
+     -
+   * - capture partition, pin to register with setup
+     - 349 ps
+     - input delay 530 ps
+   * - setup uncertainty
+     - 30 ps
+     - clock uncertainty
+   * - clock skew between partitions and OCV on unshared clock paths
+     - 90 ps
+     -
+   * - period
+     - 909 ps
+     -
+
+The output delay is the period less the uncertainty and the launch side
+(909 - 30 - 240 = 639 ps), which is also the wire, the capture side and the
+skew (200 + 349 + 90). The input delay is 909 - 30 - 349 = 530 ps, or
+240 + 200 + 90. Every partition port that takes 700 or 600 ps at 1.0 GHz takes
+639 or 530 ps in the grade, in both modes. ``in_valid`` and ``in_data`` reach
+the admission with its 530 ps input delay, which holds the top's 450 ps and
+80 ps of wire from the west pins. ``in_ready`` leaves it with its 639 ps output
+delay, and the top's 500 ps then leave 139 ps for the wire to the pin.
+
+A crossing closes only if launch + wire + capture + 30 ps + skew is at most
+909 ps on the farthest crossing, which holds when the output delay and the
+input delay of the two partitions add up to at least 879 ps + wire + skew
+(639 + 530 = 879 + 200 + 90). The terms of releases 1.1 and 1.2 with 90 ps of
+skew add up to 990 ps (270 + 230 + 370 + 30 + 90), 81 ps over the period.
+Kept as the partitions' budgets (an output delay of 609 ps and an input delay
+of 509 ps at 0.909 ns), they would hide the 81 ps in the partitions' own runs,
+which each check only their own side, and leave the flat run alone to find
+it. Delays held at 700 and 600 ps would instead leave the launch partition
+179 ps and the capture partition 279 ps.
+
 Power and IR drop
 -----------------
 
@@ -668,7 +801,8 @@ falls in each slice and 6 mW in the admission.
 Layers and cells
 ----------------
 
-SLVT cells are at most 25% of all cells. RVT and LVT carry the rest.
+SLVT cells are at most 25% of all cells. The 1.0 GHz builds use RVT and LVT
+alone, and the speed grade adds SLVT (section "Speed grade").
 
 Spare cells
 -----------
