@@ -6,8 +6,12 @@ concrete cases through it. The first review (R1 to R10) took the requirements
 and the plan. The second (cases 1 to 6) also took the requirements and the plan, and ran
 nothing. The plan of release 1.2, which places the same unit in a compact
 outline, was reviewed in the same way against the requirements, the locked
-limits and release 1.1 (C1 to C3). Every finding below came with its failing case, and the plan and the
-interface specification now carry the fix. Bench runs are named by their ``+test=``
+limits and release 1.1 (C1 to C3). The plan of release 1.3, the same unit
+as a 1.1 GHz speed grade, and its locked limits were read once against the
+requirements and release 1.2 for failures against the budgets (S1 to S3).
+Every finding below came with its failing case, and the plan and the
+interface specification now carry the fix. The fix of S2 is also in the
+grade's locked limits. Bench runs are named by their ``+test=``
 argument.
 
 .. list-table::
@@ -167,6 +171,48 @@ argument.
      - record "Compact outline:
        floorplan", ``make targets-compact``,
        ``die_area_um2`` goal of ``sou_admission-compact``
+   * - S1
+     - At 0.909 ns the terms of 1.0 GHz (270 ps launch, 230 ps wire, 370 ps
+       capture, 30 ps uncertainty) with 90 ps of skew add up to 990 ps, 81 ps
+       over the period. The plan tested only the launch side, the wire and
+       the skew against the period (590 ps), which holds for any split, so
+       launch and capture budgets of 270 and 370 ps would pass in both
+       partitions' own runs and leave the 81 ps to the flat run.
+     - serious
+     - A crossing closes only if launch + wire + capture + 30 ps + skew is at
+       most 909 ps. The split is 240, 200, 349 and 90 ps, an output delay of
+       639 ps and an input delay of 530 ps.
+     - crossing budget table of the speed grade in the plan, sign-off runs
+       of ``sou_slice-speed`` and ``sou_admission-speed``,
+       ``make flat-timing-speed``
+   * - S2
+     - The compact slice starts at 53.5% of its 10,392 um2 core (54.3% with
+       spares), about 50 um2 below 54%, and a synthesis for a 9% shorter
+       period grows by more than that. The grade's die goals were the figures
+       at RTL freeze (10,857 and 3,003 um2), above the compact shapes (10,624
+       and 2,999 um2), so a larger partition could pass its goal and break
+       the top's width budget.
+     - serious
+     - The grade places release 1.2's partition netlists, or a synthesis for
+       0.909 ns of no larger area, and takes its speed from sizing and from
+       Vt swaps, which keep the footprints. The die goals are the compact
+       outlines, 10,625, 3,000 and 59,720 um2.
+     - ``make targets-speed`` (starting utilization), ``die_area_um2`` goals
+       of ``sou_slice-speed``, ``sou_admission-speed`` and ``sou_top-speed``
+   * - S3
+     - The time left after the ingress input delay is 429 ps
+       (909 - 450 - 30), not 409 ps. The skew between partitions is not
+       mostly OCV on the partitions' trees, since only the root buffer is
+       shared, the spreads are 38.7 and 35.2 ps over the whole tree and 10 ps
+       comes from the west slices clocked late. The IR estimate counted the
+       larger macro power twice, and the M8 and M9 straps are already at
+       their widest 2.0 um.
+     - minor
+     - The plan gives 429 ps. A deeper shared trunk and the west-to-east
+       offset removed are the levers for skew, and the top grid gains metal
+       by a finer M8 and M9 pitch or by M7.
+     - ``make clock-skew-speed`` against 90 ps, IR drop in the sign-off run
+       of ``sou_top-speed`` against 2%
 
 The protocol models then produced three counterexamples on variants of the
 design. None is a fault of the design as specified, and each is a bench
