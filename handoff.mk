@@ -89,6 +89,10 @@ $(HANDOFF)/flat_timing.txt:
 	@if grep -q 'flow extraction' $(FLAT_OUT)/summary.txt; then echo "handoff: flat timing did not read sign-off's extraction"; exit 1; fi
 	cp $(FLAT_OUT)/summary.txt $@
 
+# a level whose sign-off run is not on these files or did not pass gets no
+# views; its result is kept, so that the manifest gives the reason
+$(foreach level,$(LEVELS),$(eval .PRECIOUS: $(HANDOFF_WORK)/$(level).signed.txt))
+
 define handoff_level
 $(HANDOFF_WORK)/$(1).signed.txt:
 	$(HANDOFF_READBACK) signed --run $(HANDOFF_SIGNOFF)/$(1) \

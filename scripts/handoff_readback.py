@@ -283,7 +283,7 @@ def check_level(options):
 
 
 def check_signed(options):
-    """The sign-off run exists, was made on these files, and left its netlist and extraction."""
+    """The sign-off run exists, was made on these files, left its netlist and extraction, and passed."""
     report_path = os.path.join(options.run, "report.json")
     if not os.path.isfile(report_path):
         return [("FAIL", "sign-off run", "%s is missing" % report_path)]
@@ -301,7 +301,10 @@ def check_signed(options):
     for name in ["layout/final.v"] + ["parasitics/%s.spef" % corner for corner in CORNER_VOLTAGES]:
         if not os.path.isfile(os.path.join(options.run, name)):
             results.append(("FAIL", "sign-off output", "%s/%s is missing" % (options.run, name)))
-    results.append(("PASS", "sign-off verdict", "%s %s" % (report.get("name", "?"), report.get("verdict", "?"))))
+    # only a level signed off goes out; OPEN and PARTIAL runs end with exit 0 too
+    verdict = report.get("verdict")
+    results.append(("PASS" if verdict == "PASS" else "FAIL", "sign-off verdict",
+                    "%s %s" % (report.get("name", "?"), verdict or "no verdict")))
     return results
 
 

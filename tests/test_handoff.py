@@ -202,6 +202,77 @@ def test_signoff_run_on_other_layout(tmp_path):
     assert "layout/final.v is missing" in result.stdout
 
 
+def signed_check(tmp_path, verdict):
+    """The sign-off input check on a run that read case_block.def and left its netlist and extraction."""
+    import hashlib
+    import json
+
+    run = tmp_path / "run"
+    (run / "layout").mkdir(parents=True)
+    (run / "parasitics").mkdir()
+    (run / "layout" / "final.v").write_text("module case_block ();\nendmodule\n")
+    for corner in ["SS", "TT", "FF"]:
+        (run / "parasitics" / ("%s.spef" % corner)).write_text("*SPEF\n")
+    report = {"name": "case_block", "inputs": {"build/case_block/eco.def": hashlib.sha256(open(DEF, "rb").read()).hexdigest()}}
+    if verdict is not None:
+        report["verdict"] = verdict
+    (run / "report.json").write_text(json.dumps(report))
+    return subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "handoff_readback.py"), "signed",
+                           "--run", str(run), "--input", "build/case_block/eco.def=" + DEF, "-o", str(tmp_path / "out.txt")],
+                          capture_output=True, text=True, cwd=ROOT)
+
+
+def test_signoff_run_that_passed(tmp_path):
+    result = signed_check(tmp_path, "PASS")
+    assert result.returncode == 0, result.stdout
+    assert "PASS  sign-off verdict: case_block PASS" in result.stdout
+
+
+def test_signoff_run_that_failed(tmp_path):
+    result = signed_check(tmp_path, "FAIL")
+    assert result.returncode != 0, result.stdout
+    assert "FAIL  sign-off verdict: case_block FAIL" in open(tmp_path / "out.txt").read()
+
+
+def manifest_after(tmp_path, verdict):
+    """The manifest of a one-level hand-off whose read-backs pass but for the sign-off input check."""
+    work = tmp_path / "work"
+    work.mkdir()
+    signed_check(tmp_path, verdict)
+    (work / "case_block.signed.txt").write_text((tmp_path / "out.txt").read_text())
+    (work / "case_block.views.txt").write_text("PASS  lef: 7 signal pins\n")
+    (work / "case_block.timer.views.txt").write_text("PASS lef_pins=9\n")
+    folder = tmp_path / "handoff"
+    (folder / "case_block").mkdir(parents=True)
+    (folder / "case_block" / "case_block.lef").write_text(open(LEF).read())
+    return subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "handoff_readback.py"), "manifest",
+                           "--folder", str(folder), "--work", str(work), "--signoff", str(tmp_path / "run"),
+                           "--level", "case_block", "--expect", "case_block/case_block.lef"],
+                          capture_output=True, text=True, cwd=ROOT)
+
+
+def test_handoff_of_a_passed_level_passes(tmp_path):
+    result = manifest_after(tmp_path, "PASS")
+    assert result.returncode == 0, result.stdout
+    assert "hand-off PASS: 1 files" in result.stdout
+
+
+def test_handoff_of_a_failed_level_fails(tmp_path):
+    result = manifest_after(tmp_path, "FAIL")
+    assert result.returncode != 0, result.stdout
+    assert "case_block     FAIL  sign-off verdict: case_block FAIL" in result.stdout
+    assert "hand-off FAIL: 1 files" in result.stdout
+
+
+def test_signoff_run_that_is_open_or_has_no_verdict(tmp_path):
+    for verdict, shown in [("OPEN", "OPEN"), (None, "no verdict")]:
+        folder = tmp_path / shown.replace(" ", "_")
+        folder.mkdir()
+        result = signed_check(folder, verdict)
+        assert result.returncode != 0, result.stdout
+        assert "FAIL  sign-off verdict: case_block %s" % shown in result.stdout
+
+
 def timer(folder, out):
     for corner in ["SS", "TT", "FF"]:
         (folder / "case_block" / ("case_block_%s.spef" % corner)).write_text(
