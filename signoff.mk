@@ -82,6 +82,8 @@ SIGNOFF_FLAGS ?=
 signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(1); \
   grep -q "\"verdict\": \"PASS\"" build/signoff/$(1)/report.json
 
+# a top's run waits for its layout and for its partitions' runs to pass,
+# since its levels check reads their verdicts
 .PHONY: signoff
 signoff:
 	@rm -rf $(SIGNOFF_RESULTS)
@@ -92,7 +94,8 @@ signoff:
 	  -- $(MAKE) --no-print-directory eco-sou_top
 	@$(SIGNOFF_STEP) --name signoff-sou_slice --after layout-sou_slice -- bash -c '$(call signoff_level,sou_slice)'
 	@$(SIGNOFF_STEP) --name signoff-sou_admission --after layout-sou_admission -- bash -c '$(call signoff_level,sou_admission)'
-	@$(SIGNOFF_STEP) --name signoff-sou_top --after layout-sou_top -- bash -c '$(call signoff_level,sou_top)'
+	@$(SIGNOFF_STEP) --name signoff-sou_top --after layout-sou_top $(foreach block,$(PARTITIONS),--after signoff-$(block)) \
+	  -- bash -c '$(call signoff_level,sou_top)'
 	+@$(SIGNOFF_STEP) --name flat-timing --after layout-sou_top -- $(MAKE) --no-print-directory flat-timing
 	+@$(SIGNOFF_STEP) --name clock-skew --after layout-sou_top -- $(MAKE) --no-print-directory clock-skew
 	+@$(SIGNOFF_STEP) --name scan-shift-sou_slice --after layout-sou_slice -- $(MAKE) --no-print-directory scan-shift-sou_slice SCAN_STAGE=eco
@@ -103,7 +106,8 @@ signoff:
 	+@$(SIGNOFF_STEP) --name targets --after layout-sou_top -- $(MAKE) --no-print-directory targets
 	+@$(SIGNOFF_STEP) --name top-ir --after layout-sou_top -- $(MAKE) --no-print-directory top-ir
 	+@$(SIGNOFF_STEP) --name layout-sou_top-eco --after layout-sou_top -- $(MAKE) --no-print-directory metal-eco-sou_top
-	@$(SIGNOFF_STEP) --name signoff-sou_top-eco --after layout-sou_top-eco -- bash -c '$(call signoff_level,sou_top-eco)'
+	@$(SIGNOFF_STEP) --name signoff-sou_top-eco --after layout-sou_top-eco $(foreach block,$(PARTITIONS),--after signoff-$(block)) \
+	  -- bash -c '$(call signoff_level,sou_top-eco)'
 	+@$(SIGNOFF_STEP) --name flat-timing-eco --after layout-sou_top-eco \
 	  -- $(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(METAL_ECO) FLAT_SIGNOFF=build/signoff
 	+@$(SIGNOFF_STEP) --name scan-shift-sou_top-eco --after layout-sou_top-eco -- $(MAKE) --no-print-directory scan-shift-sou_top-eco SCAN_STAGE=eco
@@ -114,7 +118,8 @@ signoff:
 	@$(SIGNOFF_STEP) --name signoff-sou_slice-compact --after layout-sou_slice-compact -- bash -c '$(call signoff_level,sou_slice-compact)'
 	@$(SIGNOFF_STEP) --name signoff-sou_admission-compact --after layout-sou_admission-compact \
 	  -- bash -c '$(call signoff_level,sou_admission-compact)'
-	@$(SIGNOFF_STEP) --name signoff-sou_top-compact --after layout-sou_top-compact -- bash -c '$(call signoff_level,sou_top-compact)'
+	@$(SIGNOFF_STEP) --name signoff-sou_top-compact --after layout-sou_top-compact \
+	  $(foreach block,$(COMPACT_PARTITIONS),--after signoff-$(block)) -- bash -c '$(call signoff_level,sou_top-compact)'
 	+@$(SIGNOFF_STEP) --name flat-timing-compact --after layout-sou_top-compact -- $(MAKE) --no-print-directory flat-timing-compact
 	+@$(SIGNOFF_STEP) --name clock-skew-compact --after layout-sou_top-compact -- $(MAKE) --no-print-directory clock-skew-compact
 	+@$(SIGNOFF_STEP) --name scan-shift-sou_slice-compact --after layout-sou_slice-compact \
