@@ -66,13 +66,17 @@ clock-skew: scripts/clock_skew.tcl scripts/flat_load.tcl
 # and the target fails when any step failed or any level's verdict is short
 # of SIGNOFF PASS
 
+# the speed grade's top is synthesized from the same patched sources as the
+# compact top, so xcheck-compact answers for both
 SIGNOFF_RESULTS := build/signoff/steps
 SIGNOFF_STEP = python3 scripts/ci_steps.py run --results $(SIGNOFF_RESULTS)
 SIGNOFF_STEPS := $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) flat-timing clock-skew \
   scan-shift-sou_slice scan-shift-sou_admission scan-shift-sou_top xcheck targets top-ir \
   layout-sou_top-eco signoff-sou_top-eco flat-timing-eco scan-shift-sou_top-eco \
   $(addprefix layout-,$(COMPACT)) $(addprefix signoff-,$(COMPACT)) flat-timing-compact clock-skew-compact \
-  $(addprefix scan-shift-,$(COMPACT)) xcheck-compact targets-compact top-ir-compact
+  $(addprefix scan-shift-,$(COMPACT)) xcheck-compact targets-compact top-ir-compact \
+  $(addprefix layout-,$(SPEED)) $(addprefix signoff-,$(SPEED)) flat-timing-speed clock-skew-speed \
+  $(addprefix scan-shift-,$(SPEED)) targets-speed top-ir-speed
 
 # a level passes on SIGNOFF PASS alone: OPEN and PARTIAL also end with exit 0;
 # the core count is pinned so that a run repeats, and SIGNOFF_FLAGS=--record
@@ -131,12 +135,32 @@ signoff:
 	+@$(SIGNOFF_STEP) --name xcheck-compact -- $(MAKE) --no-print-directory xcheck-compact
 	+@$(SIGNOFF_STEP) --name targets-compact --after layout-sou_top-compact -- $(MAKE) --no-print-directory targets-compact
 	+@$(SIGNOFF_STEP) --name top-ir-compact --after layout-sou_top-compact -- $(MAKE) --no-print-directory top-ir-compact
+	+@$(SIGNOFF_STEP) --name layout-sou_slice-speed -- $(MAKE) --no-print-directory eco-sou_slice-speed views-sou_slice-speed
+	+@$(SIGNOFF_STEP) --name layout-sou_admission-speed -- $(MAKE) --no-print-directory eco-sou_admission-speed views-sou_admission-speed
+	+@$(SIGNOFF_STEP) --name layout-sou_top-speed --after layout-sou_slice-speed --after layout-sou_admission-speed \
+	  -- $(MAKE) --no-print-directory eco-sou_top-speed
+	@$(SIGNOFF_STEP) --name signoff-sou_slice-speed --after layout-sou_slice-speed -- bash -c '$(call signoff_level,sou_slice-speed)'
+	@$(SIGNOFF_STEP) --name signoff-sou_admission-speed --after layout-sou_admission-speed \
+	  -- bash -c '$(call signoff_level,sou_admission-speed)'
+	@$(SIGNOFF_STEP) --name signoff-sou_top-speed --after layout-sou_top-speed \
+	  $(foreach block,$(SPEED_PARTITIONS),--after signoff-$(block)) -- bash -c '$(call signoff_level,sou_top-speed)'
+	+@$(SIGNOFF_STEP) --name flat-timing-speed --after layout-sou_top-speed -- $(MAKE) --no-print-directory flat-timing-speed
+	+@$(SIGNOFF_STEP) --name clock-skew-speed --after layout-sou_top-speed -- $(MAKE) --no-print-directory clock-skew-speed
+	+@$(SIGNOFF_STEP) --name scan-shift-sou_slice-speed --after layout-sou_slice-speed \
+	  -- $(MAKE) --no-print-directory scan-shift-sou_slice-speed SCAN_STAGE=eco
+	+@$(SIGNOFF_STEP) --name scan-shift-sou_admission-speed --after layout-sou_admission-speed \
+	  -- $(MAKE) --no-print-directory scan-shift-sou_admission-speed SCAN_STAGE=eco
+	+@$(SIGNOFF_STEP) --name scan-shift-sou_top-speed --after layout-sou_top-speed \
+	  -- $(MAKE) --no-print-directory scan-shift-sou_top-speed SCAN_STAGE=eco
+	+@$(SIGNOFF_STEP) --name targets-speed --after layout-sou_top-speed -- $(MAKE) --no-print-directory targets-speed
+	+@$(SIGNOFF_STEP) --name top-ir-speed --after layout-sou_top-speed -- $(MAKE) --no-print-directory top-ir-speed
 	@echo
-	@for level in $(LEVELS) sou_top-eco $(COMPACT); do \
+	@for level in $(LEVELS) sou_top-eco $(COMPACT) $(SPEED); do \
 	  verdict=$$(grep -o '"verdict": "[A-Z]*"' build/signoff/$$level/report.json 2>/dev/null | cut -d'"' -f4); \
 	  echo "$$level: SIGNOFF $${verdict:-not run}"; \
 	done
 	@grep -h 'flat timing' $(FLAT_OUT)/summary.txt 2>/dev/null || echo "flat timing: not run"
 	@grep -h 'flat timing' $(METAL_ECO)/flat/summary.txt 2>/dev/null | sed 's/^/ECO: /' || echo "ECO flat timing: not run"
 	@grep -h 'flat timing' $(COMPACT_BUILD)/flat/summary.txt 2>/dev/null | sed 's/^/compact: /' || echo "compact flat timing: not run"
+	@grep -h 'flat timing' $(SPEED_BUILD)/flat/summary.txt 2>/dev/null | sed 's/^/speed: /' || echo "speed flat timing: not run"
 	@python3 scripts/ci_steps.py summary --results $(SIGNOFF_RESULTS) $(SIGNOFF_STEPS)
