@@ -3,8 +3,21 @@
 # release 1.2's netlists, sped up after placement, and the top is the patched
 # copy synthesized against the grade's partition views at the grade's clock
 
+# design descriptions at the grade's clock, for the bench, gate simulation and
+# power of sign-off: the partitions' from their own, the top's from the patched copy
+SPEED_DESIGNS := build/speed/designs
+$(SPEED_DESIGNS)/sou_slice.json $(SPEED_DESIGNS)/sou_admission.json: $(SPEED_DESIGNS)/%.json: designs/%.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $< --clock clk --period 0.909 --sdc constraints/$*-speed.func.sdc -o $@
+$(SPEED_DESIGNS)/sou_top.json: $(ECO_DIR)/source.done scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $(ECO_SRC)/designs/sou_top.json --clock clk --period 0.909 \
+	  --sdc constraints/sou_top-speed.func.sdc -o $@
+build/sou_slice-speed/synth.v: | $(SPEED_DESIGNS)/sou_slice.json
+build/sou_admission-speed/synth.v: | $(SPEED_DESIGNS)/sou_admission.json
+
 build/sou_top-speed/synth.v: $(ECO_DIR)/source.done $(foreach block,$(SPEED_PARTITIONS),build/$(block)/views.done) \
-    constraints/sou_top-speed.func.sdc tools/synth.tcl
+    constraints/sou_top-speed.func.sdc tools/synth.tcl | $(SPEED_DESIGNS)/sou_top.json
 	@mkdir -p $(@D)
 	rm -rf $@ $(ECO_SRC)/build/sou_top-speed
 	for block in $(SPEED_PARTITIONS); do \

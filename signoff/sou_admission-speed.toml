@@ -1,5 +1,5 @@
 include = "signoff/sou_admission-speed.limits.toml"
-design = "designs/sou_admission.json"
+design = "build/speed/designs/sou_admission.json"
 
 [files]
 synth = "build/sou_admission-speed/synth.v"

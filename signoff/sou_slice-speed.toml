@@ -1,5 +1,5 @@
 include = "signoff/sou_slice-speed.limits.toml"
-design = "designs/sou_slice.json"
+design = "build/speed/designs/sou_slice.json"
 
 [files]
 synth = "build/sou_slice-speed/synth.v"

@@ -1,5 +1,5 @@
 include = "signoff/sou_top-speed.limits.toml"
-design = "build/eco/src/designs/sou_top.json"
+design = "build/speed/designs/sou_top.json"
 patience = 3
 
 [files]
