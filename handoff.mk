@@ -13,6 +13,8 @@ HANDOFF_BUILD ?= build
 HANDOFF_STAGE ?= eco
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_FLAT ?= flat-timing
+# the constraints that the levels were signed off with, LEVEL.MODE.sdc
+HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_TIMER = openroad -threads 4 -no_init -no_splash -exit
 # the read-back needs KLayout's Python module
 HANDOFF_READBACK = $(or $(PYTHON_EXE),python3) scripts/handoff_readback.py
@@ -119,11 +121,12 @@ $(HANDOFF)/$(1)/$(1)_pins.txt: $(HANDOFF_WORK)/$(1).signed.txt
 
 # constraints of a mode with the clock arrival helper resolved, one file a
 # corner with the reference pins of sign-off's session at that corner
-$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).%.sdc): $(HANDOFF_WORK)/$(1).signed.txt constraints/$(1).%.sdc \
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).%.sdc): $(HANDOFF_WORK)/$(1).signed.txt \
+    $(HANDOFF_CONSTRAINTS)/$(1).%.sdc \
     $(foreach block,$(handoff_blocks_$(1)),$(HANDOFF)/$(block)/$(block).lef \
       $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(block)/$(block)_$(corner).lib))
 	@mkdir -p $$(@D)
-	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_DEF=$(call handoff_layout,$(1)).def \
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) HANDOFF_DEF=$(call handoff_layout,$(1)).def \
 	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF)/$(1)/parasitics HANDOFF_SIGNED=$(HANDOFF_SIGNOFF)/$(1) HANDOFF_OUT=$$(@D) \
 	  HANDOFF_LEFS="$(foreach block,$(handoff_blocks_$(1)),$(HANDOFF)/$(block)/$(block).lef)" \
 	  HANDOFF_LIBS="$(foreach block,$(handoff_blocks_$(1)),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(block)/$(block)_$(corner).lib))" \
@@ -149,22 +152,37 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
 define handoff_budgets
-$(HANDOFF)/$(1)/$(1)_budgets.txt: $(HANDOFF_WORK)/$(1).signed.txt $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
+$(HANDOFF)/$(1)/$(1)_budgets.txt: $(HANDOFF_WORK)/$(1).signed.txt \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS)/$(1).$(mode).sdc)
 	@mkdir -p $$(@D)
 	python3 scripts/port_budgets.py $(call handoff_layout,$(1)).def \
-	  $(foreach mode,$(HANDOFF_MODES),--sdc constraints/$(1).$(mode).sdc) -o $$@
+	  $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_CONSTRAINTS)/$(1).$(mode).sdc) -o $$@
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call handoff_budgets,$(level))))
 
 # release 1.2: the compact variant, every level from its own layout and
 # sign-off run through the links of compact-links, in folders of its own
 # unless the command line names others
-handoff_compact_folder = $(if $(filter command line,$(origin $(1))),$($(1)),$(COMPACT_BUILD)/$(2))
+handoff_variant_folder = $(if $(filter command line,$(origin $(1))),$($(1)),$(2))
 HANDOFF_COMPACT_SIGNOFF ?= $(COMPACT_BUILD)/signoff
 .PHONY: handoff-compact
 handoff-compact: compact-links $(foreach config,$(COMPACT),build/$(config)/views.done)
 	mkdir -p $(HANDOFF_COMPACT_SIGNOFF)
 	for level in $(LEVELS); do ln -sfn $(CURDIR)/build/signoff/$$level-compact $(HANDOFF_COMPACT_SIGNOFF)/$$level; done
 	+$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(COMPACT_BUILD) HANDOFF_SIGNOFF=$(HANDOFF_COMPACT_SIGNOFF) \
-	  HANDOFF=$(call handoff_compact_folder,HANDOFF,handoff) HANDOFF_WORK=$(call handoff_compact_folder,HANDOFF_WORK,handoff-readback) \
+	  HANDOFF=$(call handoff_variant_folder,HANDOFF,$(COMPACT_BUILD)/handoff) \
+	  HANDOFF_WORK=$(call handoff_variant_folder,HANDOFF_WORK,$(COMPACT_BUILD)/handoff-readback) \
 	  HANDOFF_KEY_SUFFIX=-compact HANDOFF_FLAT=flat-timing-compact FLAT_BUILD=$(COMPACT_BUILD) FLAT_SIGNOFF=build/signoff
+
+# release 1.3: the speed grade as the compact variant, with the grade's own
+# constraints through the links of speed-links
+HANDOFF_SPEED_SIGNOFF ?= $(SPEED_BUILD)/signoff
+.PHONY: handoff-speed
+handoff-speed: speed-links $(foreach config,$(SPEED),build/$(config)/views.done)
+	mkdir -p $(HANDOFF_SPEED_SIGNOFF)
+	for level in $(LEVELS); do ln -sfn $(CURDIR)/build/signoff/$$level-speed $(HANDOFF_SPEED_SIGNOFF)/$$level; done
+	+$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(SPEED_BUILD) HANDOFF_SIGNOFF=$(HANDOFF_SPEED_SIGNOFF) \
+	  HANDOFF=$(call handoff_variant_folder,HANDOFF,$(SPEED_BUILD)/handoff) \
+	  HANDOFF_WORK=$(call handoff_variant_folder,HANDOFF_WORK,$(SPEED_BUILD)/handoff-readback) \
+	  HANDOFF_KEY_SUFFIX=-speed HANDOFF_CONSTRAINTS=$(SPEED_CONSTRAINTS) HANDOFF_FLAT=flat-timing-speed \
+	  FLAT_BUILD=$(SPEED_BUILD) FLAT_SIGNOFF=build/signoff FLAT_CONSTRAINTS=$(SPEED_CONSTRAINTS)

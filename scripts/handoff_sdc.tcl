@@ -2,12 +2,14 @@ set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set layout $::env(HANDOFF_DEF)
 set parasitics $::env(HANDOFF_PARASITICS)
-set constraints constraints/$level.$mode.sdc
+set constraints $::env(HANDOFF_CONSTRAINTS)/$level.$mode.sdc
 set signed $::env(HANDOFF_SIGNED)
 set out $::env(HANDOFF_OUT)
 set corners {SS TT FF}
 set ::helper /opt/signoff/sdc.tcl
 
+# every threshold voltage, since the speed grade's layouts hold SLVT cells
+set threshold_voltages {RVT LVT SLVT}
 source flow/common/platform.tcl
 suppress_message STA 1212
 
@@ -62,6 +64,12 @@ proc signed_pins {file} {
   return $pins
 }
 
+# the committed file, where the constraints folder holds a link to it
+set committed $constraints
+if {[file type $constraints] eq "link"} { set committed [file join [file dirname $constraints] [file readlink $constraints]] }
+set committed [file normalize $committed]
+if {[string first [pwd]/ $committed] == 0} { set committed [string range $committed [string length [pwd]/] end] }
+
 set source [open $constraints]
 set lines [split [read $source] \n]
 close $source
@@ -113,7 +121,7 @@ foreach corner $corners {
 
   set file $out/${level}_$corner.$mode.sdc
   set handle [open $file w]
-  puts $handle "# $level, $mode mode at $corner: constraints/$level.$mode.sdc with the clock arrival helper resolved on"
+  puts $handle "# $level, $mode mode at $corner: $committed with the clock arrival helper resolved on"
   puts $handle "# [file tail $layout] [lindex [exec sha256sum $layout] 0], written by scripts/handoff_sdc.tcl"
   puts $handle "# each reference pin is the one that sign-off's $mode session at $corner took, nearest the mean arrival there"
   foreach note $notes { puts $handle $note }

@@ -264,6 +264,12 @@ def grouped(rows):
     return result
 
 
+def committed(path, root):
+    """The checkout's own name of a constraints file, which a variant's folder may hold as a link."""
+    inside = os.path.relpath(os.path.realpath(path), os.path.realpath(root))
+    return path if inside.startswith("..") else inside
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="the partition's DEF, for its ports")
@@ -288,7 +294,7 @@ def main():
     widths = [max(len(row[column]) for row in table) for column in range(len(header) - 1)]
     with open(options.out, "w") as out:
         out.write("# port budgets of %s from %s, written by scripts/port_budgets.py\n"
-                  % (design, " and ".join(options.sdc)))
+                  % (design, " and ".join(committed(sdc, options.root) for sdc in options.sdc)))
         out.write("# times in ps, delays counted from the mean clock arrival at the level's registers,\n")
         out.write("# inside = period - max delay - setup uncertainty, the part of the cycle left inside the level\n")
         for row in table:

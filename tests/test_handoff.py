@@ -67,6 +67,17 @@ def test_budgets_by_port(tmp_path):
     assert "held at 0 by case analysis" in text
 
 
+def test_budgets_through_a_variant_link(tmp_path):
+    folder = tmp_path / "constraints"
+    folder.mkdir()
+    (folder / "case_block.func.sdc").symlink_to(SDC)
+    out = tmp_path / "budgets.txt"
+    result = run("port_budgets.py", DEF, "--sdc", str(folder / "case_block.func.sdc"), "-o", str(out))
+    assert result.returncode == 0, result.stderr
+    assert open(out).readline().startswith("# port budgets of case_block from tests/cases/handoff/case_block.func.sdc,")
+    assert table(out)[1][2:8] == ["input", "clk", "1000", "600", "0", "370"]
+
+
 def test_budget_bits_grouped(tmp_path):
     sdc = tmp_path / "case_block.func.sdc"
     sdc.write_text(open(SDC).read().replace("set_input_delay {*}$core -max 500 [get_ports {data_in[2]}]\n", "")
