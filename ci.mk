@@ -65,9 +65,10 @@ CI_STEP = python3 scripts/ci_steps.py run --results $(CI_RESULTS)
 CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) eco-source function-sou_top-eco \
   place-sou_slice place-sou_admission synth-sou_top place-sou_top \
   place-sou_slice-compact place-sou_admission-compact synth-sou_top-compact place-sou_top-compact \
+  place-sou_slice-speed place-sou_admission-speed synth-sou_top-speed place-sou_top-speed \
   equivalence-sou_slice $(foreach config,$(CONFIGS),early-$(config)) \
   $(foreach config,$(CONFIGS),floorplan-check-$(config)) $(foreach level,$(LEVELS),scan-shift-$(level)) \
-  xcheck targets targets-compact pytest
+  xcheck targets targets-compact targets-speed pytest
 
 .PHONY: ci ci-steps
 ci:
@@ -131,6 +132,19 @@ $(CI_RESULTS)/synth-sou_top-compact.result: | $(foreach block,$(PARTITIONS),$(CI
 $(CI_RESULTS)/place-sou_top-compact.result: | $(CI_RESULTS)/synth-sou_top-compact.result
 	+@$(CI_STEP) --name place-sou_top-compact --after synth-sou_top-compact -- $(MAKE) --no-print-directory place-sou_top-compact
 
+# the speed grade's partitions are the same netlists again, and its top the
+# patched copy synthesized against the grade's partition views
+$(CI_RESULTS)/place-%-speed.result: | $(CI_RESULTS)/place-%.result
+	+@$(CI_STEP) --name place-$*-speed --after place-$* -- $(MAKE) --no-print-directory place-$*-speed
+
+$(CI_RESULTS)/synth-sou_top-speed.result: | $(foreach block,$(PARTITIONS),$(CI_RESULTS)/place-$(block)-speed.result) \
+    $(CI_RESULTS)/eco-source.result
+	+@$(CI_STEP) --name synth-sou_top-speed $(foreach block,$(PARTITIONS),--after place-$(block)-speed) --after eco-source \
+	  -- $(MAKE) --no-print-directory synth-sou_top-speed
+
+$(CI_RESULTS)/place-sou_top-speed.result: | $(CI_RESULTS)/synth-sou_top-speed.result
+	+@$(CI_STEP) --name place-sou_top-speed --after synth-sou_top-speed -- $(MAKE) --no-print-directory place-sou_top-speed
+
 $(CI_RESULTS)/equivalence-sou_slice.result: | $(CI_RESULTS)/place-sou_slice.result
 	+@$(CI_STEP) --name equivalence-sou_slice --after place-sou_slice -- $(MAKE) --no-print-directory equivalence-sou_slice
 
@@ -150,6 +164,10 @@ $(CI_RESULTS)/early-sou_top.result: | $(CI_RESULTS)/place-sou_top.result
 $(CI_RESULTS)/early-%-compact.result: | $(CI_RESULTS)/place-%-compact.result
 	@$(CI_STEP) --name early-$*-compact --after place-$*-compact \
 	  -- signoff run signoff/$*-compact.toml --early build/$*-compact/place.def --out build/signoff/ci-$*-compact-early
+
+$(CI_RESULTS)/early-%-speed.result: | $(CI_RESULTS)/place-%-speed.result
+	@$(CI_STEP) --name early-$*-speed --after place-$*-speed \
+	  -- signoff run signoff/$*-speed.toml --early build/$*-speed/place.def --out build/signoff/ci-$*-speed-early
 
 # floorplan and scan targets of every configuration on its placed DEF; a top
 # also reads its partitions' abstracts, which its synthesis step made
@@ -172,6 +190,10 @@ $(CI_RESULTS)/targets.result: | $(foreach level,$(LEVELS),$(CI_RESULTS)/place-$(
 $(CI_RESULTS)/targets-compact.result: | $(foreach level,$(LEVELS),$(CI_RESULTS)/place-$(level)-compact.result)
 	+@$(CI_STEP) --name targets-compact $(foreach level,$(LEVELS),--after place-$(level)-compact) \
 	  -- $(MAKE) --no-print-directory targets-compact
+
+$(CI_RESULTS)/targets-speed.result: | $(foreach level,$(LEVELS),$(CI_RESULTS)/place-$(level)-speed.result)
+	+@$(CI_STEP) --name targets-speed $(foreach level,$(LEVELS),--after place-$(level)-speed) \
+	  -- $(MAKE) --no-print-directory targets-speed
 
 $(CI_RESULTS)/pytest.result:
 	@$(CI_STEP) --name pytest -- python3 -m pytest -q -p no:cacheprovider tests

@@ -13,8 +13,12 @@ PLATFORM_LEFS = [
     "lef/asap7_tech_1x_201209.lef",
     "lef/asap7sc7p5t_28_R_1x_220121a.lef",
     "lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
     "lef/fakeregfile_128x64.lef",
 ]
+THRESHOLD_VOLTAGES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+# the flow's choice where a setup names none
+DEFAULT_VOLTAGES = "RVT LVT"
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 STARTING_UTILIZATION = 0.53
 MAX_CHAIN = 1000
@@ -375,6 +379,19 @@ class Checker:
                 self.fail("in_data[%d] is not north of in_data[%d]" % (next_bit, bit))
                 break
 
+    def check_voltages(self):
+        allowed = tcl_words(self.settings.get("threshold_voltages", DEFAULT_VOLTAGES))
+        counts = {}
+        for component in self.design["components"].values():
+            found = re.search(r"_ASAP7_75t_(R|L|SL)$", component["master"])
+            if found:
+                voltage = THRESHOLD_VOLTAGES[found.group(1)]
+                counts[voltage] = counts.get(voltage, 0) + 1
+        self.figures["slvt_cells"] = counts.get("SLVT", 0)
+        for voltage, count in sorted(counts.items()):
+            if voltage not in allowed:
+                self.fail("%d cells are %s, which the setup does not allow" % (count, voltage))
+
     def check_layers(self):
         layers = self.settings.get("signal_layers", "")
         if "-" not in layers:
@@ -501,6 +518,7 @@ class Checker:
         self.check_outline()
         self.check_macros()
         self.check_pins()
+        self.check_voltages()
         self.check_layers()
         self.check_chains()
 

@@ -260,8 +260,13 @@ def main():
             instances = partitions.get(level, 1)
             counts[level] = {voltage: count * instances for voltage, count in cells.items()}
             total = sum(cells.values())
+            share = float(cells.get("SL", 0)) / total if total else 0.0
             targets.figure(level, "cells", total)
-            targets.figure(level, "slvt_pct", "%.1f" % (100.0 * cells.get("SL", 0) / total if total else 0.0))
+            targets.figure(level, "slvt_pct", "%.1f" % (100 * share))
+            # the speed grade holds the share at each level as well as over the block
+            if share > MAX_SLVT_SHARE:
+                targets.failures.append("%s: SLVT is %.1f%% of %d cells, above %.0f%%" % (
+                    level, 100 * share, total, 100 * MAX_SLVT_SHARE))
             spare_area = targets.spares(level, placed, total)
             if level in partitions:
                 floorplan = os.path.join(options.build, level, "floorplan.def")

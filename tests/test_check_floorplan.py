@@ -1,14 +1,15 @@
 import os
 import subprocess
 import sys
+import tempfile
 import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
 
-def check(case, setup="floorplan_case.setup.tcl"):
-    design = os.path.join(CASES, "floorplan_%s.def" % case)
+def check(case, setup="floorplan_case.setup.tcl", design=None):
+    design = design or os.path.join(CASES, "floorplan_%s.def" % case)
     return subprocess.run(
         [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"), "case",
          "--def", design, "--floorplan", design,
@@ -51,6 +52,25 @@ class CheckFloorplan(unittest.TestCase):
         self.assertIn("port clk lies off the west edge", result.stdout)
         self.assertIn("port in_data[0] lies off the south edge", result.stdout)
         self.assertIn("starting utilization is set to 0.450, not 0.53", result.stdout)
+
+    def check_with_slvt_flop(self, setup):
+        with tempfile.TemporaryDirectory() as folder:
+            design = os.path.join(folder, "floorplan_slvt.def")
+            with open(design, "w") as out:
+                out.write(open(os.path.join(CASES, "floorplan_good.def")).read()
+                          .replace("r1 SDFHx1_ASAP7_75t_R", "r1 SDFHx1_ASAP7_75t_SL"))
+            return check("slvt", setup, design)
+
+    def test_speed_setup_allows_slvt(self):
+        result = self.check_with_slvt_flop("floorplan_case-speed.setup.tcl")
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("case slvt_cells 1", result.stdout)
+        self.assertIn("case: PASS", result.stdout)
+
+    def test_slvt_where_the_setup_allows_none_fails(self):
+        result = self.check_with_slvt_flop("floorplan_case-compact.setup.tcl")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("1 cells are SLVT, which the setup does not allow", result.stdout)
 
     def test_variant_of_a_missing_setup_fails(self):
         result = check("good", "floorplan_case-lost.setup.tcl")

@@ -1,0 +1,2 @@
+set threshold_voltages {RVT LVT SLVT}
+source tests/cases/floorplan_case-compact.setup.tcl
