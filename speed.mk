@@ -43,7 +43,7 @@ speed-links:
 	@mkdir -p $(SPEED_CONSTRAINTS)
 	@for level in $(LEVELS); do ln -sfn ../$$level-speed $(SPEED_BUILD)/$$level; done
 	@for level in $(LEVELS); do for mode in func shift; do \
-	  ln -sfn ../../../constraints/$$level-speed.$$mode.sdc $(SPEED_CONSTRAINTS)/$$level.$$mode.sdc; \
+	  ln -sfn $(CURDIR)/constraints/$$level-speed.$$mode.sdc $(SPEED_CONSTRAINTS)/$$level.$$mode.sdc; \
 	done; done
 
 # skew and OCV between partitions within the grade's budget of 90 ps

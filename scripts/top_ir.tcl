@@ -111,7 +111,8 @@ dict for {partition report} $runs {
 }
 
 # abstracts: the kit's cells and register file, then each partition
-foreach file [list asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_128x64.lef] {
+foreach file [list asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef] {
   run_step "lef" [list read_lef [require_file $platform/lef/$file]]
 }
 dict for {partition report} $runs {
@@ -120,7 +121,7 @@ dict for {partition report} $runs {
 
 # typical corner only: power and drop are judged at TT, so no other corner is read
 set library $platform/lib/NLDM
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
   foreach name [list AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
       OA_${vt}_TT_nldm_211120.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib] {
     run_step "liberty" [list read_liberty [require_file $library/asap7sc7p5t_$name]]
