@@ -152,7 +152,7 @@ signoff:
 	  -- $(MAKE) --no-print-directory scan-shift-sou_admission-speed SCAN_STAGE=eco
 	+@$(SIGNOFF_STEP) --name scan-shift-sou_top-speed --after layout-sou_top-speed \
 	  -- $(MAKE) --no-print-directory scan-shift-sou_top-speed SCAN_STAGE=eco
-	+@$(SIGNOFF_STEP) --name targets-speed --after layout-sou_top-speed -- $(MAKE) --no-print-directory targets-speed
+	+@$(SIGNOFF_STEP) --name targets-speed --after layout-sou_top-speed -- $(MAKE) --no-print-directory targets-speed SPEED_TARGETS_STAGE=eco
 	+@$(SIGNOFF_STEP) --name top-ir-speed --after layout-sou_top-speed -- $(MAKE) --no-print-directory top-ir-speed
 	@echo
 	@for level in $(LEVELS) sou_top-eco $(COMPACT) $(SPEED); do \

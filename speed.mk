@@ -62,8 +62,12 @@ top-ir-speed: speed-links
 	  TOP_IR_RUNS='sou_slice build/signoff/sou_slice-speed/report.json sou_admission build/signoff/sou_admission-speed/report.json' \
 	  TOP_IR_OUT=build/top_ir-speed
 
-targets-speed: $(foreach config,$(SPEED),build/$(config)/place.def) speed-links
-	python3 scripts/check_targets.py --build $(SPEED_BUILD) --top sou_top --partition sou_slice=4 --partition sou_admission=1 \
+# the threshold voltage shares of the grade count on the stage given, which
+# make signoff sets to the signed layout
+SPEED_TARGETS_STAGE ?= place
+targets-speed: $(foreach config,$(SPEED),build/$(config)/$(SPEED_TARGETS_STAGE).def) speed-links
+	python3 scripts/check_targets.py --build $(SPEED_BUILD) --stage $(SPEED_TARGETS_STAGE) \
+	  --top sou_top --partition sou_slice=4 --partition sou_admission=1 \
 	  $(foreach block,$(PARTITIONS),--lef build/$(block)-speed/views/$(block).lef)
 
 # scan shift on the grade's netlists

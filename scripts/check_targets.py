@@ -233,6 +233,8 @@ def main():
     parser.add_argument("--partition", action="append", default=[],
                         help="NAME=COUNT, a partition and its number of instances")
     parser.add_argument("--build", default="build", help="folder of the levels' place.def and floorplan.def")
+    parser.add_argument("--stage", default="place",
+                        help="the layout stage whose DEF is judged (place, or eco for the signed layout)")
     parser.add_argument("--lef", action="append", default=[],
                         help="the partitions' abstracts; default BUILD/NAME/views/NAME.lef")
     options = parser.parse_args()
@@ -247,7 +249,7 @@ def main():
         lefs += options.lef or [os.path.join(options.build, name, "views", name + ".lef") for name in partitions]
         designs = {}
         for level in [options.top] + list(partitions):
-            designs[level] = os.path.join(options.build, level, "place.def")
+            designs[level] = os.path.join(options.build, level, options.stage + ".def")
         for path in lefs + list(designs.values()):
             if not os.path.exists(path):
                 raise TargetError("missing %s" % path)
