@@ -101,3 +101,7 @@ release-1.2,2026-12-22,sou_top-compact,signoff,48.4,0.0,6.6,0,0,986.3,89.4,65432
 release-1.2,2026-12-22,sou_top-compact,flat,30.2,0.0,6.6,,,,,6543201,"flat timing of the compact variant, both modes at SS and FF: pass; crossings +163.7 ps and +36.3 ps; skew 97.4 ps SS, 59.2 ps FF"
 release-1.2,2026-12-22,sou_top,signoff,41.4,0.0,4.3,0,0,951.0,75.6,6543201,"release 1.1 rebuilt in the same run: all four configurations SIGNOFF PASS at --release, DEF digests as release 1.1's record"
 ci-1.2,2026-12-22,all,ci,,,,,,,,2152553,".ci/run in a fresh clone with an empty HOME: 33 passed, 0 failed, 576 s"
+speed-1,2026-12-22,sou_slice-speed,route,27.7,0.0,10.9,0,0,,59.3,fcebccf,"first layout at 0.909 ns: SLVT 17.8% of 34,028 cells, hold buffers RVT; ECO stage found no failing endpoint"
+speed-1,2026-12-22,sou_admission-speed,route,35.6,0.0,7.9,0,0,,58.8,fcebccf,"first layout at 0.909 ns: SLVT 5.7% of 3,390 cells"
+speed-1,2026-12-22,sou_slice-speed,signoff,40.5,0.0,10.3,0,0,4431.7,59.3,fcebccf,"SIGNOFF PASS (--record); shift setup +368.1 ps; drop 0.873% VDD, 0.916% VSS; power 50.45 mW at TT"
+speed-1,2026-12-22,sou_admission-speed,signoff,54.6,0.0,7.4,0,0,491.5,58.8,fcebccf,"SIGNOFF PASS (--record); shift setup +116.1 ps (rst_n to in_ready); drop 0.359% VDD, 0.287% VSS; power 32.66 mW at TT"

@@ -31,6 +31,22 @@ sou_admission-compact,setup_slack_ns,0.060016
 sou_admission-compact,synth_cells,1764
 sou_admission-compact,timed_endpoints,3957
 sou_admission-compact,wire_length_um,46383.7
+sou_admission-speed,bench_cycles,22471
+sou_admission-speed,bench_latency_max_cycles,13
+sou_admission-speed,bench_records_per_cycle,1
+sou_admission-speed,cell_area_um2,491.463
+sou_admission-speed,core_area_um2,2806.01
+sou_admission-speed,die_area_um2,2999.28
+sou_admission-speed,excepted_endpoints,110
+sou_admission-speed,exceptions,8
+sou_admission-speed,hold_slack_ns,0.007373
+sou_admission-speed,max_delays_ns,0.909
+sou_admission-speed,period_ns,0.909
+sou_admission-speed,power_mw,32.6554
+sou_admission-speed,setup_slack_ns,0.05458
+sou_admission-speed,synth_cells,1764
+sou_admission-speed,timed_endpoints,3957
+sou_admission-speed,wire_length_um,42430.2
 sou_slice,bench_cycles,21648
 sou_slice,bench_latency_max_cycles,13
 sou_slice,bench_records_per_cycle,1
@@ -63,6 +79,22 @@ sou_slice-compact,setup_slack_ns,0.03034
 sou_slice-compact,synth_cells,27060
 sou_slice-compact,timed_endpoints,18059
 sou_slice-compact,wire_length_um,329872
+sou_slice-speed,bench_cycles,22471
+sou_slice-speed,bench_latency_max_cycles,13
+sou_slice-speed,bench_records_per_cycle,1
+sou_slice-speed,cell_area_um2,4431.74
+sou_slice-speed,core_area_um2,10392.5
+sou_slice-speed,die_area_um2,10624.3
+sou_slice-speed,excepted_endpoints,92
+sou_slice-speed,exceptions,8
+sou_slice-speed,hold_slack_ns,0.010288
+sou_slice-speed,max_delays_ns,0.909
+sou_slice-speed,period_ns,0.909
+sou_slice-speed,power_mw,50.4462
+sou_slice-speed,setup_slack_ns,0.040455
+sou_slice-speed,synth_cells,27060
+sou_slice-speed,timed_endpoints,18059
+sou_slice-speed,wire_length_um,311618
 sou_top,bench_cycles,21648
 sou_top,bench_latency_max_cycles,13
 sou_top,bench_records_per_cycle,1
