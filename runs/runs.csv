@@ -105,3 +105,4 @@ speed-1,2026-12-22,sou_slice-speed,route,27.7,0.0,10.9,0,0,,59.3,fcebccf,"first 
 speed-1,2026-12-22,sou_admission-speed,route,35.6,0.0,7.9,0,0,,58.8,fcebccf,"first layout at 0.909 ns: SLVT 5.7% of 3,390 cells"
 speed-1,2026-12-22,sou_slice-speed,signoff,40.5,0.0,10.3,0,0,4431.7,59.3,fcebccf,"SIGNOFF PASS (--record); shift setup +368.1 ps; drop 0.873% VDD, 0.916% VSS; power 50.45 mW at TT"
 speed-1,2026-12-22,sou_admission-speed,signoff,54.6,0.0,7.4,0,0,491.5,58.8,fcebccf,"SIGNOFF PASS (--record); shift setup +116.1 ps (rst_n to in_ready); drop 0.359% VDD, 0.287% VSS; power 32.66 mW at TT"
+ci-1.3a,2026-12-22,all,ci,,,,,,,,697609d,".ci/run in a fresh clone with an empty HOME: 44 passed, 0 failed, 658 s (speed grade place, early, floorplan check and targets steps added)"
