@@ -38,6 +38,7 @@ proc build_partition_grid {{strap_pitch 5.4}} {
 # the top owns M7 to M9: M7 lands on the partitions' M6 pins and drops to the
 # rails of its own rows, M8 and M9 spread the supply from above
 proc build_top_grid {partitions} {
+  global top_strap_pitch
   connect_supplies
   set_voltage_domain -name CORE -power VDD -ground VSS
   define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -46,9 +47,15 @@ proc build_top_grid {partitions} {
   # the sign-off solver feeds each partition at the middle of its M6 pin
   # straps, so M7 lands on them every 5.4 um and M8 and M9 gather it every
   # 10.8 um; at twice these pitches the drop there was 4.3%
+  set pitch 10.8
+  set offset 5.4
+  if {[info exists top_strap_pitch]} {
+    set pitch $top_strap_pitch
+    set offset [expr {$top_strap_pitch / 2}]
+  }
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
-  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 10.8 -offset 5.4
-  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 10.8 -offset 5.4
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch $pitch -offset $offset
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch $pitch -offset $offset
   add_pdn_connect -grid core -layers {M1 M2}
   # the V6 cuts of the stack keep the deck's spacing only at this pitch
   add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
