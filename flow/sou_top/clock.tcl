@@ -6,7 +6,11 @@ load_stage place
 # the partitions' clock pins are sinks whose views give the tree inside them,
 # so the tree builder balances each partition's own insertion delay against
 # the top's registers and the other partitions
-build_clock_tree
+if {[info exists clock_trunk]} {
+  build_clock_trunk {*}$clock_trunk
+} else {
+  build_clock_tree
+}
 if {[info exists partition_clock_buffer]} { delay_partition_clocks $partition_clock_buffer }
 repair_after_tree $hold_margin
 
