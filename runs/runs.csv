@@ -106,3 +106,8 @@ speed-1,2026-12-22,sou_admission-speed,route,35.6,0.0,7.9,0,0,,58.8,fcebccf,"fir
 speed-1,2026-12-22,sou_slice-speed,signoff,40.5,0.0,10.3,0,0,4431.7,59.3,fcebccf,"SIGNOFF PASS (--record); shift setup +368.1 ps; drop 0.873% VDD, 0.916% VSS; power 50.45 mW at TT"
 speed-1,2026-12-22,sou_admission-speed,signoff,54.6,0.0,7.4,0,0,491.5,58.8,fcebccf,"SIGNOFF PASS (--record); shift setup +116.1 ps (rst_n to in_ready); drop 0.359% VDD, 0.287% VSS; power 32.66 mW at TT"
 ci-1.3a,2026-12-22,all,ci,,,,,,,,697609d,".ci/run in a fresh clone with an empty HOME: 44 passed, 0 failed, 658 s (speed grade place, early, floorplan check and targets steps added)"
+speed-top-1,2026-12-22,sou_top-speed,groute,35.2,0.0,10.3,0,,971.4,89.4,c3751d0,"first top of the grade on release 1.2's top flow: tree split below its root, flat skew at SS 88.0 ps on the flow's extraction (budget 90); SLVT 5.2% of 5,988 cells"
+speed-top-1,2026-12-22,sou_top-speed,route,42.1,0.0,10.4,0,0,971.4,89.4,c3751d0,"ECO stage found no failing endpoint; sign-off drop at 236.4 mW 1.801% VDD, 2.043% VSS (fails 2%)"
+speed-top-2,2026-12-22,sou_top-speed,groute,23.4,0.0,7.9,0,,978.7,89.4,03a92fd,"shared clock trunk and M8/M9 every 8.64 um: flat skew at SS 80.4 ps on the flow's extraction; SLVT 4.2% of 6,378 cells, 564 hold buffers (303 before)"
+speed-top-2,2026-12-22,sou_top-speed,route,36.8,0.0,6.7,0,0,978.7,89.4,03a92fd,"ECO stage found no failing endpoint"
+speed-top-2,2026-12-22,sou_top-speed,signoff,44.0,0.0,7.2,0,,978.7,89.4,03a92fd,"--only slack and --only power,ir (not a whole run): cpl_ready to u_fifo.rd_ptr_q[4] +44.0 ps, shift +598 ps; drop 1.753% VDD, 1.733% VSS at 236.4 mW; skew at SS 81.5 ps and FF 60.0 ps on sign-off's extraction"
