@@ -156,6 +156,9 @@ class Targets:
     def utilization(self, design):
         area = 0.0
         for component in design["components"]:
+            # fill of a routed layout is no logic
+            if component["master"].startswith("FILLER"):
+                continue
             width, height = self.master(component["master"])["size"]
             area += width * height
         return area / core_area(design)
