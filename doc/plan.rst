@@ -553,6 +553,33 @@ Clock tree
   partitions and clocks the west and east slices level. ``make clock-skew-speed``
   measures the skew across both levels against 90 ps.
 
+  The trunk is placed before the tree builder runs. A hub buffer sits in the
+  central channel midway between the slices' clock pins. Each column of
+  slices has a tap midway between its two pins, so the four slices see the
+  same wire from the hub. A chain of three buffers runs along the central and
+  west channels to the admission's clock pin at the south end of its strip,
+  and a tap beside the hub drives the top's own registers, under which the
+  tree builder builds the rest with its skew bounded to 20 ps. The trunk's
+  buffers are SLVT, because in RVT the admission's chain arrives 37 ps later
+  than the slices' taps. Once the tree is built, the group with the earliest
+  mean arrival (a partition by its clock pin and its view's insertion delay,
+  the top by its registers) is made later by one step at a time, the
+  threshold voltage of its tap first and then a delay cell, for as long as
+  the spread of the groups narrows. Only ``u_slice2``'s channel lies under
+  the port's wire to the hub, which has no buffer.
+
+Power grid
+  The register files draw 1.65 mW each at 1.1 GHz, and the grade's top draws
+  236 mW at TT in all. On release 1.2's grid (M8 and M9 straps 2.0 um wide
+  every 10.8 um) the top's VSS drop is 2.04%, over its 2%. The straps are
+  already at the layers' widest, so the grade puts them every 8.64 um, a
+  quarter more metal on both layers and 39 supply pins a rail on M9 instead
+  of 31. Scaling the M8 and M9 parts of release 1.1's measured drop by 0.8
+  predicts 1.80% on VSS and 1.59% on VDD. The worst VDD node lies in the
+  middle of ``u_slice3``, where the slice's M6 straps and the top's M7
+  landings carry most of the drop, so the finer pitch lowers VDD less than
+  VSS. M7 keeps its 5.4 um pitch over the partitions' straps.
+
 Clocks, resets and modes
 ------------------------
 
