@@ -540,8 +540,13 @@ Threshold voltages and sizing
   filled with SLVT fillers as well as RVT and LVT ones.
 
 Hold
-  SLVT launch flops and faster cones take from the hold margin at FF. Hold is
-  repaired on the routed database with RVT delay cells.
+  SLVT launch flops and faster cones take from the hold margin at FF. Hold
+  repair inserts RVT buffers after the tree and after global routing, and the
+  ECO stage repairs the routed database in the same way where an endpoint
+  still fails. The kit's delay cells are barred with the other small cells.
+  Setup repair after global routing may still swap a hold buffer that lies on
+  a path tight both ways to a lower threshold voltage, which it did to 26 of
+  the admission's 747.
 
 Clock tree
   Skew and OCV between partitions are budgeted at 90 ps, about 10% of the
