@@ -3,7 +3,9 @@ Tywyn-SOU integration
 
 Tywyn-SOU is delivered as one hard block, ``sou_top``, of 345.6 um by
 172.8 um in ASAP7 (release 1.2, the compact outline; release 1.1 was 367.2 um
-by 183.6 um with the same ports on the same edges). The NIC places two copies, one for each 800G port. The
+by 183.6 um with the same ports on the same edges). Release 1.3 is the same
+block for the NIC's 1.1 GHz bin, with the outline, pins and pin order of
+release 1.2, so either drops into the same place. The NIC places two copies, one for each 800G port. The
 copies share nothing, and each takes its own clocks, resets, test controls
 and supply. Ingress enters on the west edge, completions and progress leave
 on the east edge, the register port sits on the north edge and the clocks,
@@ -13,10 +15,11 @@ specified in the interface description.
 Hand-off views
 --------------
 
-``make handoff-compact`` collects the views of every level of release 1.2,
+``make handoff-speed`` collects the views of every level of release 1.3,
 each built from the routed layout of one checkout, with a manifest of sizes,
-checksums and the commit (``make handoff`` and ``make handoff-eco`` do the
-same for release 1.1's base and its ECO). The chip places and times ``sou_top`` by its own views. The
+checksums and the commit (``make handoff-compact`` does the same for release
+1.2, ``make handoff`` and ``make handoff-eco`` for release 1.1's base and its
+ECO). The views and constraints of release 1.3 time ``clk`` at 0.909 ns. The chip places and times ``sou_top`` by its own views. The
 partitions' views are delivered for rebuilding and timing the top flat.
 
 .. list-table::
@@ -150,7 +153,8 @@ always 0.
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.0 GHz and ``reg_clk`` at 125 MHz, asynchronous to it. Every
+``clk`` runs at 1.0 GHz (1.1 GHz in release 1.3) and ``reg_clk`` at 125 MHz,
+asynchronous to it. Every
 path between them lies inside the block, through two-flop synchronizers and
 data qualified by a synchronized level, so the chip times no path between the
 two clocks. The timing views carry each clock's insertion delay from its pin,
@@ -190,6 +194,36 @@ between partitions (record "Release 1.2: clean sign-off run and hand-off").
 The west slices are clocked about 10 ps after the east ones at SS. Release
 1.1 read 95.8 ps and 66.4 ps, with its own insertion delays about 40 ps
 shorter at SS.
+
+Release 1.3 runs ``clk`` at 1.1 GHz through a shared trunk (plan, section
+"Speed grade"), and its insertion delays, by ``make clock-skew-speed`` on the
+signed layouts, are below in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - SS min / mean / max
+     - FF min / mean / max
+   * - ``u_slice0``, ``u_slice2``
+     - 355.1 / 364.7 / 377.8
+     - 192.3 / 200.2 / 207.6
+   * - ``u_slice1``, ``u_slice3``
+     - 355.5 / 365.2 / 378.2
+     - 189.0 / 196.9 / 204.3
+   * - ``u_admission``
+     - 360.4 / 371.0 / 379.2
+     - 213.5 / 217.6 / 224.3
+   * - the top's own ``clk`` registers
+     - 361.2 / 371.6 / 387.0
+     - 193.7 / 199.0 / 207.2
+   * - the top's ``reg_clk`` registers
+     - 266.4 / 267.5 / 268.2
+     - 145.7 / 147.3 / 148.2
+
+Its skew and OCV between partitions is 81.5 ps at SS and 60.0 ps at FF,
+within the grade's 90 ps. The west and east slices are level at SS, and the
+admission is clocked about 17 ps after the slices at FF.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain, both
 active low. Either may be asserted and released at any time, independently
@@ -282,7 +316,8 @@ outline are those of the base (record "Revision 1.1 as a metal-only ECO").
 The hand-off of release 1.1 is built from that layout. Release 1.2 carries
 the same grid on its new shapes, 741 spare cells in each slice, 208 in the
 admission strip and 202 in the top, none of them in use, since revision 1.1
-is in its synthesized netlist.
+is in its synthesized netlist. Release 1.3 has the same grid, with 741,
+208 and 201 spare cells.
 
 Supply and IR drop
 ------------------
@@ -290,7 +325,10 @@ Supply and IR drop
 ``VDD`` and ``VSS`` are pins on the block's M9 straps, 31 for each rail (33 in
 release 1.1). The straps are 2.0 um wide, run north to south from y =
 4.311 um to 168.489 um (179.289 um in release 1.1) and repeat every 10.8 um, with ``VSS`` centred at x = 9.72 um and ``VDD`` at
-13.72 um, and the next pair 10.8 um further east. Beneath them the top's M8
+13.72 um, and the next pair 10.8 um further east. Release 1.3 draws more
+current at 1.1 GHz and has 39 straps for each rail, every 8.64 um, with
+``VSS`` centred at x = 8.64 um and ``VDD`` at 12.64 um, over the same
+height. Beneath them the top's M8
 straps cross at the same pitch, and M7 straps every 5.4 um land on the
 partitions' M6 pin straps and on the rails of the top's own rows.
 
@@ -355,39 +393,52 @@ them, so they are empty cells in the GDS, and DRC and LVS treat them as black
 boxes. Their power is their typical view's at the workload's activity plus the
 specification's 1.5 mW each.
 
-The figures below are those of release 1.2, from the record "Release 1.2:
-clean sign-off run and hand-off", with release 1.1's beside them.
+The figures below are those of release 1.3 at 1.1 GHz, from its sign-off
+runs (record "Speed grade: partitions at 0.909 ns" and record "Speed grade:
+top clock trunk and grid"), and of release 1.2 and release 1.1 at 1.0 GHz,
+from the record "Release 1.2: clean sign-off run and hand-off". Release 1.3's
+register files count at 1.65 mW each.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - release 1.3
      - release 1.2
      - release 1.1
    * - worst setup slack at SS, ``sou_top``, either mode
+     - +44.0 ps
      - +48.4 ps
      - +41.4 ps
    * - worst hold slack at FF, ``sou_top``, either mode
+     - +7.2 ps
      - +6.6 ps
      - +4.3 ps
    * - flat timing across both levels, setup at SS and hold at FF
+     - +40.4 ps and +5.8 ps (+119.3 ps and +50.2 ps on the crossings)
      - +30.2 ps and +6.6 ps (+163.7 ps and +36.3 ps on the crossings)
      - +27.4 ps and +4.2 ps (+264.3 ps and +30.3 ps)
    * - clock skew and OCV between partitions, SS and FF
+     - 81.5 ps and 60.0 ps, against 90 ps
      - 97.4 ps and 59.2 ps, against 100 ps
      - 95.8 ps and 66.4 ps
    * - power at TT on the sustained workload, whole block
+     - 236.38 mW
      - 215.94 mW
      - 215.68 mW
    * - static drop on the top's grid, ``VDD`` and ``VSS``
+     - 1.753% and 1.733%
      - 1.645% and 1.866%
      - 1.356% and 1.711%
    * - static drop inside a slice, ``VDD`` and ``VSS``
+     - 0.873% and 0.916%
      - 0.796% and 0.835%
      - 0.915% and 0.809%
    * - static drop inside the admission, ``VDD`` and ``VSS``
+     - 0.359% and 0.287%
      - 0.326% and 0.257%
      - 0.319% and 0.374%
    * - largest drop over both levels
+     - 2.65% (``VSS`` through ``u_slice2``)
      - 2.70% (``VSS`` through ``u_slice0``)
      - 2.52% (``VSS`` through ``u_slice1``)

@@ -111,3 +111,5 @@ speed-top-1,2026-12-22,sou_top-speed,route,42.1,0.0,10.4,0,0,971.4,89.4,c3751d0,
 speed-top-2,2026-12-22,sou_top-speed,groute,23.4,0.0,7.9,0,,978.7,89.4,03a92fd,"shared clock trunk and M8/M9 every 8.64 um: flat skew at SS 80.4 ps on the flow's extraction; SLVT 4.2% of 6,378 cells, 564 hold buffers (303 before)"
 speed-top-2,2026-12-22,sou_top-speed,route,36.8,0.0,6.7,0,0,978.7,89.4,03a92fd,"ECO stage found no failing endpoint"
 speed-top-2,2026-12-22,sou_top-speed,signoff,44.0,0.0,7.2,0,,978.7,89.4,03a92fd,"--only slack and --only power,ir (not a whole run): cpl_ready to u_fifo.rd_ptr_q[4] +44.0 ps, shift +598 ps; drop 1.753% VDD, 1.733% VSS at 236.4 mW; skew at SS 81.5 ps and FF 60.0 ps on sign-off's extraction"
+speed-top-2,2026-12-22,sou_top-speed,signoff,44.0,0.0,7.2,0,0,978.7,89.4,af08159,"whole run, SIGNOFF PASS (--record): shift setup +598.0 ps; drop 1.753% VDD, 1.733% VSS; power 236.38 mW at TT with the partitions' own runs"
+speed-top-2,2026-12-22,sou_top-speed,flat,40.4,0.0,5.8,,,,,af08159,"make flat-timing-speed on sign-off's extraction of all three levels, both modes at SS and FF: pass; crossings +119.3 ps and +50.2 ps; worst hold cpl_ready to u_merge.credit_q[0]; make clock-skew-speed 81.5 ps SS, 60.0 ps FF against 90"

@@ -143,3 +143,19 @@ sou_top-eco,setup_slack_ns,0.041375
 sou_top-eco,synth_cells,3743
 sou_top-eco,timed_endpoints,7384
 sou_top-eco,wire_length_um,124631
+sou_top-speed,bench_cycles,22471
+sou_top-speed,bench_latency_max_cycles,13
+sou_top-speed,bench_records_per_cycle,1
+sou_top-speed,cell_area_um2,978.712
+sou_top-speed,core_area_um2,52088.6
+sou_top-speed,die_area_um2,59719.7
+sou_top-speed,excepted_endpoints,996
+sou_top-speed,exceptions,16
+sou_top-speed,hold_slack_ns,0.007186
+sou_top-speed,max_delays_ns,10.909
+sou_top-speed,period_ns,0.909
+sou_top-speed,power_mw,236.376
+sou_top-speed,setup_slack_ns,0.04404
+sou_top-speed,synth_cells,3783
+sou_top-speed,timed_endpoints,7384
+sou_top-speed,wire_length_um,170139
