@@ -183,8 +183,9 @@ argument.
        most 909 ps. The split is 240, 200, 349 and 90 ps, an output delay of
        639 ps and an input delay of 530 ps.
      - crossing budget table of the speed grade in the plan, sign-off runs
-       of ``sou_slice-speed`` and ``sou_admission-speed``,
-       ``make flat-timing-speed``
+       of ``sou_slice-speed`` and ``sou_admission-speed`` (record "Speed
+       grade: partitions at 0.909 ns"), ``make flat-timing-speed``
+       (crossings +119.3 ps at SS)
    * - S2
      - The compact slice starts at 53.5% of its 10,392 um2 core (54.3% with
        spares), about 50 um2 below 54%, and a synthesis for a 9% shorter
@@ -197,8 +198,9 @@ argument.
        0.909 ns of no larger area, and takes its speed from sizing and from
        Vt swaps, which keep the footprints. The die goals are the compact
        outlines, 10,625, 3,000 and 59,720 um2.
-     - ``make targets-speed`` (starting utilization), ``die_area_um2`` goals
-       of ``sou_slice-speed``, ``sou_admission-speed`` and ``sou_top-speed``
+     - ``make targets-speed`` (starting utilization 53.5% in both
+       partitions), ``die_area_um2`` goals of ``sou_slice-speed``,
+       ``sou_admission-speed`` and ``sou_top-speed``
    * - S3
      - The time left after the ingress input delay is 429 ps
        (909 - 450 - 30), not 409 ps. The skew between partitions is not
@@ -211,8 +213,9 @@ argument.
      - The plan gives 429 ps. A deeper shared trunk and the west-to-east
        offset removed are the levers for skew, and the top grid gains metal
        by a finer M8 and M9 pitch or by M7.
-     - ``make clock-skew-speed`` against 90 ps, IR drop in the sign-off run
-       of ``sou_top-speed`` against 2%
+     - ``make clock-skew-speed`` against 90 ps (81.5 ps at SS), IR drop in
+       the sign-off run of ``sou_top-speed`` against 2% (1.753%), record
+       "Speed grade: top clock trunk and grid"
 
 The protocol models then produced three counterexamples on variants of the
 design. None is a fault of the design as specified, and each is a bench
