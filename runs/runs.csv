@@ -113,3 +113,4 @@ speed-top-2,2026-12-22,sou_top-speed,route,36.8,0.0,6.7,0,0,978.7,89.4,03a92fd,"
 speed-top-2,2026-12-22,sou_top-speed,signoff,44.0,0.0,7.2,0,,978.7,89.4,03a92fd,"--only slack and --only power,ir (not a whole run): cpl_ready to u_fifo.rd_ptr_q[4] +44.0 ps, shift +598 ps; drop 1.753% VDD, 1.733% VSS at 236.4 mW; skew at SS 81.5 ps and FF 60.0 ps on sign-off's extraction"
 speed-top-2,2026-12-22,sou_top-speed,signoff,44.0,0.0,7.2,0,0,978.7,89.4,af08159,"whole run, SIGNOFF PASS (--record): shift setup +598.0 ps; drop 1.753% VDD, 1.733% VSS; power 236.38 mW at TT with the partitions' own runs"
 speed-top-2,2026-12-22,sou_top-speed,flat,40.4,0.0,5.8,,,,,af08159,"make flat-timing-speed on sign-off's extraction of all three levels, both modes at SS and FF: pass; crossings +119.3 ps and +50.2 ps; worst hold cpl_ready to u_merge.credit_q[0]; make clock-skew-speed 81.5 ps SS, 60.0 ps FF against 90"
+ci-1.3,2026-12-22,all,ci,,,,,,,,27a7cbc,".ci/run in a fresh clone of the release commit with an empty HOME: 44 passed, 0 failed, 728 s (beside the release run)"

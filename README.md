@@ -4,21 +4,92 @@ Tywyn-SOU is the delivered-bitmap signal-ordering unit of an 800G NIC's
 receive transport. It keeps a 256-packet delivered bitmap for each of 512
 connections and reports a put-with-signal to the host as soon as every packet
 of that signal's own range has arrived, in whatever order the packets came.
-One record enters every cycle at 1.0 GHz. The unit is built in ASAP7 from one
-admission partition, four placements of one slice partition and the top's own
-logic, with 28 register-file macros.
+One record enters every cycle at 1.0 GHz, or at 1.1 GHz in the speed grade of
+release 1.3. The unit is built in ASAP7 from one admission partition, four
+placements of one slice partition and the top's own logic, with 28
+register-file macros.
 
-<img src="doc/images/sou_top-compact.png" width="480" alt="sou_top of release 1.2 routed: the admission strip at the west, four slices, the merge strip with the register block at the east">
+<img src="doc/images/sou_top-speed.png" width="480" alt="sou_top of release 1.3 routed: the admission strip at the west, four slices, the merge strip with the register block at the east">
 
-## Release 1.2
+## Release 1.3: a 1.1 GHz speed grade
 
-Release 1.2 is commit 2152553. It is the unit of revision 1.1 in a compact
-2:1 outline of 345.6 by 172.8 um, 59,720 um2 against the goal of
-60,000 um2, where release 1.1 (commit f40a53a) is 367.2 by 183.6 um
-(67,418 um2). The function, the partitions' netlists and every target of the
-specification are those of release 1.1. The top is synthesized again from the
-revision 1.1 sources that `eco/` patches, as a new full layout. Each level
-keeps its area and changes its shape (plan, section "Compact outline"):
+Release 1.3 is commit 27a7cbc. It is release 1.2's unit for the NIC's 1.1 GHz
+bin: `clk` at 0.909 ns in `func`, 1.1 G records/s at one record per cycle,
+with the RTL, function, outline (345.6 x 172.8 um), partition shapes, pins and
+pin order of release 1.2, so that it drops into the same place. The variant
+is `speed`: configurations `signoff/sou_slice-speed.toml`,
+`sou_admission-speed.toml` and `sou_top-speed.toml`, constraints
+`constraints/LEVEL-speed.*.sdc`, setups `flow/LEVEL-speed/` and build folders
+`build/LEVEL-speed/` (plan, section "Speed grade"). What changed:
+
+| item | release 1.3 | release 1.2 |
+|---|---|---|
+| `clk` in `func` | 0.909 ns | 1.0 ns |
+| partition port budgets (crossing budget) | 639 ps output, 530 ps input (240 launch, 200 wire, 349 capture, 30 uncertainty, 90 skew) | 700 ps, 600 ps (270, 230, 370, 30, 100) |
+| netlists | release 1.2's partition netlists; the top synthesized again at 0.909 ns | |
+| threshold voltages | RVT, LVT and SLVT, swapped by repair after placement; hold buffers RVT | RVT and LVT |
+| top clock tree | a shared trunk placed by hand: a hub in the central channel, a tap for each column of slices, a chain to the admission, the top's own tree under a tap | tree builder from the port, a buffer before each partition |
+| top grid | M8 and M9 straps 2.0 um every 8.64 um, 39 pins a rail | every 10.8 um, 31 pins a rail |
+
+Every partition met the grade on its first layout: repair made 17.8% of the
+slice's cells SLVT on the register-to-register and progress cones (record
+"Speed grade: partitions at 0.909 ns"). At the top, release 1.2's tree read
+88.0 ps of skew and OCV between partitions against the grade's 90 ps, and its
+grid 2.043% of VSS drop against 2%. The trunk and the finer grid took these
+to 81.5 ps and 1.733% (record "Speed grade: top clock trunk and grid"). The
+path from `cpl_ready` into the completion FIFO, expected to miss by about
+43 ps, meets with +44.0 ps, since repair made its cone SLVT.
+
+## Targets and results
+
+Release 1.3's figures come from the sign-off runs of commit 27a7cbc's
+layouts recorded in `runs/signoff.csv` (records named above), release 1.2's
+and release 1.1's from the clean run of release 1.2 (record "Release 1.2:
+clean sign-off run and hand-off"). Setup and hold are sign-off's figures for
+each mode, ports included, as `scripts/signoff_figures.py` prints them;
+release 1.1's top is the ECO's layout. Release 1.3 is timed at 0.909 ns, the
+others at 1.0 ns.
+
+| target (the specification's, at the grade's clock for release 1.3) | release 1.3 (1.1 GHz) | release 1.2 | release 1.1 | run |
+|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, `func` / `shift` | slice +40.5 / +368.1 ps, admission +54.6 / +116.1 ps, top +44.0 / +598.0 ps | slice +30.3 / +457.4 ps, admission +60.0 / +102.1 ps, top +48.4 / +688.2 ps | slice +27.5 / +543.9 ps, admission +66.5 / +23.9 ps, top +41.4 / +691.6 ps | `signoff run` |
+| hold at FF with 10 ps uncertainty, `func` and `shift` alike | slice +10.3 ps, admission +7.4 ps, top +7.2 ps | slice +3.9 ps, admission +7.8 ps, top +6.6 ps | slice +9.0 ps, admission +7.5 ps, top +4.3 ps | the same runs |
+| the same in flat timing across both levels, extracted, both modes | setup +40.4 ps, hold +5.8 ps; crossings +119.3 ps and +50.2 ps | setup +30.2 ps, hold +6.6 ps; crossings +163.7 ps and +36.3 ps | setup +27.4 ps, hold +4.2 ps; crossings +264.3 ps and +30.3 ps | `make flat-timing-speed`, `-compact`, `make flat-timing` |
+| clock skew and OCV between partitions (90 ps at 1.1 GHz, 100 ps at 1.0 GHz) | 81.5 ps at SS, 60.0 ps at FF | 97.4 ps, 59.2 ps | 95.8 ps, 66.4 ps | `make clock-skew-speed`, `-compact`, `make clock-skew` |
+| ingress input 450 ps, completion and progress output 500 ps, register port 40% of 8 ns | met in every run above, ports included (`cpl_ready` to the FIFO +44.0 ps at 0.909 ns) | met | met | `signoff run` |
+| register port at 125 MHz asynchronous, scan shift at 100 MHz | timed in their modes, passing | the same | the same | `signoff run` |
+| one record per cycle; completion within 15 cycles | 1.000 records per cycle; 13 cycles at most, bench at 0.909 ns | 1.000; 13 | the same | bench run `workload` |
+| SLVT at most 25% of cells, at each level | slice 17.8%, admission 5.7%, top 4.2%; 16.9% of the block's 145,880 cells | 0% | 0% | `make targets-speed` on the signed layouts |
+| starting utilization 53% per partition, without / with spares | slice 53.5% / 54.3%, admission 53.5% / 54.3% | the same | slice 53.5% / 54.3%, admission 53.9% / 54.4% | `make targets-speed`, `-compact`, `make targets` |
+| plain channels at most 12 um | widest 11.88 um | the same | the same | the same |
+| outline 2:1, die-area goals | 345.6 x 172.8 um; 59,720, 10,624 and 2,999 um2 against 59,720, 10,625 and 3,000 | 59,720, 10,624 and 2,999 um2 against 60,000, 10,857 and 3,003 | 367.2 x 183.6 um; 67,418, 10,852 and 3,002 um2 | `signoff run` goals |
+| static IR drop: 2% top grid, 1% a partition, 3% in all (1.65 mW a macro at 1.1 GHz, 1.5 mW at 1.0 GHz) | top 1.753% VDD, 1.733% VSS; slice 0.873%, 0.916%; admission 0.359%, 0.287%; largest sum 2.65% | top 1.645%, 1.866%; slice 0.796%, 0.835%; admission 0.326%, 0.257%; largest sum 2.70% | top 1.356%, 1.711%; largest sum 2.52% | `signoff run` |
+| power at TT on the sustained workload, whole block | 236.38 mW | 215.94 mW | 215.68 mW | `signoff run` of the top |
+| full scan, shift through every chain | 37 chains, 18,942 flops from the top's ports | the same | the same, on the base and on the ECO | `make scan-shift-sou_top-speed`, `-compact`, `scan-shift-sou_top` |
+| no control output unknown after reset | 0 unknown, revision 1.1 sources (the grade's RTL is release 1.2's) | 0 unknown | 0 unknown | `make xcheck-compact`, `make xcheck` |
+| about 125,000 cells, 28 macros | 145,880 placed (4 x 34,028, 3,390 and 6,378), 28 macros | 142,400 placed | 143,043 placed | sign-off of each level |
+| hand-off from one clean run | see "Release run" | 51 files, read back with no miss | 51 files each for the base and the ECO | `make handoff-speed`, `handoff-compact`, `handoff`, `handoff-eco` |
+
+Spare cells, from the targets checks:
+
+| level | pitch | release 1.3: cells | release 1.2: cells, share of cells, share of cell area | release 1.1 |
+|---|---|---|---|---|
+| slice | 15 um | 741 | 741, 2.4%, 2.0% | 741, 2.4%, 2.0% |
+| admission | 15 um | 208 | 208, 8.2%, 5.5% | 114, 4.7%, 3.1% |
+| top | 40 um | 201 | 202, 3.7%, 2.3% | 331, 6.3%, 3.9% |
+
+## Release run
+
+RELEASE_RUN_PLACEHOLDER
+
+## Release 1.2: the compact outline
+
+Release 1.2 (commit 2152553) is the unit of revision 1.1 in a compact 2:1
+outline of 345.6 by 172.8 um, 59,720 um2 against the goal of 60,000 um2,
+where release 1.1 (commit f40a53a) is 367.2 by 183.6 um (67,418 um2). The
+top is synthesized again from the revision 1.1 sources that `eco/` patches,
+as a new full layout. Each level keeps its area and changes its shape (plan,
+section "Compact outline"):
 
 | item | release 1.2 | release 1.1 |
 |---|---|---|
@@ -27,72 +98,11 @@ keeps its area and changes its shape (plan, section "Compact outline"):
 | register bridge and register block | north end of the merge strip, under the register port | above the admission in the west column |
 | die | 345.6 x 172.8 um, 59,720 um2 (goal 60,000) | 367.2 x 183.6 um, 67,418 um2 |
 
-| height (um) | | width (um) | |
-|---|---|---|---|
-| die margins | 2 x 4.32 | die margins | 2 x 4.32 |
-| slice rows | 2 x 76.14 | admission strip | 18.576 |
-| central channel | 11.88 | west channel | 8.64 |
-| | | slice columns and gap | 2 x 139.536 + 2.16 |
-| | | east channel | 4.32 |
-| | | merge strip | 24.192 |
-| die | 172.8 | die | 345.6 |
-
-One `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit
-6543201 with an empty build folder built and signed release 1.1 (base and
-ECO) and the compact variant, and passed all 32 steps (record "Release 1.2:
-clean sign-off run and hand-off"). Every configuration gave SIGNOFF PASS at
-the release bars:
-
-| configuration | verdict at `--release` |
-|---|---|
-| `sou_slice`, `sou_admission`, `sou_top` (release 1.1 base) | SIGNOFF PASS (29, 29 and 30 checks passed) |
-| `sou_top-eco` (release 1.1, revision 1.1 as a metal ECO) | SIGNOFF PASS (32 passed) |
-| `sou_slice-compact`, `sou_admission-compact`, `sou_top-compact` (release 1.2) | SIGNOFF PASS (29, 29 and 30 passed) |
-
-The release 1.1 DEF digests of that run equal the release 1.1 record's
-(`4f38d7c9…`, `3d761d16…`, `64286c5f…`, and `f9f1981f…` for the ECO). In the
-same clone, then at commit d5503dc, which adds only the hand-off scripts'
-fix and documents to 6543201, `make handoff`, `make handoff-eco` and
-`make handoff-compact` each wrote 51 files and read every one back with no
-miss. Commit 2152553 then brought the hand-off tests in line with that fix
-(at d5503dc seven of them failed). `signoff/pending` is empty. CI
-(`.ci/run` in a fresh clone with an empty HOME) passed all 33 steps in 576 s
-at commit 2152553, and in 650 s at 6543201. The commits after 6543201 change
-only the hand-off scripts, their tests and documents, none of them an input
-of a layout or a sign-off run.
-
-## Targets and results
-
-Figures of release 1.2 and of release 1.1 come from the clean run above.
-Setup and hold are sign-off's figures for each mode, ports included, as
-`scripts/signoff_figures.py` prints them; release 1.1's top is the ECO's
-layout.
-
-| target (the specification's) | release 1.2 | release 1.1 | run |
-|---|---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty: setup in `func` / `shift` | slice +30.3 / +457.4 ps, admission +60.0 / +102.1 ps, top +48.4 / +688.2 ps | slice +27.5 / +543.9 ps, admission +66.5 / +23.9 ps, top +41.4 / +691.6 ps | `signoff run --release` |
-| hold at FF with 10 ps uncertainty, `func` and `shift` alike | slice +3.9 ps, admission +7.8 ps, top +6.6 ps | slice +9.0 ps, admission +7.5 ps, top +4.3 ps | the same runs |
-| the same in flat timing across both levels, extracted, both modes | setup +30.2 ps at SS, hold +6.6 ps at FF; crossings +163.7 ps and +36.3 ps | setup +27.4 ps, hold +4.2 ps; crossings +264.3 ps and +30.3 ps | `make flat-timing-compact`, `make flat-timing` |
-| clock skew and OCV between partitions within the plan's 100 ps | 97.4 ps at SS, 59.2 ps at FF | 95.8 ps, 66.4 ps | `make clock-skew-compact`, `make clock-skew` |
-| register port at 125 MHz asynchronous, scan shift at 100 MHz | timed in their modes, passing | the same | `signoff run --release` |
-| one record per cycle; completion within 15 cycles | 1.000 records per cycle; 13 cycles at most | the same | bench run `workload` |
-| SLVT at most 25% of cells | 0% at every level | 0% | `make targets-compact`, `make targets` |
-| starting utilization 53% per partition, without / with spares | slice 53.5% / 54.3%, admission 53.5% / 54.3% | slice 53.5% / 54.3%, admission 53.9% / 54.4% | the same |
-| plain channels at most 12 um | widest 11.88 um (central), west 8.64 um, east 4.32 um | the same | the same |
-| outline 2:1, long west to east, die-area goals | 345.6 x 172.8 um; 59,720, 10,624 and 2,999 um2 against 60,000, 10,857 and 3,003 | 367.2 x 183.6 um; 67,418, 10,852 and 3,002 um2 | `signoff run` goals |
-| static IR drop, 1.5 mW a macro: 2% top grid, 1% a partition, 3% in all | top 1.645% VDD, 1.866% VSS; slice 0.796%, 0.835%; admission 0.326%, 0.257%; largest sum 2.70% (VSS through `u_slice0`) | top 1.356%, 1.711%; slice 0.915%, 0.809%; admission 0.319%, 0.374%; largest sum 2.52% | `signoff run --release` |
-| full scan, shift through every chain | 37 chains, 18,942 flops from the top's ports | the same, on the base and on the ECO | `make scan-shift-sou_top-compact`, `scan-shift-sou_top` |
-| no control output unknown after reset | 0 unknown, revision 1.1 sources | 0 unknown | `make xcheck-compact`, `make xcheck` |
-| about 125,000 cells, 28 macros | 142,400 placed (4 x 33,242, 3,335 and 6,097), 113,764 synthesized, 28 macros | 143,043 placed, 113,774 synthesized | sign-off of each level |
-| hand-off from one clean run | 51 files, read back with no miss | 51 files each for the base and the ECO, read back with no miss | `make handoff-compact`, `make handoff`, `make handoff-eco` |
-
-Spare cells, from `make targets-compact` and `make targets`:
-
-| level | pitch | release 1.2: cells, share of cells, share of cell area | release 1.1 |
-|---|---|---|---|
-| slice | 15 um | 741, 2.4%, 2.0% | 741, 2.4%, 2.0% |
-| admission | 15 um | 208, 8.2%, 5.5% | 114, 4.7%, 3.1% |
-| top | 40 um | 202, 3.7%, 2.3% | 331, 6.3%, 3.9% |
+Its clean run of commit 6543201 (`make signoff SIGNOFF_FLAGS=--release`, 32
+steps) gave SIGNOFF PASS for all seven configurations of releases 1.1 and
+1.2, and its hand-offs of 51 files each read back with no miss (record
+"Release 1.2: clean sign-off run and hand-off"). Those hand-offs ran at
+commit d5503dc, which adds only the hand-off scripts' fix to 6543201.
 
 ## Release 1.1: spare cells and a metal-only ECO
 
@@ -118,19 +128,39 @@ metal-only ECO"). Release 1.0 is commit 37424bc.
 
 ## Closed and open
 
-Closed: every target above at every level and flat, in both releases; the
-release bars of the sign-off command for all seven configurations; the
-function (the revision 1.1 bench on the compact top and the ECO, 100% of lines
-and branches), mutants (release 1.2 top 29 of 30 and 19 of 20, slice 27 of 30
-and 17 of 20, admission 29 of 30 and 18 of 20), equivalence, crossings, DRC
-and LVS, the freeze of the ECO, and the three hand-off sets.
+Closed: every target above at every level and flat, in all three releases,
+release 1.3 at 1.1 GHz; the release bars of the sign-off command for all ten
+configurations; the function (the revision 1.1 bench on the compact top, the
+grade's top and the ECO, 100% of lines and branches), mutants (release 1.2
+top 29 of 30 and 19 of 20, slice 27 of 30 and 17 of 20, admission 29 of 30
+and 18 of 20, and the same survivors on the grade), equivalence, crossings,
+DRC and LVS, the freeze of the ECO, and the hand-off sets.
 
 Open, or resting on estimates:
 
 - Margins: the skew between partitions is 97.4 ps at SS in release 1.2 and
   95.8 ps in release 1.1, against 100 ps. The compact slice's hold is +3.9 ps
-  at FF (on its input `rec_conn[11]`), release 1.1's top hold +4.3 ps. All
-  pass with little room.
+  at FF (on its input `rec_conn[11]`), release 1.1's top hold +4.3 ps. In
+  release 1.3, flat hold is +5.8 ps at FF (`cpl_ready` to
+  `u_merge.credit_q[0]`) and the skew 81.5 ps against 90 ps. All pass with
+  little room.
+- Speed grade's clock trunk: the top's gated FIFO flops arrive up to 15 ps
+  after the mean of the top's registers and set the worst pair of the skew,
+  the admission is clocked about 17 ps after the slices at FF, and the hold
+  buffers of the top rose from 303 to 564. The trunk is balanced on an
+  estimate that the routed top misses by 4 to 7 ps. The port's wire to the
+  trunk's hub runs 86 um unbuffered over `u_slice2`.
+- Speed grade's threshold voltages: hold repair inserts RVT buffers, but
+  setup repair after global routing later made 26 of the admission's 747
+  hold buffers SLVT. The plan expected the slice to miss the grade by 50 to
+  80 ps before repair; it met it on its first layout with 17.8% SLVT, so no
+  second synthesis was tried.
+- Sign-off of a top matches its partitions' runs by their GDS digests, and a
+  GDS streamed again never repeats its digest. A top signed after its
+  partitions' GDS were streamed again reads their power as an estimate and
+  fails its levels check, so the partitions' sign-off runs were repeated
+  once during the grade's work; `make signoff` runs every top after its
+  partitions.
 - Estimates: every path through a register file rests on the kit's
   typical-only view of `fakeregfile_128x64`, derated 10%, and the macro has no
   layout, so DRC and LVS treat it as a black box. The sign-off command's DRC
@@ -146,9 +176,10 @@ Open, or resting on estimates:
   every level"; the compact top's draw leaves the same two. The testbench
   holds `test_mode` and `scan_en` at 0. The register bridge's request and
   acknowledge flops and the spare flops join no scan chain.
-- Own top drop check: `make top-ir-compact` reads 0.381% and `make top-ir`
-  0.26%, against sign-off's 1.866% and 1.711%, because it takes the platform's
-  layer and via resistances. It is kept as a cross-check of the grid's
+- Own top drop check: `make top-ir-speed` reads 0.317%, `make
+  top-ir-compact` 0.381% and `make top-ir` 0.26%, against sign-off's 1.753%,
+  1.866% and 1.711%, because it takes the platform's layer and via
+  resistances. It is kept as a cross-check of the grid's
   connectivity only.
 - Hand-off in a plain timer: shift mode leaves the gated registers untimed
   (each clock gate's test enable is held at 1), and the output delay of
@@ -179,11 +210,11 @@ Open, or resting on estimates:
 | `tb/` | self-checking top-level testbench and its reference of the window rules |
 | `model/` | reference model in Python |
 | `protocol/` | Murphi models of the window rules and of the slice pipeline (`make model`) |
-| `constraints/` | SDC of each level by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, spare cells, placement, clock tree, routing, timing ECO, metal ECO and view scripts per level; `flow/LEVEL-compact/` holds the compact variant's setup and floorplan |
+| `constraints/` | SDC of each level by mode (`func`, `shift`), and of the speed grade's levels (`LEVEL-speed.MODE.sdc`) |
+| `flow/` | floorplan, power grid, spare cells, placement, clock tree, routing, timing ECO, metal ECO and view scripts per level; `flow/LEVEL-compact/` holds the compact variant's setup and floorplan, `flow/LEVEL-speed/` the speed grade's setup |
 | `tools/` | synthesis script, tool commands and versions: read `tools/README.rst` |
-| `signoff/` | sign-off configurations (release 1.1's levels, the ECO's `sou_top-eco.toml` and the compact variant's `*-compact.toml`), the locked limits and `signoff/pending` (empty) |
-| `designs/` | design descriptions for sign-off |
+| `signoff/` | sign-off configurations (release 1.1's levels, the ECO's `sou_top-eco.toml`, the compact variant's `*-compact.toml` and the speed grade's `*-speed.toml`), the locked limits and `signoff/pending` (empty) |
+| `designs/` | design descriptions for sign-off; the speed grade's are written into `build/speed/designs/` by `scripts/grade_design.py` |
 | `scripts/` | the project's own checks and tools: floorplan, targets, scan shift, unknown outputs after reset, flat timing, clock skew, top drop, ECO mapping and change report, pictures, hand-off read-back, sign-off figures per mode |
 | `doc/` | the plan, the interface specification, the review table and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -197,9 +228,9 @@ to `build/`, which is best a link to a folder outside the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function sign-off of every level and of the ECO's copy, with coverage and mutants at the top, the flow through placement of both releases, equivalence of the placed slice, early sign-off and the floorplan check of all six levels, scan checks, targets and the unit tests (`.ci/run` installs what it needs and calls it) |
-| `make eco-LEVEL` | one level from synthesis to its signed GDS (`sou_slice`, `sou_admission`, `sou_top`, and the compact variant's `sou_slice-compact`, `sou_admission-compact`, `sou_top-compact` in `build/LEVEL-compact/`); the ECO stage repairs a routed layout only where an endpoint fails |
+| `make ci` | the test command: function sign-off of every level and of the ECO's copy, with coverage and mutants at the top, the flow through placement of all three releases, equivalence of the placed slice, early sign-off and the floorplan check of all nine levels, scan checks, targets and the unit tests (`.ci/run` installs what it needs and calls it) |
+| `make eco-LEVEL` | one level from synthesis to its signed GDS (`sou_slice`, `sou_admission`, `sou_top`, the compact variant's `sou_slice-compact`, `sou_admission-compact`, `sou_top-compact` in `build/LEVEL-compact/`, and the speed grade's `LEVEL-speed` in `build/LEVEL-speed/`); the ECO stage repairs a routed layout only where an endpoint fails |
 | `make metal-eco-sou_top` | revision 1.1 on the signed top: the patched copy (`make eco-source`), its synthesis (`make eco-synth`), the mapping onto spare cells, the rerouted layout and its GDS in `build/metal_eco/` |
-| `make signoff` | every level of release 1.1 to GDS, its metal ECO, every level of release 1.2, `signoff run` on each of the seven configurations on 8 cores and the project's own checks of both releases; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make handoff-compact`, `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, netlist, SPEF and SDC (a file a mode and corner) of every level, pin orders, port budgets and the flat timing summary, each read back, with a manifest; of release 1.2, of release 1.1's base, or of release 1.1 with the ECO's top |
+| `make signoff` | every level of release 1.1 to GDS, its metal ECO, every level of releases 1.2 and 1.3, `signoff run` on each of the ten configurations on 8 cores (a top after its partitions) and the project's own checks of every release; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff-speed`, `make handoff-compact`, `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, netlist, SPEF and SDC (a file a mode and corner) of every level, pin orders, port budgets and the flat timing summary, each read back, with a manifest; of release 1.3, of release 1.2, of release 1.1's base, or of release 1.1 with the ECO's top; a level whose sign-off verdict is not SIGNOFF PASS fails its hand-off |
 | `make model` | the protocol models, outside CI (Debian package rumur) |
