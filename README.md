@@ -80,7 +80,11 @@ Spare cells, from the targets checks:
 
 ## Release run
 
-RELEASE_RUN_PLACEHOLDER
+The release run is `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
+commit 27a7cbc with an empty build folder, followed by `make handoff`,
+`make handoff-eco`, `make handoff-compact` and `make handoff-speed` in the
+same clone, whose results go into the record "Release 1.3: clean sign-off
+run and hand-off".
 
 ## Release 1.2: the compact outline
 
