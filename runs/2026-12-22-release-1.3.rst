@@ -126,6 +126,10 @@ release 1.2's), and the session ran out of time before these two hand-offs.
 They remain open: release 1.2's and release 1.3's hand-offs have not been
 made from this clone.
 
+A second release run of 27a7cbc in a fresh clone made the sign-off run and
+all four hand-offs (record "Release 1.3: second clean run, with all four
+hand-offs").
+
 CI (``.ci/run`` in a fresh clone of 27a7cbc with an empty HOME) passed all
 44 steps in 728 s, beside the grade's work.
 

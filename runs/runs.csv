@@ -115,3 +115,4 @@ speed-top-2,2026-12-22,sou_top-speed,signoff,44.0,0.0,7.2,0,0,978.7,89.4,af08159
 speed-top-2,2026-12-22,sou_top-speed,flat,40.4,0.0,5.8,,,,,af08159,"make flat-timing-speed on sign-off's extraction of all three levels, both modes at SS and FF: pass; crossings +119.3 ps and +50.2 ps; worst hold cpl_ready to u_merge.credit_q[0]; make clock-skew-speed 81.5 ps SS, 60.0 ps FF against 90"
 ci-1.3,2026-12-22,all,ci,,,,,,,,27a7cbc,".ci/run in a fresh clone of the release commit with an empty HOME: 44 passed, 0 failed, 728 s (beside the release run)"
 rel-1.3,2026-12-22,all,signoff,,,,,,,,27a7cbc,"make signoff SIGNOFF_FLAGS=--release in a fresh clone, empty build: 45 passed, 0 failed, 12838 s of steps; ten SIGNOFF PASS; DEF digests as recorded; make handoff 1466 s and handoff-eco 1082 s PASS 51 files; handoff-compact and handoff-speed not run"
+rel-1.3-b,2026-12-22,all,signoff,,,,,,,,27a7cbc,"second release run, fresh clone on a new machine, empty build: make signoff SIGNOFF_FLAGS=--release 45 passed, 0 failed, 7275 s; ten SIGNOFF PASS; DEF digests as recorded; make handoff 574 s, handoff-compact 581 s, handoff-eco 607 s, handoff-speed 614 s, each PASS 51 files"

@@ -44,8 +44,9 @@ path from `cpl_ready` into the completion FIFO, expected to miss by about
 
 Release 1.3's figures come from the sign-off runs of commit 27a7cbc's
 layouts recorded in `runs/signoff.csv` (records named above), repeated by
-the release run of 27a7cbc (record "Release 1.3: clean sign-off run and
-hand-off"), release 1.2's
+both release runs of 27a7cbc (records "Release 1.3: clean sign-off run and
+hand-off" and "Release 1.3: second clean run, with all four hand-offs"),
+release 1.2's
 and release 1.1's from the clean run of release 1.2 (record "Release 1.2:
 clean sign-off run and hand-off"). Setup and hold are sign-off's figures for
 each mode, ports included, as `scripts/signoff_figures.py` prints them;
@@ -70,7 +71,7 @@ others at 1.0 ns.
 | full scan, shift through every chain | 37 chains, 18,942 flops from the top's ports | the same | the same, on the base and on the ECO | `make scan-shift-sou_top-speed`, `-compact`, `scan-shift-sou_top` |
 | no control output unknown after reset | 0 unknown, revision 1.1 sources (the grade's RTL is release 1.2's) | 0 unknown | 0 unknown | `make xcheck-compact`, `make xcheck` |
 | about 125,000 cells, 28 macros | 145,880 placed (4 x 34,028, 3,390 and 6,378), 28 macros | 142,400 placed | 143,043 placed | sign-off of each level |
-| hand-off from one clean run | not run in the release clone (open) | 51 files, read back with no miss | 51 files each for the base and the ECO | `make handoff-speed`, `handoff-compact`, `handoff`, `handoff-eco` |
+| hand-off from one clean run | 51 files, read back with no miss; all four hand-offs in the release clone of 27a7cbc | 51 files, read back with no miss | 51 files each for the base and the ECO | `make handoff-speed`, `handoff-compact`, `handoff`, `handoff-eco` |
 
 Spare cells, from the targets checks:
 
@@ -82,14 +83,17 @@ Spare cells, from the targets checks:
 
 ## Release run
 
-The release run was `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
-of commit 27a7cbc with an empty build folder: all 45 steps passed and all ten
-configurations gave SIGNOFF PASS at `--release`, with every layout's DEF
-digest equal to its record's. In the same clone, without moving it, `make
-handoff` and `make handoff-eco` passed (51 files each, read back with no
-miss). `make handoff-compact` and `make handoff-speed` were not run in that
-clone before the session ended: they are open. Record "Release 1.3: clean
-sign-off run and hand-off".
+The release run of release 1.3 is `make signoff SIGNOFF_FLAGS=--release`,
+then `make handoff`, `make handoff-compact`, `make handoff-eco` and `make
+handoff-speed`, all in one fresh clone of commit 27a7cbc with an empty build
+folder, without moving the checkout. All 45 steps of the sign-off run passed
+(7,275 s), all ten configurations gave SIGNOFF PASS at `--release`, every
+layout's DEF digest equals its record's, and each of the four hand-offs
+wrote 51 files and read them back with no miss (574 to 614 s each). Record
+"Release 1.3: second clean run, with all four hand-offs". A first release
+run of the same commit (record "Release 1.3: clean sign-off run and
+hand-off") gave the same verdicts and digests, but its session ended before
+`make handoff-compact` and `make handoff-speed`.
 
 ## Release 1.2: the compact outline
 
@@ -146,11 +150,6 @@ and 18 of 20, and the same survivors on the grade), equivalence, crossings,
 DRC and LVS, the freeze of the ECO, and the hand-off sets.
 
 Open, or resting on estimates:
-
-- Release 1.3's hand-offs of releases 1.2 and 1.3 (`make handoff-compact`,
-  `make handoff-speed`) were not run in the release clone of 27a7cbc; only
-  `make handoff` and `make handoff-eco` were (record "Release 1.3: clean
-  sign-off run and hand-off").
 
 - Margins: the skew between partitions is 97.4 ps at SS in release 1.2 and
   95.8 ps in release 1.1, against 100 ps. The compact slice's hold is +3.9 ps
