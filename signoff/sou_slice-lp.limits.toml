@@ -1,0 +1,45 @@
+# Tywyn-SOU slice partition, placed four times, register-file clocks gated: the specification's targets
+kind = "block"
+kit = "asap7"
+cells = 48000                 # twice the estimate of 24,000
+
+[[corner]]
+name = "SS"
+role = "slow"
+[[corner]]
+name = "TT"
+role = "typical"
+[[corner]]
+name = "FF"
+role = "fast"
+
+[limits]
+ir_drop_pct = 1.0              # partition's share of the 3% rail budget; the top grid keeps 2%
+
+[power]
+macro_mw = { fakeregfile_128x64 = 1.5 }
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.01, 0.03]
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
+
+# the compact release's slice outline, unchanged: 139.536 x 76.14 um, 53% starting utilization, macros counted
+[[goal]]
+figure = "die_area_um2"
+max = 10625
+
+# power at TT over the sustained traffic of the workload run, one record per cycle, with the register files' port clocks stopped while their enables are low
+[[goal]]
+figure = "power_mw"
+max = 27
