@@ -18,8 +18,9 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 # every level again in folders of their own (build/sou_slice-compact); a
 # variant has its own setup, which sources its level's, and floorplan, and
 # takes the rest from its level; the speed grade also has constraints of its
-# own and sources the compact setup
-VARIANTS := compact speed
+# own and sources the compact setup; release 1.4 (lp) sources the compact
+# setup too, and synthesizes every level from its own patched copy
+VARIANTS := compact speed lp
 CONFIGS := $(LEVELS) $(foreach variant,$(VARIANTS),$(addsuffix -$(variant),$(LEVELS)))
 COMPACT := $(addsuffix -compact,$(LEVELS))
 COMPACT_PARTITIONS := $(addsuffix -compact,$(PARTITIONS))
@@ -27,7 +28,7 @@ SPEED := $(addsuffix -speed,$(LEVELS))
 SPEED_PARTITIONS := $(addsuffix -speed,$(PARTITIONS))
 level_of = $(firstword $(subst -, ,$(1)))
 setup_of = flow/$(1)/setup.tcl $(if $(findstring -,$(1)),flow/$(call level_of,$(1))/setup.tcl) \
-  $(if $(findstring -speed,$(1)),flow/$(call level_of,$(1))-compact/setup.tcl)
+  $(if $(or $(findstring -speed,$(1)),$(findstring -lp,$(1))),flow/$(call level_of,$(1))-compact/setup.tcl)
 constraints_of = $(or $(wildcard constraints/$(1).$(2).sdc),constraints/$(call level_of,$(1)).$(2).sdc)
 .SECONDEXPANSION:
 
@@ -50,6 +51,7 @@ build/sou_top/synth.v: $(foreach block,$(PARTITIONS),build/$(block)/views.done)
 build/sou_top/floorplan.def: $(foreach block,$(PARTITIONS),build/$(block)/views.done)
 build/sou_top-compact/floorplan.def: $(foreach block,$(PARTITIONS),build/$(block)-compact/views.done)
 build/sou_top-speed/floorplan.def: $(foreach block,$(PARTITIONS),build/$(block)-speed/views.done)
+build/sou_top-lp/floorplan.def: $(foreach block,$(PARTITIONS),build/$(block)-lp/views.done)
 
 build/%/synth.v: $(RTL) constraints/%.func.sdc tools/synth.tcl
 	@mkdir -p $(@D)
@@ -120,7 +122,10 @@ lefs_sou_top-speed := $(foreach block,$(PARTITIONS),build/$(block)-speed/views/$
 gds_sou_top-speed := $(foreach block,$(PARTITIONS),build/$(block)-speed/eco.gds)
 build/sou_top/final.gds build/sou_top/eco.gds: $(gds_sou_top)
 build/sou_top-compact/final.gds build/sou_top-compact/eco.gds: $(gds_sou_top-compact)
+lefs_sou_top-lp := $(foreach block,$(PARTITIONS),build/$(block)-lp/views/$(block).lef)
+gds_sou_top-lp := $(foreach block,$(PARTITIONS),build/$(block)-lp/eco.gds)
 build/sou_top-speed/final.gds build/sou_top-speed/eco.gds: $(gds_sou_top-speed)
+build/sou_top-lp/final.gds build/sou_top-lp/eco.gds: $(gds_sou_top-lp)
 
 # the speed grade's cells include SLVT
 SLVT_LEF := $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -178,3 +183,6 @@ include eco.mk
 include metal_eco.mk
 include compact.mk
 include speed.mk
+include lp.mk
+include power_window.mk
+include tools/port_clocks.mk

@@ -66,9 +66,11 @@ CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) eco-source function-sou
   place-sou_slice place-sou_admission synth-sou_top place-sou_top \
   place-sou_slice-compact place-sou_admission-compact synth-sou_top-compact place-sou_top-compact \
   place-sou_slice-speed place-sou_admission-speed synth-sou_top-speed place-sou_top-speed \
+  lp-source function-sou_top-lp port-clocks-lp-rtl \
+  place-sou_slice-lp place-sou_admission-lp synth-sou_top-lp place-sou_top-lp \
   equivalence-sou_slice $(foreach config,$(CONFIGS),early-$(config)) \
   $(foreach config,$(CONFIGS),floorplan-check-$(config)) $(foreach level,$(LEVELS),scan-shift-$(level)) \
-  xcheck targets targets-compact targets-speed pytest
+  xcheck xcheck-lp targets targets-compact targets-speed targets-lp pytest
 
 .PHONY: ci ci-steps
 ci:
@@ -145,6 +147,29 @@ $(CI_RESULTS)/synth-sou_top-speed.result: | $(foreach block,$(PARTITIONS),$(CI_R
 $(CI_RESULTS)/place-sou_top-speed.result: | $(CI_RESULTS)/synth-sou_top-speed.result
 	+@$(CI_STEP) --name place-sou_top-speed --after synth-sou_top-speed -- $(MAKE) --no-print-directory place-sou_top-speed
 
+# release 1.4 synthesizes every level from its own patched copy, made once
+# in a step of its own for the same reason as the ECO's; its top's bench with
+# the port clock assertion on the copy's RTL
+$(CI_RESULTS)/lp-source.result:
+	+@$(CI_STEP) --name lp-source -- $(MAKE) --no-print-directory lp-source
+
+$(CI_RESULTS)/function-sou_top-lp.result: | $(CI_RESULTS)/lp-source.result
+	@$(CI_STEP) --name function-sou_top-lp --after lp-source \
+	  -- signoff run signoff/sou_top-lp.toml --only lock,design,bench --out build/signoff/ci-sou_top-lp-function
+
+$(CI_RESULTS)/port-clocks-lp-rtl.result: | $(CI_RESULTS)/lp-source.result
+	+@$(CI_STEP) --name port-clocks-lp-rtl --after lp-source -- $(MAKE) --no-print-directory port-clocks-lp-rtl
+
+$(CI_RESULTS)/place-%-lp.result: | $(CI_RESULTS)/lp-source.result
+	+@$(CI_STEP) --name place-$*-lp --after lp-source -- $(MAKE) --no-print-directory place-$*-lp
+
+$(CI_RESULTS)/synth-sou_top-lp.result: | $(foreach block,$(PARTITIONS),$(CI_RESULTS)/place-$(block)-lp.result)
+	+@$(CI_STEP) --name synth-sou_top-lp $(foreach block,$(PARTITIONS),--after place-$(block)-lp) \
+	  -- $(MAKE) --no-print-directory synth-sou_top-lp
+
+$(CI_RESULTS)/place-sou_top-lp.result: | $(CI_RESULTS)/synth-sou_top-lp.result
+	+@$(CI_STEP) --name place-sou_top-lp --after synth-sou_top-lp -- $(MAKE) --no-print-directory place-sou_top-lp
+
 $(CI_RESULTS)/equivalence-sou_slice.result: | $(CI_RESULTS)/place-sou_slice.result
 	+@$(CI_STEP) --name equivalence-sou_slice --after place-sou_slice -- $(MAKE) --no-print-directory equivalence-sou_slice
 
@@ -168,6 +193,10 @@ $(CI_RESULTS)/early-%-compact.result: | $(CI_RESULTS)/place-%-compact.result
 $(CI_RESULTS)/early-%-speed.result: | $(CI_RESULTS)/place-%-speed.result
 	@$(CI_STEP) --name early-$*-speed --after place-$*-speed \
 	  -- signoff run signoff/$*-speed.toml --early build/$*-speed/place.def --out build/signoff/ci-$*-speed-early
+
+$(CI_RESULTS)/early-%-lp.result: | $(CI_RESULTS)/place-%-lp.result
+	@$(CI_STEP) --name early-$*-lp --after place-$*-lp \
+	  -- signoff run signoff/$*-lp.toml --early build/$*-lp/place.def --out build/signoff/ci-$*-lp-early
 
 # floorplan and scan targets of every configuration on its placed DEF; a top
 # also reads its partitions' abstracts, which its synthesis step made
@@ -194,6 +223,13 @@ $(CI_RESULTS)/targets-compact.result: | $(foreach level,$(LEVELS),$(CI_RESULTS)/
 $(CI_RESULTS)/targets-speed.result: | $(foreach level,$(LEVELS),$(CI_RESULTS)/place-$(level)-speed.result)
 	+@$(CI_STEP) --name targets-speed $(foreach level,$(LEVELS),--after place-$(level)-speed) \
 	  -- $(MAKE) --no-print-directory targets-speed
+
+$(CI_RESULTS)/xcheck-lp.result: | $(CI_RESULTS)/lp-source.result
+	+@$(CI_STEP) --name xcheck-lp --after lp-source -- $(MAKE) --no-print-directory xcheck-lp
+
+$(CI_RESULTS)/targets-lp.result: | $(foreach level,$(LEVELS),$(CI_RESULTS)/place-$(level)-lp.result)
+	+@$(CI_STEP) --name targets-lp $(foreach level,$(LEVELS),--after place-$(level)-lp) \
+	  -- $(MAKE) --no-print-directory targets-lp
 
 $(CI_RESULTS)/pytest.result:
 	@$(CI_STEP) --name pytest -- python3 -m pytest -q -p no:cacheprovider tests

@@ -76,7 +76,9 @@ SIGNOFF_STEPS := $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) 
   $(addprefix layout-,$(COMPACT)) $(addprefix signoff-,$(COMPACT)) flat-timing-compact clock-skew-compact \
   $(addprefix scan-shift-,$(COMPACT)) xcheck-compact targets-compact top-ir-compact \
   $(addprefix layout-,$(SPEED)) $(addprefix signoff-,$(SPEED)) flat-timing-speed clock-skew-speed \
-  $(addprefix scan-shift-,$(SPEED)) targets-speed top-ir-speed
+  $(addprefix scan-shift-,$(SPEED)) targets-speed top-ir-speed \
+  $(addprefix layout-,$(LP)) $(addprefix signoff-,$(LP)) flat-timing-lp clock-skew-lp \
+  $(addprefix scan-shift-,$(LP)) xcheck-lp port-clocks-lp targets-lp top-ir-lp
 
 # a level passes on SIGNOFF PASS alone: OPEN and PARTIAL also end with exit 0;
 # the core count is pinned so that a run repeats, and SIGNOFF_FLAGS=--record
@@ -154,8 +156,29 @@ signoff:
 	  -- $(MAKE) --no-print-directory scan-shift-sou_top-speed SCAN_STAGE=eco
 	+@$(SIGNOFF_STEP) --name targets-speed --after layout-sou_top-speed -- $(MAKE) --no-print-directory targets-speed SPEED_TARGETS_STAGE=eco
 	+@$(SIGNOFF_STEP) --name top-ir-speed --after layout-sou_top-speed -- $(MAKE) --no-print-directory top-ir-speed
+	+@$(SIGNOFF_STEP) --name layout-sou_slice-lp -- $(MAKE) --no-print-directory eco-sou_slice-lp views-sou_slice-lp
+	+@$(SIGNOFF_STEP) --name layout-sou_admission-lp -- $(MAKE) --no-print-directory eco-sou_admission-lp views-sou_admission-lp
+	+@$(SIGNOFF_STEP) --name layout-sou_top-lp --after layout-sou_slice-lp --after layout-sou_admission-lp \
+	  -- $(MAKE) --no-print-directory eco-sou_top-lp
+	@$(SIGNOFF_STEP) --name signoff-sou_slice-lp --after layout-sou_slice-lp -- bash -c '$(call signoff_level,sou_slice-lp)'
+	@$(SIGNOFF_STEP) --name signoff-sou_admission-lp --after layout-sou_admission-lp \
+	  -- bash -c '$(call signoff_level,sou_admission-lp)'
+	@$(SIGNOFF_STEP) --name signoff-sou_top-lp --after layout-sou_top-lp \
+	  $(foreach block,$(LP_PARTITIONS),--after signoff-$(block)) -- bash -c '$(call signoff_level,sou_top-lp)'
+	+@$(SIGNOFF_STEP) --name flat-timing-lp --after layout-sou_top-lp -- $(MAKE) --no-print-directory flat-timing-lp
+	+@$(SIGNOFF_STEP) --name clock-skew-lp --after layout-sou_top-lp -- $(MAKE) --no-print-directory clock-skew-lp
+	+@$(SIGNOFF_STEP) --name scan-shift-sou_slice-lp --after layout-sou_slice-lp \
+	  -- $(MAKE) --no-print-directory scan-shift-sou_slice-lp SCAN_STAGE=eco
+	+@$(SIGNOFF_STEP) --name scan-shift-sou_admission-lp --after layout-sou_admission-lp \
+	  -- $(MAKE) --no-print-directory scan-shift-sou_admission-lp SCAN_STAGE=eco
+	+@$(SIGNOFF_STEP) --name scan-shift-sou_top-lp --after layout-sou_top-lp \
+	  -- $(MAKE) --no-print-directory scan-shift-sou_top-lp SCAN_STAGE=eco
+	+@$(SIGNOFF_STEP) --name xcheck-lp -- $(MAKE) --no-print-directory xcheck-lp
+	+@$(SIGNOFF_STEP) --name port-clocks-lp --after layout-sou_top-lp -- $(MAKE) --no-print-directory port-clocks-lp SCAN_STAGE=eco
+	+@$(SIGNOFF_STEP) --name targets-lp --after layout-sou_top-lp -- $(MAKE) --no-print-directory targets-lp LP_TARGETS_STAGE=eco
+	+@$(SIGNOFF_STEP) --name top-ir-lp --after layout-sou_top-lp -- $(MAKE) --no-print-directory top-ir-lp
 	@echo
-	@for level in $(LEVELS) sou_top-eco $(COMPACT) $(SPEED); do \
+	@for level in $(LEVELS) sou_top-eco $(COMPACT) $(SPEED) $(LP); do \
 	  verdict=$$(grep -o '"verdict": "[A-Z]*"' build/signoff/$$level/report.json 2>/dev/null | cut -d'"' -f4); \
 	  echo "$$level: SIGNOFF $${verdict:-not run}"; \
 	done
@@ -163,4 +186,5 @@ signoff:
 	@grep -h 'flat timing' $(METAL_ECO)/flat/summary.txt 2>/dev/null | sed 's/^/ECO: /' || echo "ECO flat timing: not run"
 	@grep -h 'flat timing' $(COMPACT_BUILD)/flat/summary.txt 2>/dev/null | sed 's/^/compact: /' || echo "compact flat timing: not run"
 	@grep -h 'flat timing' $(SPEED_BUILD)/flat/summary.txt 2>/dev/null | sed 's/^/speed: /' || echo "speed flat timing: not run"
+	@grep -h 'flat timing' $(LP_BUILD)/flat/summary.txt 2>/dev/null | sed 's/^/lp: /' || echo "lp flat timing: not run"
 	@python3 scripts/ci_steps.py summary --results $(SIGNOFF_RESULTS) $(SIGNOFF_STEPS)

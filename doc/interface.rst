@@ -675,3 +675,13 @@ top level of that release. Software tells the two apart by the ID register.
      - only a write with ``wdata[0]`` at 1 clears the counter
 
 Nothing else differs between the two revisions.
+
+Releases 1.2, 1.3 and 1.4 implement revision 1.1 too. Release 1.4 stops the
+clock of each register-file port on the cycles when that port's enable is
+low, to save the energy that the register file draws on every clock edge. A
+stopped edge does exactly what an edge with the port disabled does: read data
+hold and no word is written. Every edge with the enable high reaches the
+register file, so a read at the edge of a write to the same word still
+returns the old word. Nothing at the ports, in the registers or in their
+timing differs from release 1.2, and the ID stays ``32'h534F_0101``. In scan
+shift (``scan_en`` high) every port clock runs.

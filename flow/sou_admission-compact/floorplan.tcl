@@ -2,11 +2,14 @@ source flow/$::env(FLOW_BLOCK)/setup.tcl
 load_netlist
 
 # outline: the core width is fixed by the top's west column, its height by the
-# synthesized cells, scan flops counted, and the four register files
+# synthesized cells, scan flops counted, and the four register files, unless
+# the setup keeps an earlier release's outline
 set row_pair 0.54
 set site 0.054
-set area [expr {[starting_area $synchronizer_pattern] / $core_utilization}]
-set core_height [expr {$row_pair * ceil($area / $core_width / $row_pair)}]
+if {![info exists core_height]} {
+  set area [expr {[starting_area $synchronizer_pattern] / $core_utilization}]
+  set core_height [expr {$row_pair * ceil($area / $core_width / $row_pair)}]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
   -core_area [list $core_margin $core_margin [expr {$core_width + $core_margin}] [expr {$core_height + $core_margin}]]

@@ -2,11 +2,14 @@ source flow/$::env(FLOW_BLOCK)/setup.tcl
 load_netlist
 
 # outline: the core height is fixed by the top's rows, its width by the
-# synthesized cells, scan flops counted, and the six register files
+# synthesized cells, scan flops counted, and the six register files, unless
+# the setup keeps an earlier release's outline
 set row_pair 0.54
 set site 0.054
-set area [expr {[starting_area $synchronizer_pattern] / $core_utilization}]
-set core_width [expr {$site * ceil($area / $core_height / $site)}]
+if {![info exists core_width]} {
+  set area [expr {[starting_area $synchronizer_pattern] / $core_utilization}]
+  set core_width [expr {$site * ceil($area / $core_height / $site)}]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
   -core_area [list $core_margin $core_margin [expr {$core_width + $core_margin}] [expr {$core_height + $core_margin}]]
