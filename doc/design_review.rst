@@ -9,9 +9,13 @@ outline, was reviewed in the same way against the requirements, the locked
 limits and release 1.1 (C1 to C3). The plan of release 1.3, the same unit
 as a 1.1 GHz speed grade, and its locked limits were read once against the
 requirements and release 1.2 for failures against the budgets (S1 to S3).
+The plan of release 1.4, which stops the register files' port clocks while
+their enables are low, and its locked limits were read once against the
+requirements, the project as released and the activity and power reports of
+release 1.1's sign-off runs (P1 to P3).
 Every finding below came with its failing case, and the plan and the
-interface specification now carry the fix. The fix of S2 is also in the
-grade's locked limits. Bench runs are named by their ``+test=``
+interface specification now carry the fix. The fixes of S2, P1 and P2 are
+also in the locked limits. Bench runs are named by their ``+test=``
 argument.
 
 .. list-table::
@@ -216,6 +220,42 @@ argument.
      - ``make clock-skew-speed`` against 90 ps (81.5 ps at SS), IR drop in
        the sign-off run of ``sou_top-speed`` against 2% (1.753%), record
        "Speed grade: top clock trunk and grid"
+   * - P1
+     - The bench's ``workload`` run lasts 21,648 cycles and records arrive
+       in about 13,100 of them. With the port clocks gated, a power figure
+       averaged over the whole run is set by its idle reset, bitmap clear,
+       installs and drain. At one record per cycle the admission comes to at
+       least 19.1 mW against a goal of 18 mW set from whole-run rates, and
+       the top to at least 109.7 mW against 110 mW.
+     - serious
+     - Each ``lp`` configuration sets the ``[power]`` window to the bench's
+       measured traffic, from its first measured record to its last, as
+       times. The goals are set again from the prediction at one record per
+       cycle (27, 22 and 133 mW), and the whole-run figure and release 1.2's
+       figure over the same window are stated beside it.
+     - ``make traffic-window`` (7,740.501 to 20,744.501 ns), ``power_mw`` in
+       the sign-off runs of ``sou_slice-lp``, ``sou_admission-lp`` and
+       ``sou_top-lp``, ``make power-window-compact``, record "Release 1.4:
+       port clocks gated"
+   * - P2
+     - At the top each partition copy counts at its own run's power. Four
+       slices at 24 mW, the admission at 18 mW and the top's own 1.8 mW add
+       up to 115.8 mW, so every partition could pass its goal while the top
+       failed its 110 mW by up to 5.8 mW.
+     - serious
+     - The goals add up: four slices at 27 mW, the admission at 22 mW and
+       3 mW of the top's own logic make the top's 133 mW.
+     - ``power_mw`` goals of the three ``lp`` configurations
+   * - P3
+     - The admission's read enable was described as a register output. It
+       is the decode of a valid accepted record or a register read. A
+       slice's ports are enabled on about one cycle in four at line rate,
+       not one in six, which was the whole-run rate.
+     - minor
+     - The plan gives the decode and the rate at one record per cycle.
+     - ``make gate-paths-sou_slice-lp`` and ``gate-paths-sou_admission-lp``
+       on the placed and the signed layouts (``GATE_STAGE=eco``), record
+       "Release 1.4: port clocks gated"
 
 The protocol models then produced three counterexamples on variants of the
 design. None is a fault of the design as specified, and each is a bench

@@ -31,6 +31,22 @@ sou_admission-compact,setup_slack_ns,0.060016
 sou_admission-compact,synth_cells,1764
 sou_admission-compact,timed_endpoints,3957
 sou_admission-compact,wire_length_um,46383.7
+sou_admission-lp,bench_cycles,21648
+sou_admission-lp,bench_latency_max_cycles,13
+sou_admission-lp,bench_records_per_cycle,1
+sou_admission-lp,cell_area_um2,498.476
+sou_admission-lp,core_area_um2,2806.01
+sou_admission-lp,die_area_um2,2999.28
+sou_admission-lp,excepted_endpoints,110
+sou_admission-lp,exceptions,8
+sou_admission-lp,hold_slack_ns,0.007372
+sou_admission-lp,max_delays_ns,1
+sou_admission-lp,period_ns,1
+sou_admission-lp,power_mw,19.5518
+sou_admission-lp,setup_slack_ns,0.058287
+sou_admission-lp,synth_cells,1781
+sou_admission-lp,timed_endpoints,3973
+sou_admission-lp,wire_length_um,43067.3
 sou_admission-speed,bench_cycles,22471
 sou_admission-speed,bench_latency_max_cycles,13
 sou_admission-speed,bench_records_per_cycle,1
@@ -79,6 +95,22 @@ sou_slice-compact,setup_slack_ns,0.03034
 sou_slice-compact,synth_cells,27060
 sou_slice-compact,timed_endpoints,18059
 sou_slice-compact,wire_length_um,329872
+sou_slice-lp,bench_cycles,21648
+sou_slice-lp,bench_latency_max_cycles,13
+sou_slice-lp,bench_records_per_cycle,1
+sou_slice-lp,cell_area_um2,4491.08
+sou_slice-lp,core_area_um2,10392.5
+sou_slice-lp,die_area_um2,10624.3
+sou_slice-lp,excepted_endpoints,92
+sou_slice-lp,exceptions,8
+sou_slice-lp,hold_slack_ns,0.0095
+sou_slice-lp,max_delays_ns,1
+sou_slice-lp,period_ns,1
+sou_slice-lp,power_mw,23.7381
+sou_slice-lp,setup_slack_ns,0.019259
+sou_slice-lp,synth_cells,27254
+sou_slice-lp,timed_endpoints,18083
+sou_slice-lp,wire_length_um,319817
 sou_slice-speed,bench_cycles,22471
 sou_slice-speed,bench_latency_max_cycles,13
 sou_slice-speed,bench_records_per_cycle,1
@@ -143,6 +175,22 @@ sou_top-eco,setup_slack_ns,0.041375
 sou_top-eco,synth_cells,3743
 sou_top-eco,timed_endpoints,7384
 sou_top-eco,wire_length_um,124631
+sou_top-lp,bench_cycles,21648
+sou_top-lp,bench_latency_max_cycles,13
+sou_top-lp,bench_records_per_cycle,1
+sou_top-lp,cell_area_um2,985.331
+sou_top-lp,core_area_um2,52088.6
+sou_top-lp,die_area_um2,59719.7
+sou_top-lp,excepted_endpoints,996
+sou_top-lp,exceptions,16
+sou_top-lp,hold_slack_ns,0.006723
+sou_top-lp,max_delays_ns,11
+sou_top-lp,period_ns,1
+sou_top-lp,power_mw,116.618
+sou_top-lp,setup_slack_ns,0.075181
+sou_top-lp,synth_cells,3758
+sou_top-lp,timed_endpoints,7384
+sou_top-lp,wire_length_um,170021
 sou_top-speed,bench_cycles,22471
 sou_top-speed,bench_latency_max_cycles,13
 sou_top-speed,bench_records_per_cycle,1

@@ -68,7 +68,9 @@ proc same_layout {partition text} {
   set layout $build/$partition/eco.def
   if {![file readable $layout]} { return "layout not found" }
   set digest [lindex [exec sha256sum $layout] 0]
-  if {[regexp "\"\[^\"\]*$partition/eco.def\":\\s*\"$digest\"" $text]} { return "same layout" }
+  # a variant's run names its own folder (build/sou_slice-lp/eco.def), so
+  # the digest decides
+  if {[regexp "\"\[^\"\]*$partition\[^\"/\]*/eco.def\":\\s*\"$digest\"" $text]} { return "same layout" }
   return "an earlier layout"
 }
 
