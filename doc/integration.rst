@@ -5,7 +5,10 @@ Tywyn-SOU is delivered as one hard block, ``sou_top``, of 345.6 um by
 172.8 um in ASAP7 (release 1.2, the compact outline; release 1.1 was 367.2 um
 by 183.6 um with the same ports on the same edges). Release 1.3 is the same
 block for the NIC's 1.1 GHz bin, with the outline, pins and pin order of
-release 1.2, so either drops into the same place. The NIC places two copies, one for each 800G port. The
+release 1.2, so either drops into the same place. Release 1.4 is release
+1.2's block at 1.0 GHz with its register files' port clocks stopped while
+their enables are low, with the same outline, pins and pin order, at about
+half the power. The NIC places two copies, one for each 800G port. The
 copies share nothing, and each takes its own clocks, resets, test controls
 and supply. Ingress enters on the west edge, completions and progress leave
 on the east edge, the register port sits on the north edge and the clocks,
@@ -15,7 +18,8 @@ specified in the interface description.
 Hand-off views
 --------------
 
-``make handoff-speed`` collects the views of every level of release 1.3,
+``make handoff-lp`` collects the views of every level of release 1.4, and
+``make handoff-speed`` those of release 1.3,
 each built from the routed layout of one checkout, with a manifest of sizes,
 checksums and the commit (``make handoff-compact`` does the same for release
 1.2, ``make handoff`` and ``make handoff-eco`` for release 1.1's base and its
@@ -225,6 +229,36 @@ Its skew and OCV between partitions is 81.5 ps at SS and 60.0 ps at FF,
 within the grade's 90 ps. The west and east slices are level at SS, and the
 admission is clocked about 17 ps after the slices at FF.
 
+Release 1.4 keeps release 1.2's top tree. Its insertion delays, by ``make
+clock-skew-lp`` on the signed layouts, are below in ps. The register files'
+clock pins sit behind their port clock gates and arrive 6 to 16 ps after the
+mean of their partition's registers at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - SS min / mean / max
+     - FF min / mean / max
+   * - ``u_slice0``, ``u_slice2``
+     - 476.6 / 485.6 / 498.1
+     - 245.7 / 252.7 / 263.0
+   * - ``u_slice1``, ``u_slice3``
+     - 480.3 / 489.3 / 502.1
+     - 244.3 / 251.3 / 261.9
+   * - ``u_admission``
+     - 484.2 / 488.4 / 495.3
+     - 261.1 / 267.3 / 271.3
+   * - the top's own ``clk`` registers
+     - 482.5 / 487.4 / 496.0
+     - 242.4 / 245.9 / 250.2
+   * - the top's ``reg_clk`` registers
+     - 235.0 / 236.6 / 237.4
+     - 129.9 / 131.7 / 132.5
+
+Its skew and OCV between partitions is 87.4 ps at SS and 59.3 ps at FF,
+within 100 ps.
+
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain, both
 active low. Either may be asserted and released at any time, independently
 of the other and of its clock. Each is released inside through a two-flop
@@ -263,6 +297,11 @@ Test
 resets straight to the registers, and ``scan_en`` switches every scan flop to
 its chain. Both are 0 and static in functional use. In ``shift`` both are 1,
 both clocks run at 100 MHz, and the resets are changed only between shifts.
+
+Every clock gate opens with ``scan_en``, so in ``shift`` every register and,
+in release 1.4, every register-file port is clocked. In capture the port
+clock gates of release 1.4 follow their ports' enables, and the register
+files take no part in the chains.
 
 Each chain stays inside one partition copy or the top and one clock domain,
 and has its own ``scan_in`` and ``scan_out`` bit.
@@ -393,7 +432,8 @@ them, so they are empty cells in the GDS, and DRC and LVS treat them as black
 boxes. Their power is their typical view's at the workload's activity plus the
 specification's 1.5 mW each.
 
-The figures below are those of release 1.3 at 1.1 GHz, from its sign-off
+The figures below are those of release 1.4 at 1.0 GHz, from its sign-off
+runs (record "Release 1.4: port clocks gated"), of release 1.3 at 1.1 GHz, from its sign-off
 runs (record "Speed grade: partitions at 0.909 ns" and record "Speed grade:
 top clock trunk and grid"), and of release 1.2 and release 1.1 at 1.0 GHz,
 from the record "Release 1.2: clean sign-off run and hand-off". Release 1.3's
@@ -403,42 +443,52 @@ register files count at 1.65 mW each.
    :header-rows: 1
 
    * - figure
+     - release 1.4
      - release 1.3
      - release 1.2
      - release 1.1
    * - worst setup slack at SS, ``sou_top``, either mode
+     - +75.2 ps
      - +44.0 ps
      - +48.4 ps
      - +41.4 ps
    * - worst hold slack at FF, ``sou_top``, either mode
+     - +6.7 ps
      - +7.2 ps
      - +6.6 ps
      - +4.3 ps
    * - flat timing across both levels, setup at SS and hold at FF
+     - +19.0 ps and +6.7 ps (+161.5 ps and +40.8 ps on the crossings)
      - +40.4 ps and +5.8 ps (+119.3 ps and +50.2 ps on the crossings)
      - +30.2 ps and +6.6 ps (+163.7 ps and +36.3 ps on the crossings)
      - +27.4 ps and +4.2 ps (+264.3 ps and +30.3 ps)
    * - clock skew and OCV between partitions, SS and FF
+     - 87.4 ps and 59.3 ps, against 100 ps
      - 81.5 ps and 60.0 ps, against 90 ps
      - 97.4 ps and 59.2 ps, against 100 ps
      - 95.8 ps and 66.4 ps
    * - power at TT on the sustained workload, whole block
+     - 116.62 mW over the workload's traffic (92.2 mW over the whole run)
      - 236.38 mW
      - 215.94 mW
      - 215.68 mW
    * - static drop on the top's grid, ``VDD`` and ``VSS``
+     - 0.847% and 0.962%
      - 1.753% and 1.733%
      - 1.645% and 1.866%
      - 1.356% and 1.711%
    * - static drop inside a slice, ``VDD`` and ``VSS``
+     - 0.344% and 0.361%
      - 0.873% and 0.916%
      - 0.796% and 0.835%
      - 0.915% and 0.809%
    * - static drop inside the admission, ``VDD`` and ``VSS``
+     - 0.219% and 0.269%
      - 0.359% and 0.287%
      - 0.326% and 0.257%
      - 0.319% and 0.374%
    * - largest drop over both levels
+     - 1.32% (``VSS`` through ``u_slice0``)
      - 2.65% (``VSS`` through ``u_slice2``)
      - 2.70% (``VSS`` through ``u_slice0``)
      - 2.52% (``VSS`` through ``u_slice1``)

@@ -585,6 +585,143 @@ Power grid
   landings carry most of the drop, so the finer pitch lowers VDD less than
   VSS. M7 keeps its 5.4 um pitch over the partitions' straps.
 
+Port clock gating
+-----------------
+
+Release 1.4 is the unit of release 1.2 at 1.0 GHz with the clock of each
+register-file port stopped on the cycles when that port's enable is low. The
+kit's view of ``fakeregfile_128x64`` charges 1.345 pJ on every edge of
+``rclk`` and of ``wclk`` whatever the enable, 5.38 mW a macro at 1.0 GHz and
+150.6 mW over the 28 macros, while at one record per cycle a slice's ports are
+enabled on about one cycle in four. The function, registers, outline,
+partition shapes, pins and pin order, clocks, modes, budgets and every target
+stay as in release 1.2, so the release takes release 1.2's place in the NIC
+floorplan. The variant is named ``lp``. Its configurations ``sou_slice-lp``,
+``sou_admission-lp`` and ``sou_top-lp`` include locked limits of the same
+names, which hold release 1.2's targets and outlines (10,625, 3,000 and
+59,720 um2) and the power goals.
+
+Gates
+  The register-file wrapper ``sou_sram_128x64`` holds one ``sou_clock_gate``
+  for its read port and one for its write port, each enabled by that port's
+  own enable, so the block has 56 gates: 12 in each slice and 8 in the
+  admission. The gate drives only its own macro pin and is placed beside it.
+  One gate for the read ports of all six macros of a slice would save five
+  cells and no power, but would put the gate far from five of its pins and
+  leave a long gated net for the tree builder. A write port enabled
+  only where its quarter of the bitmap changes is not taken: the slice writes
+  whole words to all four bitmap macros at once, and a per-quarter enable
+  would need a compare of the old and the new word in front of each gate.
+
+  The change is the patch ``eco/rel-1.4-port-clock-gates.patch``, applied
+  after the revision 1.1 patch to a copy of the sources in ``build/lp/src``.
+  ``rtl/`` stays release 1.0's, the register interface and its ID stay
+  revision 1.1's, and all three levels are synthesized from the copy.
+
+Function
+  The kit's gate latches the enable while the clock is low and passes the
+  clock's high phase only with the latched enable high. A stopped edge is
+  therefore exactly an edge with the port disabled, at which the register
+  file holds its read data and writes no word. Every edge with the enable
+  high reaches the macro, so a read at the edge of a write to the same word
+  still returns the old word. ``make port-clocks-lp`` checks this with an
+  assertion bound into every register file, on the RTL and on the signed
+  netlists of all three levels, over every run of the top's bench. An error
+  is raised when an enabled edge does not reach its port in the same time
+  step, or when a port clock rises after its enable changed in that time
+  step, which a gate without its latch does.
+
+Test
+  The gates' test enable is ``scan_en``, as for the other clock gates of each
+  level. In shift every port clock runs, as in release 1.2, and the register
+  files take no part in the chains. In capture (``scan_en`` low) the gates
+  follow the port enables, which come from scan flops, so a capture cycle
+  clocks a port exactly when its captured enable is high.
+
+Enable timing
+  The gate needs its enable before the rising edge at its own clock pin,
+  which the tree builder places about 90 ps before the macro pin behind it.
+  The slice's read enable is the register ``r5_valid``, and its write enable
+  is ``write_clear`` or a valid and changed slot. The admission's read enable
+  is the decode of a valid accepted record (``s1_valid``) or a register read,
+  and its write enables are registers. All of them also drive the macros' own
+  enable pins, so they are buffered to 24 and 16 loads. The plan first
+  estimated about 850 ps of the cycle left after the gate's delay and setup.
+  The signed layouts leave 223.0 ps in the slice and 205.0 ps in the
+  admission at SS (``make gate-paths-sou_slice-lp GATE_STAGE=eco``), and
+  589 and 543 ps at placement with ideal clocks. The margin is wide, and no
+  earlier enable is needed.
+
+Clock tree
+  A macro's clock pin now sits behind its gate. The tree builder treats the
+  gate's clock pin as a sink and buffers the gated net, so the gate and its
+  buffer add about 90 ps between the gate and the macro pin, and the macro
+  pins of a slice arrive at 293 to 299 ps at SS against the registers'
+  spread around them. Skew between partitions counts registers only. On the
+  partitions of this release the compact top's tree, which shares only the
+  root buffer, reads 86.1 ps at SS on the flow's extraction and 87.4 ps on
+  sign-off's, against release 1.2's 97.4 ps. The speed grade's trunk built in
+  LVT read 85.4 ps on the flow's extraction and took 27 ps of the top's setup
+  slack, and an SLVT trunk would bring SLVT into a release that needs none,
+  so the top keeps release 1.2's tree.
+
+Floorplan
+  The partitions keep release 1.2's outlines exactly: 139.536 by 76.14 um
+  for the slice and 18.576 by 161.46 um for the admission. Synthesis from the
+  patched copy adds the 12 gates and 182 other cells to a slice (11 um2), so
+  the setups fix the core width or height rather than derive it from the
+  cells, and both partitions start at 53.6% of their cores.
+
+Power
+  Power is judged at one record per cycle. The bench's ``workload`` run lasts
+  21,648 cycles, and its records arrive in 13,005 of them. Sign-off's power
+  over the whole run would be decided by the idle reset, bitmap clear,
+  installs and drain once the clocks are gated, so each ``lp`` configuration
+  sets the ``[power]`` window from the first measured record (7,740.501 ns)
+  to the last (20,744.501 ns). ``make traffic-window`` finds both times with
+  a probe beside the locked bench and checks them against the bench's own
+  count. The goals are 27 mW a slice, 22 mW for the admission and 133 mW for
+  the top, which is four slices, the admission and 3 mW of the top's own
+  logic.
+
+  The figures at TT over the window, from sign-off, with release 1.2's
+  layouts run over the same window (``make power-window-compact``) and the
+  plan's prediction. A top's figure counts each partition copy at its own
+  run's power, and the top's own cells draw the rest.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - level
+       - release 1.4
+       - release 1.2, same window
+       - predicted
+       - goal
+     * - slice
+       - 23.74 mW
+       - 47.73 mW
+       - about 23 mW
+       - 27 mW
+     * - admission
+       - 19.55 mW
+       - 30.25 mW
+       - about 20 mW
+       - 22 mW
+     * - top's own cells
+       - 2.11 mW
+       - 2.12 mW
+       - about 2.5 mW
+       - 3 mW
+     * - block
+       - 116.62 mW
+       - 223.3 mW
+       - about 115 mW
+       - 133 mW
+
+  Almost all of the saving is in the register files: a slice's macro share
+  falls from 42.14 to 18.20 mW, of which 9 mW is the specification's 1.5 mW
+  a macro. Over the whole run, idle part included, the block draws 92.2 mW.
+
 Clocks, resets and modes
 ------------------------
 
@@ -937,6 +1074,13 @@ with ``+test=``.
        in the first cycle after each reset
    * - ``random``
      - random records and register accesses against the model
+
+Release 1.4 adds an assertion of its own to every run, bound into each
+register file in a simulation outside sign-off (``make port-clocks-lp``),
+because sign-off's bench may not reach into the design. It runs on the RTL
+and on the signed netlists of all three levels. Sign-off plants two faults in
+release 1.4's configurations, a write gate and a read gate that stop at odd
+word addresses, and the bench must fail on each.
 
 Protocol models
 ~~~~~~~~~~~~~~~

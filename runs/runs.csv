@@ -116,3 +116,17 @@ speed-top-2,2026-12-22,sou_top-speed,flat,40.4,0.0,5.8,,,,,af08159,"make flat-ti
 ci-1.3,2026-12-22,all,ci,,,,,,,,27a7cbc,".ci/run in a fresh clone of the release commit with an empty HOME: 44 passed, 0 failed, 728 s (beside the release run)"
 rel-1.3,2026-12-22,all,signoff,,,,,,,,27a7cbc,"make signoff SIGNOFF_FLAGS=--release in a fresh clone, empty build: 45 passed, 0 failed, 12838 s of steps; ten SIGNOFF PASS; DEF digests as recorded; make handoff 1466 s and handoff-eco 1082 s PASS 51 files; handoff-compact and handoff-speed not run"
 rel-1.3-b,2026-12-22,all,signoff,,,,,,,,27a7cbc,"second release run, fresh clone on a new machine, empty build: make signoff SIGNOFF_FLAGS=--release 45 passed, 0 failed, 7275 s; ten SIGNOFF PASS; DEF digests as recorded; make handoff 574 s, handoff-compact 581 s, handoff-eco 607 s, handoff-speed 614 s, each PASS 51 files"
+lp-slice-1,2026-12-23,sou_slice-lp,place,40.5,0.0,17.6,,,4168.7,56.8,bab0c83,"release 1.4's slice from the patched copy in release 1.2's outline (core width fixed); starting utilization 53.6%; gates 588.8 ps enable setup with ideal clocks"
+lp-slice-1,2026-12-23,sou_slice-lp,clock,7.6,0.0,7.2,,,4369.9,58.7,bab0c83,"the gates' clock pins sit about 90 ps before their macros' pins, with a buffer on each gated net"
+lp-slice-1,2026-12-23,sou_slice-lp,groute,12.3,0.0,8.5,0,,4454.1,59.6,bab0c83,""
+lp-slice-1,2026-12-23,sou_slice-lp,route,5.4,0.0,9.7,,0,4491.1,59.9,bab0c83,"final and ECO stage on the flow's extraction; no endpoint fails, eco.def is final.def"
+lp-adm-1,2026-12-23,sou_admission-lp,place,61.3,0.0,17.1,,,416.9,56.1,bab0c83,"release 1.4's admission from the patched copy in release 1.2's outline (core height fixed)"
+lp-adm-1,2026-12-23,sou_admission-lp,clock,29.0,0.0,5.2,,,486.0,58.6,bab0c83,""
+lp-adm-1,2026-12-23,sou_admission-lp,groute,21.2,0.0,8.1,0,,498.5,59.0,bab0c83,""
+lp-adm-1,2026-12-23,sou_admission-lp,route,35.8,0.0,8.2,,0,498.5,59.0,bab0c83,"final and ECO stage on the flow's extraction; no endpoint fails"
+lp-top-trunk,2026-12-23,sou_top-lp,route,52.7,0.0,6.7,0,0,973.4,89.4,bab0c83,"trial, not kept: the speed grade's trunk in LVT; make clock-skew-lp 85.4 ps at SS on the flow's extraction"
+lp-top-1,2026-12-23,sou_top-lp,route,79.8,0.0,7.0,0,0,985.3,89.4,bab0c83,"release 1.2's top tree; make clock-skew-lp 86.1 ps at SS on the flow's extraction"
+lp-slice-1,2026-12-23,sou_slice-lp,signoff,19.3,0.0,9.5,0,0,4491.1,59.9,039dc76,"whole run, SIGNOFF PASS (--record): shift setup +425.5 ps; 23.738 mW at TT over the traffic window (goal 27); drop 0.344/0.361%; faults write and read clock stopped caught"
+lp-adm-1,2026-12-23,sou_admission-lp,signoff,58.3,0.0,7.4,0,0,498.5,59.0,039dc76,"whole run, SIGNOFF PASS (--record): shift setup +119.8 ps; 19.552 mW over the window (goal 22); drop 0.219/0.269%"
+lp-top-1,2026-12-23,sou_top-lp,signoff,75.2,0.0,6.7,0,0,985.3,89.4,039dc76,"whole run, SIGNOFF PASS (--record): shift setup +678.3 ps; 116.62 mW over the window (goal 133) with the partitions' own runs; drop 0.847/0.962%"
+lp-top-1,2026-12-23,sou_top-lp,flat,19.0,0.0,6.7,,,,,039dc76,"make flat-timing-lp on sign-off's extraction, both modes at SS and FF: pass; crossings +161.5 and +40.8 ps; make clock-skew-lp 87.4 ps SS, 59.3 ps FF; make port-clocks-lp 20 runs pass"

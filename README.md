@@ -7,9 +7,51 @@ of that signal's own range has arrived, in whatever order the packets came.
 One record enters every cycle at 1.0 GHz, or at 1.1 GHz in the speed grade of
 release 1.3. The unit is built in ASAP7 from one admission partition, four
 placements of one slice partition and the top's own logic, with 28
-register-file macros.
+register-file macros. Release 1.4 is release 1.2's unit with the register
+files' port clocks stopped while their enables are low, at half its power.
 
-<img src="doc/images/sou_top-speed.png" width="480" alt="sou_top of release 1.3 routed: the admission strip at the west, four slices, the merge strip with the register block at the east">
+<img src="doc/images/sou_top-lp.png" width="480" alt="sou_top of release 1.4 routed: the admission strip at the west, four slices, the merge strip with the register block at the east">
+
+## Release 1.4: register-file port clocks gated
+
+Release 1.4 is release 1.2's unit at 1.0 GHz with the clock of each
+register-file port stopped on the cycles when that port's enable is low. The
+kit's register file draws 1.345 pJ on every clock edge whatever its enable,
+while at one record per cycle a slice's ports are enabled on about one cycle
+in four. Function, registers, outline (345.6 x 172.8 um), partition shapes,
+pins, pin order, clocks, modes and targets are release 1.2's, so it drops
+into release 1.2's place. The variant is `lp`: configurations
+`signoff/sou_slice-lp.toml`, `sou_admission-lp.toml` and `sou_top-lp.toml`,
+setups `flow/LEVEL-lp/` and build folders `build/LEVEL-lp/` (plan, section
+"Port clock gating"; record "Release 1.4: port clocks gated"). Its figures
+come from the sign-off runs of commit 039dc76's layouts, recorded in
+`runs/signoff.csv`. What changed:
+
+| item | release 1.4 | release 1.2 |
+|---|---|---|
+| RTL | `eco/rel-1.4-port-clock-gates.patch` after the revision 1.1 patch: two `sou_clock_gate` in the register-file wrapper, enabled by the port's own enable, test enable `scan_en`; 56 gates | every port clocked on every cycle |
+| netlists | all three levels synthesized from the patched copy (slice 27,254 cells, 12 gates and 182 other cells more) | release 1.1's partitions |
+| outline | release 1.2's, fixed in the setups: 10,624, 2,999 and 59,720 um2; partitions start at 53.6% | derived from the cells, 53.5% |
+| top clock tree | release 1.2's (root buffer shared): 87.4 ps of skew at SS; the speed grade's trunk in LVT read 85.4 ps on the flow's extraction for 27 ps of setup, so it was not taken | 97.4 ps |
+| power window | `[power]` from the first to the last measured record of the workload, 7,740.501 to 20,744.501 ns (`make traffic-window`) | the whole run |
+
+Power at TT over the workload's traffic, in mW (`signoff run`; release 1.2
+over the same window by `make power-window-compact`, its block a sum of its
+runs):
+
+| level | release 1.4 | of it in the register files | release 1.2, same window | predicted | goal |
+|---|---|---|---|---|---|
+| slice | 23.74 | 18.20 | 47.73 | about 23 | 27 |
+| admission | 19.55 | 17.54 | 30.25 | about 20 | 22 |
+| top's own cells | 2.11 | 0 | 2.12 | about 2.5 | 3 |
+| block | 116.62 (whole run 92.2) | 90.35 | 223.3 (whole run 215.94) | about 115 | 133 |
+
+Each register file's 1.5 mW of the specification is in these figures. Every
+edge with a port's enable high reaches the register file, on the RTL and on
+the signed netlists of all three levels (`make port-clocks-lp`, an assertion
+bound into every register file over all ten bench runs), and sign-off's two
+planted faults, a write gate and a read gate that stop at odd addresses, fail
+the bench at every level.
 
 ## Release 1.3: a 1.1 GHz speed grade
 
@@ -42,7 +84,9 @@ path from `cpl_ready` into the completion FIFO, expected to miss by about
 
 ## Targets and results
 
-Release 1.3's figures come from the sign-off runs of commit 27a7cbc's
+Release 1.4's figures come from the sign-off runs of commit 039dc76's
+layouts recorded in `runs/signoff.csv` and the project's checks on them
+(record "Release 1.4: port clocks gated"). Release 1.3's figures come from the sign-off runs of commit 27a7cbc's
 layouts recorded in `runs/signoff.csv` (records named above), repeated by
 both release runs of 27a7cbc (records "Release 1.3: clean sign-off run and
 hand-off" and "Release 1.3: second clean run, with all four hand-offs"),
@@ -53,33 +97,33 @@ each mode, ports included, as `scripts/signoff_figures.py` prints them;
 release 1.1's top is the ECO's layout. Release 1.3 is timed at 0.909 ns, the
 others at 1.0 ns.
 
-| target (the specification's, at the grade's clock for release 1.3) | release 1.3 (1.1 GHz) | release 1.2 | release 1.1 | run |
-|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, `func` / `shift` | slice +40.5 / +368.1 ps, admission +54.6 / +116.1 ps, top +44.0 / +598.0 ps | slice +30.3 / +457.4 ps, admission +60.0 / +102.1 ps, top +48.4 / +688.2 ps | slice +27.5 / +543.9 ps, admission +66.5 / +23.9 ps, top +41.4 / +691.6 ps | `signoff run` |
-| hold at FF with 10 ps uncertainty, `func` and `shift` alike | slice +10.3 ps, admission +7.4 ps, top +7.2 ps | slice +3.9 ps, admission +7.8 ps, top +6.6 ps | slice +9.0 ps, admission +7.5 ps, top +4.3 ps | the same runs |
-| the same in flat timing across both levels, extracted, both modes | setup +40.4 ps, hold +5.8 ps; crossings +119.3 ps and +50.2 ps | setup +30.2 ps, hold +6.6 ps; crossings +163.7 ps and +36.3 ps | setup +27.4 ps, hold +4.2 ps; crossings +264.3 ps and +30.3 ps | `make flat-timing-speed`, `-compact`, `make flat-timing` |
-| clock skew and OCV between partitions (90 ps at 1.1 GHz, 100 ps at 1.0 GHz) | 81.5 ps at SS, 60.0 ps at FF | 97.4 ps, 59.2 ps | 95.8 ps, 66.4 ps | `make clock-skew-speed`, `-compact`, `make clock-skew` |
-| ingress input 450 ps, completion and progress output 500 ps, register port 40% of 8 ns | met in every run above, ports included (`cpl_ready` to the FIFO +44.0 ps at 0.909 ns) | met | met | `signoff run` |
-| register port at 125 MHz asynchronous, scan shift at 100 MHz | timed in their modes, passing | the same | the same | `signoff run` |
-| one record per cycle; completion within 15 cycles | 1.000 records per cycle; 13 cycles at most, bench at 0.909 ns | 1.000; 13 | the same | bench run `workload` |
-| SLVT at most 25% of cells, at each level | slice 17.8%, admission 5.7%, top 4.2%; 16.9% of the block's 145,880 cells | 0% | 0% | `make targets-speed` on the signed layouts |
-| starting utilization 53% per partition, without / with spares | slice 53.5% / 54.3%, admission 53.5% / 54.3% | the same | slice 53.5% / 54.3%, admission 53.9% / 54.4% | `make targets-speed`, `-compact`, `make targets` |
-| plain channels at most 12 um | widest 11.88 um | the same | the same | the same |
-| outline 2:1, die-area goals | 345.6 x 172.8 um; 59,720, 10,624 and 2,999 um2 against 59,720, 10,625 and 3,000 | 59,720, 10,624 and 2,999 um2 against 60,000, 10,857 and 3,003 | 367.2 x 183.6 um; 67,418, 10,852 and 3,002 um2 | `signoff run` goals |
-| static IR drop: 2% top grid, 1% a partition, 3% in all (1.65 mW a macro at 1.1 GHz, 1.5 mW at 1.0 GHz) | top 1.753% VDD, 1.733% VSS; slice 0.873%, 0.916%; admission 0.359%, 0.287%; largest sum 2.65% | top 1.645%, 1.866%; slice 0.796%, 0.835%; admission 0.326%, 0.257%; largest sum 2.70% | top 1.356%, 1.711%; largest sum 2.52% | `signoff run` |
-| power at TT on the sustained workload, whole block | 236.38 mW | 215.94 mW | 215.68 mW | `signoff run` of the top |
-| full scan, shift through every chain | 37 chains, 18,942 flops from the top's ports | the same | the same, on the base and on the ECO | `make scan-shift-sou_top-speed`, `-compact`, `scan-shift-sou_top` |
-| no control output unknown after reset | 0 unknown, revision 1.1 sources (the grade's RTL is release 1.2's) | 0 unknown | 0 unknown | `make xcheck-compact`, `make xcheck` |
-| about 125,000 cells, 28 macros | 145,880 placed (4 x 34,028, 3,390 and 6,378), 28 macros | 142,400 placed | 143,043 placed | sign-off of each level |
-| hand-off from one clean run | 51 files, read back with no miss; all four hand-offs in the release clone of 27a7cbc | 51 files, read back with no miss | 51 files each for the base and the ECO | `make handoff-speed`, `handoff-compact`, `handoff`, `handoff-eco` |
+| target (the specification's, at the grade's clock for release 1.3) | release 1.4 | release 1.3 (1.1 GHz) | release 1.2 | release 1.1 | run |
+|---|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, `func` / `shift` | slice +19.3 / +425.5 ps, admission +58.3 / +119.8 ps, top +75.2 / +678.3 ps | slice +40.5 / +368.1 ps, admission +54.6 / +116.1 ps, top +44.0 / +598.0 ps | slice +30.3 / +457.4 ps, admission +60.0 / +102.1 ps, top +48.4 / +688.2 ps | slice +27.5 / +543.9 ps, admission +66.5 / +23.9 ps, top +41.4 / +691.6 ps | `signoff run` |
+| hold at FF with 10 ps uncertainty, `func` and `shift` alike | slice +9.5 ps, admission +7.4 ps, top +6.7 ps | slice +10.3 ps, admission +7.4 ps, top +7.2 ps | slice +3.9 ps, admission +7.8 ps, top +6.6 ps | slice +9.0 ps, admission +7.5 ps, top +4.3 ps | the same runs |
+| the same in flat timing across both levels, extracted, both modes | setup +19.0 ps, hold +6.7 ps; crossings +161.5 ps and +40.8 ps | setup +40.4 ps, hold +5.8 ps; crossings +119.3 ps and +50.2 ps | setup +30.2 ps, hold +6.6 ps; crossings +163.7 ps and +36.3 ps | setup +27.4 ps, hold +4.2 ps; crossings +264.3 ps and +30.3 ps | `make flat-timing-lp`, `-speed`, `-compact`, `make flat-timing` |
+| clock skew and OCV between partitions (90 ps at 1.1 GHz, 100 ps at 1.0 GHz) | 87.4 ps at SS, 59.3 ps at FF | 81.5 ps at SS, 60.0 ps at FF | 97.4 ps, 59.2 ps | 95.8 ps, 66.4 ps | `make clock-skew-lp`, `-speed`, `-compact`, `make clock-skew` |
+| ingress input 450 ps, completion and progress output 500 ps, register port 40% of 8 ns | met in every run, ports included (`cpl_ready` to the FIFO +75.2 ps) | met in every run above, ports included (`cpl_ready` to the FIFO +44.0 ps at 0.909 ns) | met | met | `signoff run` |
+| register port at 125 MHz asynchronous, scan shift at 100 MHz | timed in their modes, passing | timed in their modes, passing | the same | the same | `signoff run` |
+| one record per cycle; completion within 15 cycles | 1.000; 13 | 1.000 records per cycle; 13 cycles at most, bench at 0.909 ns | 1.000; 13 | the same | bench run `workload` |
+| SLVT at most 25% of cells, at each level | 0% | slice 17.8%, admission 5.7%, top 4.2%; 16.9% of the block's 145,880 cells | 0% | 0% | `make targets-lp`, `targets-speed` on the signed layouts |
+| starting utilization 53% per partition, without / with spares | slice 53.6% / 54.4%, admission 53.6% / 54.4% | slice 53.5% / 54.3%, admission 53.5% / 54.3% | the same | slice 53.5% / 54.3%, admission 53.9% / 54.4% | `make targets-lp`, `-speed`, `-compact`, `make targets` |
+| plain channels at most 12 um | widest 11.88 um | widest 11.88 um | the same | the same | the same |
+| outline 2:1, die-area goals | 345.6 x 172.8 um; 59,720, 10,624 and 2,999 um2 against 59,720, 10,625 and 3,000 | 345.6 x 172.8 um; 59,720, 10,624 and 2,999 um2 against 59,720, 10,625 and 3,000 | 59,720, 10,624 and 2,999 um2 against 60,000, 10,857 and 3,003 | 367.2 x 183.6 um; 67,418, 10,852 and 3,002 um2 | `signoff run` goals |
+| static IR drop: 2% top grid, 1% a partition, 3% in all (1.65 mW a macro at 1.1 GHz, 1.5 mW at 1.0 GHz) | top 0.847% VDD, 0.962% VSS; slice 0.344%, 0.361%; admission 0.219%, 0.269%; largest sum 1.32% | top 1.753% VDD, 1.733% VSS; slice 0.873%, 0.916%; admission 0.359%, 0.287%; largest sum 2.65% | top 1.645%, 1.866%; slice 0.796%, 0.835%; admission 0.326%, 0.257%; largest sum 2.70% | top 1.356%, 1.711%; largest sum 2.52% | `signoff run` |
+| power at TT on the sustained workload, whole block | 116.62 mW over the traffic window against 133 mW (whole run 92.2 mW) | 236.38 mW | 215.94 mW | 215.68 mW | `signoff run` of the top |
+| full scan, shift through every chain | 37 chains, 18,942 flops from the top's ports | 37 chains, 18,942 flops from the top's ports | the same | the same, on the base and on the ECO | `make scan-shift-sou_top-lp`, `-speed`, `-compact`, `scan-shift-sou_top` |
+| no control output unknown after reset | 0 unknown, release 1.4 sources | 0 unknown, revision 1.1 sources (the grade's RTL is release 1.2's) | 0 unknown | 0 unknown | `make xcheck-lp`, `xcheck-compact`, `make xcheck` |
+| about 125,000 cells, 28 macros | 146,951 placed (4 x 34,381, 3,442 and 5,985), 28 macros | 145,880 placed (4 x 34,028, 3,390 and 6,378), 28 macros | 142,400 placed | 143,043 placed | sign-off of each level |
+| hand-off from one clean run | see the release run below | 51 files, read back with no miss; all four hand-offs in the release clone of 27a7cbc | 51 files, read back with no miss | 51 files each for the base and the ECO | `make handoff-lp`, `handoff-speed`, `handoff-compact`, `handoff`, `handoff-eco` |
 
 Spare cells, from the targets checks:
 
-| level | pitch | release 1.3: cells | release 1.2: cells, share of cells, share of cell area | release 1.1 |
-|---|---|---|---|---|
-| slice | 15 um | 741 | 741, 2.4%, 2.0% | 741, 2.4%, 2.0% |
-| admission | 15 um | 208 | 208, 8.2%, 5.5% | 114, 4.7%, 3.1% |
-| top | 40 um | 201 | 202, 3.7%, 2.3% | 331, 6.3%, 3.9% |
+| level | pitch | release 1.4: cells | release 1.3: cells | release 1.2: cells, share of cells, share of cell area | release 1.1 |
+|---|---|---|---|---|---|
+| slice | 15 um | 740 | 741 | 741, 2.4%, 2.0% | 741, 2.4%, 2.0% |
+| admission | 15 um | 208 | 208 | 208, 8.2%, 5.5% | 114, 4.7%, 3.1% |
+| top | 40 um | 201 | 201 | 202, 3.7%, 2.3% | 331, 6.3%, 3.9% |
 
 ## Release run
 
@@ -141,9 +185,12 @@ metal-only ECO"). Release 1.0 is commit 37424bc.
 
 ## Closed and open
 
-Closed: every target above at every level and flat, in all three releases,
-release 1.3 at 1.1 GHz; the release bars of the sign-off command for all ten
-configurations; the function (the revision 1.1 bench on the compact top, the
+Closed: every target above at every level and flat, in all four releases,
+release 1.3 at 1.1 GHz; release 1.4's power goals over the workload's traffic
+(slice 23.74 of 27 mW, admission 19.55 of 22 mW, top 116.62 of 133 mW) and its
+port clock assertion on the RTL and the signed netlists; SIGNOFF PASS for
+each of release 1.4's three configurations, recorded; the release bars of the
+sign-off command for the ten configurations of releases 1.1 to 1.3; the function (the revision 1.1 bench on the compact top, the
 grade's top and the ECO, 100% of lines and branches), mutants (release 1.2
 top 29 of 30 and 19 of 20, slice 27 of 30 and 17 of 20, admission 29 of 30
 and 18 of 20, and the same survivors on the grade), equivalence, crossings,
@@ -151,6 +198,21 @@ DRC and LVS, the freeze of the ECO, and the hand-off sets.
 
 Open, or resting on estimates:
 
+- Release 1.4's release run: the one clean `make signoff
+  SIGNOFF_FLAGS=--release` over all thirteen configurations and the five
+  hand-offs in one fresh clone is given under "Release run" as it stands.
+- Release 1.4's margins: the slice's setup is +19.3 ps at SS, 11 ps below
+  release 1.2's on the same progress cone, and the skew between partitions
+  87.4 ps against 100 ps.
+- Release 1.4's gates: the enables leave 205 to 223 ps at their gates at SS,
+  not the 850 ps that the plan first estimated, because the gates sit about
+  90 ps earlier in the tree than their macros. The port clock assertion runs
+  without delays, so the enable's setup is left to timing, and the bench holds
+  `scan_en` low, so the gates' test enable is exercised only by the scan
+  shift simulation. Power rests on the kit's view of the register file,
+  which charges each clock edge and nothing for a stopped one. Release 1.2's
+  block over the same window (223.3 mW) is a sum of three `--only power`
+  runs, not a whole sign-off run.
 - Margins: the skew between partitions is 97.4 ps at SS in release 1.2 and
   95.8 ps in release 1.1, against 100 ps. The compact slice's hold is +3.9 ps
   at FF (on its input `rec_conn[11]`), release 1.1's top hold +4.3 ps. In
@@ -186,7 +248,9 @@ Open, or resting on estimates:
 - Verification weaknesses: eleven mutants survive over the three levels'
   draws (top 18, 99; slice 0, 9, 12, 95, 102, 103; admission 5, 90, 96), each
   with the reason why no legal stimulus reaches it in the record "Mutants of
-  every level"; the compact top's draw leaves the same two. The testbench
+  every level"; the compact top's draw leaves the same two, and release
+  1.4's draws the same eleven (the slice's progress-gate mutant is number 11
+  there). The testbench
   holds `test_mode` and `scan_en` at 0. The register bridge's request and
   acknowledge flops and the spare flops join no scan chain.
 - Own top drop check: `make top-ir-speed` reads 0.317%, `make
@@ -218,17 +282,17 @@ Open, or resting on estimates:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; kit macros, clock gates and synchronizers behind wrappers (release 1.0, frozen) |
-| `eco/` | the revision 1.1 patch of the RTL, testbench and model, which make applies to a copy |
+| `eco/` | the revision 1.1 patch of the RTL, testbench and model, and release 1.4's patch of the register-file wrapper, which make applies to copies (`build/eco/src`, and both in turn to `build/lp/src`) |
 | `sim/` | simulation models of the kit cells and of the register file, for the project's own simulations |
 | `tb/` | self-checking top-level testbench and its reference of the window rules |
 | `model/` | reference model in Python |
 | `protocol/` | Murphi models of the window rules and of the slice pipeline (`make model`) |
 | `constraints/` | SDC of each level by mode (`func`, `shift`), and of the speed grade's levels (`LEVEL-speed.MODE.sdc`) |
-| `flow/` | floorplan, power grid, spare cells, placement, clock tree, routing, timing ECO, metal ECO and view scripts per level; `flow/LEVEL-compact/` holds the compact variant's setup and floorplan, `flow/LEVEL-speed/` the speed grade's setup |
+| `flow/` | floorplan, power grid, spare cells, placement, clock tree, routing, timing ECO, metal ECO and view scripts per level; `flow/LEVEL-compact/` holds the compact variant's setup and floorplan, `flow/LEVEL-speed/` the speed grade's setup, `flow/LEVEL-lp/` release 1.4's |
 | `tools/` | synthesis script, tool commands and versions: read `tools/README.rst` |
-| `signoff/` | sign-off configurations (release 1.1's levels, the ECO's `sou_top-eco.toml`, the compact variant's `*-compact.toml` and the speed grade's `*-speed.toml`), the locked limits and `signoff/pending` (empty) |
-| `designs/` | design descriptions for sign-off; the speed grade's are written into `build/speed/designs/` by `scripts/grade_design.py` |
-| `scripts/` | the project's own checks and tools: floorplan, targets, scan shift, unknown outputs after reset, flat timing, clock skew, top drop, ECO mapping and change report, pictures, hand-off read-back, sign-off figures per mode |
+| `signoff/` | sign-off configurations (release 1.1's levels, the ECO's `sou_top-eco.toml`, the compact variant's `*-compact.toml`, the speed grade's `*-speed.toml` and release 1.4's `*-lp.toml`), the locked limits and `signoff/pending` (empty) |
+| `designs/` | design descriptions for sign-off; the speed grade's are written into `build/speed/designs/` by `scripts/grade_design.py`, and the patched copies carry their own |
+| `scripts/` | the project's own checks and tools: floorplan, targets, scan shift, unknown outputs after reset, flat timing, clock skew, top drop, ECO mapping and change report, pictures, hand-off read-back, sign-off figures per mode, release 1.4's port clock assertion, traffic window probe and power window configurations |
 | `doc/` | the plan, the interface specification, the review table and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -241,9 +305,10 @@ to `build/`, which is best a link to a folder outside the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function sign-off of every level and of the ECO's copy, with coverage and mutants at the top, the flow through placement of all three releases, equivalence of the placed slice, early sign-off and the floorplan check of all nine levels, scan checks, targets and the unit tests (`.ci/run` installs what it needs and calls it) |
-| `make eco-LEVEL` | one level from synthesis to its signed GDS (`sou_slice`, `sou_admission`, `sou_top`, the compact variant's `sou_slice-compact`, `sou_admission-compact`, `sou_top-compact` in `build/LEVEL-compact/`, and the speed grade's `LEVEL-speed` in `build/LEVEL-speed/`); the ECO stage repairs a routed layout only where an endpoint fails |
+| `make ci` | the test command: function sign-off of every level and of the ECO's copy, with coverage and mutants at the top, the flow through placement of all four releases, release 1.4's port clock assertion on the RTL, equivalence of the placed slice, early sign-off and the floorplan check of all twelve levels, scan checks, targets and the unit tests (`.ci/run` installs what it needs and calls it) |
+| `make eco-LEVEL` | one level from synthesis to its signed GDS (`sou_slice`, `sou_admission`, `sou_top`, the compact variant's `sou_slice-compact`, `sou_admission-compact`, `sou_top-compact` in `build/LEVEL-compact/`, the speed grade's `LEVEL-speed` in `build/LEVEL-speed/` and release 1.4's `LEVEL-lp` in `build/LEVEL-lp/`); the ECO stage repairs a routed layout only where an endpoint fails |
 | `make metal-eco-sou_top` | revision 1.1 on the signed top: the patched copy (`make eco-source`), its synthesis (`make eco-synth`), the mapping onto spare cells, the rerouted layout and its GDS in `build/metal_eco/` |
-| `make signoff` | every level of release 1.1 to GDS, its metal ECO, every level of releases 1.2 and 1.3, `signoff run` on each of the ten configurations on 8 cores (a top after its partitions) and the project's own checks of every release; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make handoff-speed`, `make handoff-compact`, `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, netlist, SPEF and SDC (a file a mode and corner) of every level, pin orders, port budgets and the flat timing summary, each read back, with a manifest; of release 1.3, of release 1.2, of release 1.1's base, or of release 1.1 with the ECO's top; a level whose sign-off verdict is not SIGNOFF PASS fails its hand-off |
+| `make signoff` | every level of release 1.1 to GDS, its metal ECO, every level of releases 1.2, 1.3 and 1.4, `signoff run` on each of the thirteen configurations on 8 cores (a top after its partitions) and the project's own checks of every release; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff-lp`, `make handoff-speed`, `make handoff-compact`, `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, netlist, SPEF and SDC (a file a mode and corner) of every level, pin orders, port budgets and the flat timing summary, each read back, with a manifest; of release 1.4, of release 1.3, of release 1.2, of release 1.1's base, or of release 1.1 with the ECO's top; a level whose sign-off verdict is not SIGNOFF PASS fails its hand-off |
+| `make port-clocks-lp`, `make gate-paths-sou_slice-lp GATE_STAGE=eco`, `make traffic-window`, `make power-window-compact`, `make power-whole-lp` | release 1.4's own checks: the port clock assertion on the RTL and the signed netlists, the enable paths and clock arrivals at the gates, the traffic window's times, and the power of release 1.2 over that window and of release 1.4 over the whole run |
 | `make model` | the protocol models, outside CI (Debian package rumur) |
