@@ -70,7 +70,9 @@ clock-skew: scripts/clock_skew.tcl scripts/flat_load.tcl
 # compact top, so xcheck-compact answers for both
 SIGNOFF_RESULTS := build/signoff/steps
 SIGNOFF_STEP = python3 scripts/ci_steps.py run --results $(SIGNOFF_RESULTS)
-SIGNOFF_STEPS := $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) flat-timing clock-skew \
+# expanded where it is used, since the variants' names come from their own
+# make files, which are included after this one
+SIGNOFF_STEPS = $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) flat-timing clock-skew \
   scan-shift-sou_slice scan-shift-sou_admission scan-shift-sou_top xcheck targets top-ir \
   layout-sou_top-eco signoff-sou_top-eco flat-timing-eco scan-shift-sou_top-eco \
   $(addprefix layout-,$(COMPACT)) $(addprefix signoff-,$(COMPACT)) flat-timing-compact clock-skew-compact \
