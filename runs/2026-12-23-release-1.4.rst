@@ -9,7 +9,8 @@ once, on four threads for placement and eight for routing, at commit bab0c83
 (the files of the layouts; 039dc76 adds the reports' fixes and the records).
 Every level met its targets on its first layout, and each sign-off run gave
 SIGNOFF PASS and was recorded. The only layout that was repeated is the
-top's, for a trial of the speed grade's clock trunk.
+top's, for a trial of the speed grade's clock trunk. The release run of commit 06dc2c7 repeated every
+figure below (record "Release 1.4: clean sign-off run and hand-offs").
 
 Netlists and outline
 --------------------

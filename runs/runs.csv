@@ -130,3 +130,5 @@ lp-slice-1,2026-12-23,sou_slice-lp,signoff,19.3,0.0,9.5,0,0,4491.1,59.9,039dc76,
 lp-adm-1,2026-12-23,sou_admission-lp,signoff,58.3,0.0,7.4,0,0,498.5,59.0,039dc76,"whole run, SIGNOFF PASS (--record): shift setup +119.8 ps; 19.552 mW over the window (goal 22); drop 0.219/0.269%"
 lp-top-1,2026-12-23,sou_top-lp,signoff,75.2,0.0,6.7,0,0,985.3,89.4,039dc76,"whole run, SIGNOFF PASS (--record): shift setup +678.3 ps; 116.62 mW over the window (goal 133) with the partitions' own runs; drop 0.847/0.962%"
 lp-top-1,2026-12-23,sou_top-lp,flat,19.0,0.0,6.7,,,,,039dc76,"make flat-timing-lp on sign-off's extraction, both modes at SS and FF: pass; crossings +161.5 and +40.8 ps; make clock-skew-lp 87.4 ps SS, 59.3 ps FF; make port-clocks-lp 20 runs pass"
+ci-1.4,2026-12-23,all,ci,,,,,,,,06dc2c7,".ci/run in a fresh clone of the release commit with an empty HOME: 59 passed, 0 failed, 713 s, beside the release run (039dc76, the same code: 59 passed, 696 s)"
+rel-1.4,2026-12-23,all,signoff,,,,,,,,06dc2c7,"make signoff SIGNOFF_FLAGS=--release in a fresh clone, empty build: 60 steps passed, 9989 s (its summary counted 51); thirteen SIGNOFF PASS; DEF digests as recorded; make handoff 688 s, handoff-compact 700 s, handoff-lp 685 s, handoff-eco 704 s, handoff-speed 730 s, each PASS 51 files"

@@ -25,7 +25,8 @@ into release 1.2's place. The variant is `lp`: configurations
 setups `flow/LEVEL-lp/` and build folders `build/LEVEL-lp/` (plan, section
 "Port clock gating"; record "Release 1.4: port clocks gated"). Its figures
 come from the sign-off runs of commit 039dc76's layouts, recorded in
-`runs/signoff.csv`. What changed:
+`runs/signoff.csv`, and the release run of commit 06dc2c7, which is release
+1.4, repeated every one of them. What changed:
 
 | item | release 1.4 | release 1.2 |
 |---|---|---|
@@ -115,7 +116,7 @@ others at 1.0 ns.
 | full scan, shift through every chain | 37 chains, 18,942 flops from the top's ports | 37 chains, 18,942 flops from the top's ports | the same | the same, on the base and on the ECO | `make scan-shift-sou_top-lp`, `-speed`, `-compact`, `scan-shift-sou_top` |
 | no control output unknown after reset | 0 unknown, release 1.4 sources | 0 unknown, revision 1.1 sources (the grade's RTL is release 1.2's) | 0 unknown | 0 unknown | `make xcheck-lp`, `xcheck-compact`, `make xcheck` |
 | about 125,000 cells, 28 macros | 146,951 placed (4 x 34,381, 3,442 and 5,985), 28 macros | 145,880 placed (4 x 34,028, 3,390 and 6,378), 28 macros | 142,400 placed | 143,043 placed | sign-off of each level |
-| hand-off from one clean run | see the release run below | 51 files, read back with no miss; all four hand-offs in the release clone of 27a7cbc | 51 files, read back with no miss | 51 files each for the base and the ECO | `make handoff-lp`, `handoff-speed`, `handoff-compact`, `handoff`, `handoff-eco` |
+| hand-off from one clean run | 51 files, read back with no miss; all five hand-offs in the release clone of 06dc2c7 | 51 files, read back with no miss; all four hand-offs in the release clone of 27a7cbc | 51 files, read back with no miss | 51 files each for the base and the ECO | `make handoff-lp`, `handoff-speed`, `handoff-compact`, `handoff`, `handoff-eco` |
 
 Spare cells, from the targets checks:
 
@@ -126,6 +127,22 @@ Spare cells, from the targets checks:
 | top | 40 um | 201 | 201 | 202, 3.7%, 2.3% | 331, 6.3%, 3.9% |
 
 ## Release run
+
+The release run of release 1.4 is commit 06dc2c7 in one fresh clone with an
+empty build folder, never moved: `make signoff SIGNOFF_FLAGS=--release`, which
+builds releases 1.1 (base and ECO), 1.2, 1.3 and 1.4, then `make handoff`,
+`make handoff-compact`, `make handoff-lp`, `make handoff-eco` and `make
+handoff-speed`. All 60 steps of the sign-off run passed (9,989 s), all
+thirteen configurations gave SIGNOFF PASS at `--release`, the DEF digests of
+releases 1.1 to 1.3 are their records' and release 1.4's are those of its
+recorded runs, and each of the five hand-offs wrote 51 files and read them
+back with no miss (685 to 730 s each). Record "Release 1.4: clean sign-off run and
+hand-offs", which also gives the last line of every run, release 1.4's worst
+paths and power lines, and two faults of the run's own bookkeeping: its
+closing summary counted 51 of the 60 steps, and a later dry run rewrote the
+result files of some steps, though not the reports, layouts or checks that
+the figures come from. CI at 06dc2c7 (`.ci/run`, empty HOME) passed 59 steps
+in 713 s, beside the release run.
 
 The release run of release 1.3 is `make signoff SIGNOFF_FLAGS=--release`,
 then `make handoff`, `make handoff-compact`, `make handoff-eco` and `make
@@ -190,7 +207,8 @@ release 1.3 at 1.1 GHz; release 1.4's power goals over the workload's traffic
 (slice 23.74 of 27 mW, admission 19.55 of 22 mW, top 116.62 of 133 mW) and its
 port clock assertion on the RTL and the signed netlists; SIGNOFF PASS for
 each of release 1.4's three configurations, recorded; the release bars of the
-sign-off command for the ten configurations of releases 1.1 to 1.3; the function (the revision 1.1 bench on the compact top, the
+sign-off command for all thirteen configurations in one clean run of
+06dc2c7, with its five hand-offs; the function (the revision 1.1 bench on the compact top, the
 grade's top and the ECO, 100% of lines and branches), mutants (release 1.2
 top 29 of 30 and 19 of 20, slice 27 of 30 and 17 of 20, admission 29 of 30
 and 18 of 20, and the same survivors on the grade), equivalence, crossings,
@@ -198,9 +216,6 @@ DRC and LVS, the freeze of the ECO, and the hand-off sets.
 
 Open, or resting on estimates:
 
-- Release 1.4's release run: the one clean `make signoff
-  SIGNOFF_FLAGS=--release` over all thirteen configurations and the five
-  hand-offs in one fresh clone is given under "Release run" as it stands.
 - Release 1.4's margins: the slice's setup is +19.3 ps at SS, 11 ps below
   release 1.2's on the same progress cone, and the skew between partitions
   87.4 ps against 100 ps.
