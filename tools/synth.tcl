@@ -20,7 +20,7 @@ foreach vt {R L} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 set variant ""
-regexp -- {-[a-z]+$} [file tail $out] variant
+regexp -- {-[a-z0-9]+$} [file tail $out] variant
 foreach block $blocks {
   read_liberty [file join [file dirname $out] $block$variant views ${block}_$corner.lib]
 }
