@@ -19,8 +19,10 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 # variant has its own setup, which sources its level's, and floorplan, and
 # takes the rest from its level; the speed grade also has constraints of its
 # own and sources the compact setup; release 1.4 (lp) sources the compact
-# setup too, and synthesizes every level from its own patched copy
-VARIANTS := compact speed lp
+# setup too, and synthesizes every level from its own patched copy; the
+# eight-slot derivative of release 1.5 (slots8) does the same in an outline
+# of its own
+VARIANTS := compact speed lp slots8
 CONFIGS := $(LEVELS) $(foreach variant,$(VARIANTS),$(addsuffix -$(variant),$(LEVELS)))
 COMPACT := $(addsuffix -compact,$(LEVELS))
 COMPACT_PARTITIONS := $(addsuffix -compact,$(PARTITIONS))
@@ -28,7 +30,7 @@ SPEED := $(addsuffix -speed,$(LEVELS))
 SPEED_PARTITIONS := $(addsuffix -speed,$(PARTITIONS))
 level_of = $(firstword $(subst -, ,$(1)))
 setup_of = flow/$(1)/setup.tcl $(if $(findstring -,$(1)),flow/$(call level_of,$(1))/setup.tcl) \
-  $(if $(or $(findstring -speed,$(1)),$(findstring -lp,$(1))),flow/$(call level_of,$(1))-compact/setup.tcl)
+  $(if $(or $(findstring -speed,$(1)),$(findstring -lp,$(1)),$(findstring -slots8,$(1))),flow/$(call level_of,$(1))-compact/setup.tcl)
 constraints_of = $(or $(wildcard constraints/$(1).$(2).sdc),constraints/$(call level_of,$(1)).$(2).sdc)
 .SECONDEXPANSION:
 
@@ -52,6 +54,7 @@ build/sou_top/floorplan.def: $(foreach block,$(PARTITIONS),build/$(block)/views.
 build/sou_top-compact/floorplan.def: $(foreach block,$(PARTITIONS),build/$(block)-compact/views.done)
 build/sou_top-speed/floorplan.def: $(foreach block,$(PARTITIONS),build/$(block)-speed/views.done)
 build/sou_top-lp/floorplan.def: $(foreach block,$(PARTITIONS),build/$(block)-lp/views.done)
+build/sou_top-slots8/floorplan.def: $(foreach block,$(PARTITIONS),build/$(block)-slots8/views.done)
 
 build/%/synth.v: $(RTL) constraints/%.func.sdc tools/synth.tcl
 	@mkdir -p $(@D)
@@ -126,6 +129,9 @@ lefs_sou_top-lp := $(foreach block,$(PARTITIONS),build/$(block)-lp/views/$(block
 gds_sou_top-lp := $(foreach block,$(PARTITIONS),build/$(block)-lp/eco.gds)
 build/sou_top-speed/final.gds build/sou_top-speed/eco.gds: $(gds_sou_top-speed)
 build/sou_top-lp/final.gds build/sou_top-lp/eco.gds: $(gds_sou_top-lp)
+lefs_sou_top-slots8 := $(foreach block,$(PARTITIONS),build/$(block)-slots8/views/$(block).lef)
+gds_sou_top-slots8 := $(foreach block,$(PARTITIONS),build/$(block)-slots8/eco.gds)
+build/sou_top-slots8/final.gds build/sou_top-slots8/eco.gds: $(gds_sou_top-slots8)
 
 # the speed grade's cells include SLVT
 SLVT_LEF := $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -184,5 +190,6 @@ include metal_eco.mk
 include compact.mk
 include speed.mk
 include lp.mk
+include slots8.mk
 include power_window.mk
 include tools/port_clocks.mk

@@ -685,3 +685,28 @@ register file, so a read at the edge of a write to the same word still
 returns the old word. Nothing at the ports, in the registers or in their
 timing differs from release 1.2, and the ID stays ``32'h534F_0101``. In scan
 shift (``scan_en`` high) every port clock runs.
+
+Release 1.5 is a derivative of release 1.4 for the storage variant of the
+NIC, with ``SLOTS`` = 8, so a connection holds up to eight ranges and a ninth
+signal with no FREE slot is dropped as SLOT_FULL. Each slice then holds
+eight register files, four for the bitmap and four for the slots, 36 in the
+unit. The register block adds one register, which earlier releases do not
+have and so read as 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - ``0x0005``
+     - CONFIG
+     - RO
+     - ``[3:0]`` slots per connection, 8; the other bits read 0
+
+Software that reads 0 at ``0x0005`` takes the unit to hold four slots. The
+ports, their widths and timing, the latencies (completion in cycle 13,
+progress in cycle 14), the ID and every other rule and register are those of
+release 1.4. ``prg_slot`` carries slot indices 0 to 7. The outline differs
+from release 1.2's and is given in the plan.

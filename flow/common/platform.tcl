@@ -3,7 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # a variant builds its level in folders of its own, named after both
 # (build/sou_slice-compact), and reads the partitions of the same variant
 set variant ""
-if {[info exists ::env(FLOW_BLOCK)]} { regexp -- {-[a-z]+$} $::env(FLOW_BLOCK) variant }
+if {[info exists ::env(FLOW_BLOCK)]} { regexp -- {-[a-z0-9]+$} $::env(FLOW_BLOCK) variant }
 
 # the router's own procedures (count_route_markers, repair_on_routes,
 # limit_top_repairs), from the tool's folder; the viewer needs none
