@@ -72,3 +72,8 @@ build/sou_top-slots8/synth.v: $(SLOTS8_DIR)/source.done $(foreach block,$(SLOTS8
 	  > $(CURDIR)/$(@D)/synth.log 2>&1 || { tail -30 $(CURDIR)/$(@D)/synth.log; exit 1; }
 	cp $(SLOTS8_SRC)/build/sou_top-slots8/synth.*.rpt $(@D)/
 	cp $(SLOTS8_SRC)/build/sou_top-slots8/synth.v $@
+
+# the derivative takes the compact floorplans, with its own outline settings
+build/sou_slice-slots8/floorplan.def: flow/sou_slice-compact/floorplan.tcl
+build/sou_admission-slots8/floorplan.def: flow/sou_admission-compact/floorplan.tcl
+build/sou_top-slots8/floorplan.def: flow/sou_top-compact/floorplan.tcl

@@ -1,0 +1,1 @@
+source flow/sou_admission-compact/floorplan.tcl

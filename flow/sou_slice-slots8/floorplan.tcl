@@ -1,0 +1,1 @@
+source flow/sou_slice-compact/floorplan.tcl

@@ -1,0 +1,1 @@
+source flow/sou_top-compact/floorplan.tcl
