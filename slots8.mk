@@ -77,3 +77,76 @@ build/sou_top-slots8/synth.v: $(SLOTS8_DIR)/source.done $(foreach block,$(SLOTS8
 build/sou_slice-slots8/floorplan.def: flow/sou_slice-compact/floorplan.tcl
 build/sou_admission-slots8/floorplan.def: flow/sou_admission-compact/floorplan.tcl
 build/sou_top-slots8/floorplan.def: flow/sou_top-compact/floorplan.tcl
+
+# the derivative's levels under their levels' names, for the checks that
+# read a build folder of levels (flat timing, skew, drop, targets, hand-off)
+SLOTS8_BUILD := build/slots8
+.PHONY: slots8-links
+slots8-links:
+	@mkdir -p $(SLOTS8_BUILD)
+	@for level in $(LEVELS); do ln -sfn ../$$level-slots8 $(SLOTS8_BUILD)/$$level; done
+
+.PHONY: flat-timing-slots8 clock-skew-slots8 clock-skew-slots8-cts top-ir-slots8 targets-slots8
+flat-timing-slots8: slots8-links
+	+$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(SLOTS8_BUILD) FLAT_SIGNOFF=build/signoff
+
+clock-skew-slots8: slots8-links
+	+$(MAKE) --no-print-directory clock-skew FLAT_BUILD=$(SLOTS8_BUILD) FLAT_SIGNOFF=build/signoff
+
+# the skew with the top's tree built and not yet routed: its netlist and wire
+# estimates at the clock stage, the partitions routed
+SLOTS8_CTS := $(SLOTS8_DIR)/cts
+$(SLOTS8_CTS)/sou_top/clock.spef: build/sou_top-slots8/clock.def flow/common/stage_parasitics.tcl
+	@mkdir -p $(@D)
+	FLOW_BLOCK=sou_top-slots8 FLOW_STAGE=clock FLOW_OUT=$(@D) $(LAYOUT) flow/common/stage_parasitics.tcl \
+	  > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+
+clock-skew-slots8-cts: $(SLOTS8_CTS)/sou_top/clock.spef $(foreach block,$(SLOTS8_PARTITIONS),build/$(block)/eco.def)
+	@for level in $(PARTITIONS); do ln -sfn ../../$$level-slots8 $(SLOTS8_CTS)/$$level; done
+	+$(MAKE) --no-print-directory clock-skew FLAT_BUILD=$(SLOTS8_CTS) FLAT_SIGNOFF=build/signoff \
+	  SKEW_OUT=$(SLOTS8_CTS)/skew FLAT_TOP_STAGE=clock
+
+top-ir-slots8: slots8-links
+	+$(MAKE) --no-print-directory top-ir TOP_IR_DEF=build/sou_top-slots8/eco.def TOP_IR_BUILD=$(SLOTS8_BUILD) \
+	  TOP_IR_RUNS='sou_slice build/signoff/sou_slice-slots8/report.json sou_admission build/signoff/sou_admission-slots8/report.json' \
+	  TOP_IR_OUT=build/top_ir-slots8
+
+SLOTS8_TARGETS_STAGE ?= place
+targets-slots8: $(foreach config,$(SLOTS8),build/$(config)/$(SLOTS8_TARGETS_STAGE).def) slots8-links
+	python3 scripts/check_targets.py --build $(SLOTS8_BUILD) --stage $(SLOTS8_TARGETS_STAGE) \
+	  --top sou_top --partition sou_slice=4 --partition sou_admission=1 \
+	  $(foreach block,$(PARTITIONS),--lef build/$(block)-slots8/views/$(block).lef)
+
+# scan shift on the derivative's netlists
+$(SCAN_DIR)/netlist/sou_top-slots8.v: NETLIST_LEFS = $(lefs_sou_top-slots8)
+$(SCAN_DIR)/sou_top-slots8/cells.v: $(foreach block,$(SLOTS8_PARTITIONS),$(SCAN_DIR)/netlist/$(block).v)
+
+.PHONY: $(foreach config,$(SLOTS8),scan-shift-$(config))
+$(foreach config,$(SLOTS8_PARTITIONS),scan-shift-$(config)): scan-shift-%: $(SCAN_DIR)/netlist/%.v $(SCAN_DIR)/%/cells.v \
+    build/%/scan_chains.txt scripts/scan_shift_sim.py
+	python3 scripts/scan_shift_sim.py $(call level_of,$*) --netlist $(SCAN_DIR)/netlist/$*.v --chains build/$*/scan_chains.txt \
+	  --model $(SCAN_DIR)/$*/cells.v --model sim/fakeregfile_128x64.sv --reset rst_n --out $(SCAN_DIR)/$*
+
+scan-shift-sou_top-slots8: $(SCAN_DIR)/netlist/sou_top-slots8.v $(SCAN_DIR)/sou_top-slots8/cells.v \
+    build/sou_top-slots8/scan_chains.txt $(foreach block,$(SLOTS8_PARTITIONS),$(SCAN_DIR)/netlist/$(block).v build/$(block)/scan_chains.txt) \
+    scripts/scan_shift_sim.py
+	python3 scripts/scan_shift_sim.py sou_top \
+	  $(addprefix --netlist ,$(SCAN_DIR)/netlist/sou_top-slots8.v $(foreach block,$(SLOTS8_PARTITIONS),$(SCAN_DIR)/netlist/$(block).v)) \
+	  --chains build/sou_top-slots8/scan_chains.txt $(foreach block,$(PARTITIONS),--partition $(block)=build/$(block)-slots8/scan_chains.txt) \
+	  --model $(SCAN_DIR)/sou_top-slots8/cells.v --model sim/fakeregfile_128x64.sv --reset rst_n --reset reg_rst_n \
+	  --out $(SCAN_DIR)/sou_top-slots8
+
+# unknown outputs after reset on the derivative's sources
+.PHONY: xcheck-slots8
+xcheck-slots8: $(SLOTS8_DIR)/source.done
+	+$(MAKE) --no-print-directory xcheck XCHECK_FILES='$(sort $(wildcard $(SLOTS8_SRC)/rtl/*.sv)) $(wildcard sim/*.sv)' \
+	  XCHECK_DIR=build/ci/xcheck-slots8
+
+# port clock gates of the derivative's partitions
+.PHONY: $(foreach config,$(SLOTS8_PARTITIONS),gate-paths-$(config))
+$(foreach config,$(SLOTS8_PARTITIONS),gate-paths-$(config)): gate-paths-%: build/%/$(GATE_STAGE).def flow/common/gate_paths.tcl
+	for corner in SS FF; do \
+	  FLOW_BLOCK=$* FLOW_STAGE=$(GATE_STAGE) FLOW_CORNER=$$corner $(LAYOUT) flow/common/gate_paths.tcl \
+	    > build/$*/$(GATE_STAGE).gates.$$corner.log 2>&1 || { tail -20 build/$*/$(GATE_STAGE).gates.$$corner.log; exit 1; }; \
+	  tail -1 build/$*/$(GATE_STAGE).gates.$$corner.rpt; \
+	done

@@ -234,6 +234,9 @@ dict for {level files} $sources {
   lassign $files netlist spef origin
   puts $handle [format "  %-14s %s, %s (%s)" $level $netlist $spef $origin]
 }
+if {[llength $tied]} {
+  puts $handle "  [llength $tied] nets of the top that a tie cell holds constant have no wire estimate: [join [lrange $tied 0 9] {, }]"
+}
 puts $handle "  sinks: clock pins of the edge-triggered flops; the read and write clock pins of the macros ([join $macro_cells {, }]) stand on lines of their own and are left out of the skew"
 puts $handle "  arrival in ps: min, mean and max of the mid arrival, midway between early and late; early min and late max are the timer's early and late arrivals, the constraints' derate included"
 puts $handle [format "  %-7s %-6s %-18s %6s %8s %8s %8s %9s %9s" clock mode group sinks "min" "mean" "max" "early min" "late max"]

@@ -6,11 +6,15 @@ set build $::env(FLAT_BUILD)
 set signoff_runs $::env(FLAT_SIGNOFF)
 set constraints $::env(FLAT_CONSTRAINTS)
 set allowed [expr {[info exists ::env(FLAT_ALLOWED_MESSAGES)] ? $::env(FLAT_ALLOWED_MESSAGES) : {}}]
+# with a top's wire estimates, the timer's count of nets without parasitics
+# (STA-3366) is allowed, since every such net is judged one by one below
+if {[info exists ::env(FLAT_TOP_STAGE)] && $::env(FLAT_TOP_STAGE) ne ""} { lappend allowed STA-3366 }
 
 set problems {}
 set sources {}
 set instances {}
 set unloaded {}
+set tied {}
 
 # every warning of a read step fails the run, except the codes that the
 # tool's make include allows, and an error stops it
@@ -35,9 +39,15 @@ proc require_file {path} {
 }
 
 # a sign-off run's own export and extraction serve where that run was made on
-# the very layout that the flow left; otherwise the flow's netlist and SPEF
+# the very layout that the flow left; otherwise the flow's netlist and SPEF;
+# FLAT_TOP_STAGE takes the top's netlist and wire estimates from an earlier
+# stage, written by the flow's stage_parasitics.tcl
 proc level_sources {level} {
-  global build signoff_runs corner
+  global build signoff_runs corner top
+  if {$level eq $top && [info exists ::env(FLAT_TOP_STAGE)] && $::env(FLAT_TOP_STAGE) ne ""} {
+    set stage $::env(FLAT_TOP_STAGE)
+    return [list $build/$level/$stage.v $build/$level/$stage.spef "estimates at $stage"]
+  }
   set layout $build/$level/eco.def
   if {[file readable $layout]} {
     set digest [lindex [exec sha256sum $layout] 0]
@@ -67,6 +77,23 @@ proc load_count {pin} {
   }
   $others finish
   return $loads
+}
+
+# a driver whose net a tie cell holds constant, directly or through buffers
+proc tie_output {pin} {
+  for {set step 0} {$step < 8} {incr step} {
+    if {$pin eq "" || [$pin is_top_level_port]} { return 0 }
+    set cell [[$pin instance] liberty_cell]
+    if {$cell eq "NULL"} { return 0 }
+    if {[string match TIE* [$cell name]]} { return 1 }
+    if {![string match BUF* [$cell name]]} { return 0 }
+    set input [get_pins -quiet [get_full_name [$pin instance]]/A]
+    set pin ""
+    foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input]] {
+      if {[get_property $other direction] eq "output"} { set pin $other }
+    }
+  }
+  return 0
 }
 
 # a pin by its full name, the top's ports included
@@ -151,7 +178,11 @@ foreach mode $modes {
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 foreach line [split $text \n] {
   if {![regexp {^\s+(\S+)$} $line -> name]} continue
-  if {[load_count [named_pin $name]]} {
+  set pin [named_pin $name]
+  if {[info exists ::env(FLAT_TOP_STAGE)] && $::env(FLAT_TOP_STAGE) ne "" && [tie_output $pin]} {
+    # the wire estimator leaves out nets that a tie cell holds constant
+    lappend tied $name
+  } elseif {[load_count $pin]} {
     lappend problems "no parasitics on the net of $name"
   } else {
     lappend unloaded $name
