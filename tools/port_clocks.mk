@@ -4,7 +4,7 @@
 PORT_CLOCKS_DIR ?= $(LP_DIR)/port_clocks
 PORT_CLOCKS_DESIGN ?= $(LP_SRC)/designs/sou_top.json
 PORT_CLOCKS_CHECKER := scripts/port_clock_check.sv
-PORT_CLOCKS_MACROS := 28
+PORT_CLOCKS_MACROS ?= 28
 PORT_CLOCKS_TIMEOUT ?= 3600
 
 # one run at a time, because a run of Poppy keeps about three cores busy
@@ -18,7 +18,8 @@ PORT_CLOCKS_SIMULATOR = poppy sim --threads 2 --build-threads 2 --timescale {tim
 PORT_CLOCKS_STAGE ?= eco
 PORT_CLOCKS_LEVELS ?= $(LEVELS)
 PORT_CLOCKS_TESTS ?=
-port_clocks_netlists = $(foreach level,$(PORT_CLOCKS_LEVELS),build/scan/$(PORT_CLOCKS_STAGE)/netlist/$(level)-lp.v)
+PORT_CLOCKS_VARIANT ?= lp
+port_clocks_netlists = $(foreach level,$(PORT_CLOCKS_LEVELS),build/scan/$(PORT_CLOCKS_STAGE)/netlist/$(level)-$(PORT_CLOCKS_VARIANT).v)
 
 # a netlist replaces the RTL of the module it defines, so the partitions'
 # netlists alone (PORT_CLOCKS_LEVELS='sou_slice sou_admission') run inside
@@ -53,3 +54,14 @@ port-clocks-lp-netlist: $(LP_DIR)/source.done $(port_clocks_netlists) $(PORT_CLO
 	$(port_clocks_run) --view $(PORT_CLOCKS_STAGE) $(addprefix --netlist ,$(port_clocks_netlists)) \
 	  --model $(PORT_CLOCKS_DIR)/$(PORT_CLOCKS_STAGE)/cells.v --model sim/fakeregfile_128x64.sv \
 	  $(addprefix --test ,$(PORT_CLOCKS_TESTS))
+
+# the eight-slot derivative: 36 register files, and its own copy and bench
+SLOTS8_PORT_CLOCKS = PORT_CLOCKS_VARIANT=slots8 PORT_CLOCKS_DIR=$(SLOTS8_DIR)/port_clocks \
+  PORT_CLOCKS_DESIGN=$(SLOTS8_SRC)/designs/sou_top.json PORT_CLOCKS_MACROS=36
+
+.PHONY: port-clocks-slots8 port-clocks-slots8-rtl
+port-clocks-slots8: $(SLOTS8_DIR)/bench.done
+	+$(MAKE) --no-print-directory port-clocks-lp $(SLOTS8_PORT_CLOCKS)
+
+port-clocks-slots8-rtl: $(SLOTS8_DIR)/bench.done
+	+$(MAKE) --no-print-directory port-clocks-lp-rtl $(SLOTS8_PORT_CLOCKS)
