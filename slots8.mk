@@ -150,3 +150,14 @@ $(foreach config,$(SLOTS8_PARTITIONS),gate-paths-$(config)): gate-paths-%: build
 	    > build/$*/$(GATE_STAGE).gates.$$corner.log 2>&1 || { tail -20 build/$*/$(GATE_STAGE).gates.$$corner.log; exit 1; }; \
 	  tail -1 build/$*/$(GATE_STAGE).gates.$$corner.rpt; \
 	done
+
+# derivative's bench: model cases and traffic window
+
+# the reference model against the copy's model tests, the derivative's cases
+# at eight slots included
+.PHONY: slots8-model
+slots8-model: $(SLOTS8_DIR)/bench.done
+	python3 -m pytest -q -p no:cacheprovider $(SLOTS8_SRC)/tests/model
+
+# traffic-window-slots8 runs the simulator, so it stands in tools/
+include tools/checks_slots8.mk

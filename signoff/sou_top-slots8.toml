@@ -8,7 +8,9 @@ def = "build/sou_top-slots8/eco.def"
 gds = "build/sou_top-slots8/eco.gds"
 
 # power over the workload's traffic, from its first measured record to its
-# last, as in the partitions' runs
+# last, as make traffic-window-slots8 measures it on the derivative's bench.
+# The workload takes one record in every cycle from the same cycle on, so the
+# window is release 1.4's, though its ranges now fill eight slots
 [power]
 from_ns = 7740.501
 to_ns = 20744.501
