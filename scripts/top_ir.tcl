@@ -47,7 +47,7 @@ proc run_power {partition report} {
   set handle [open [require_file $report]]
   set text [read $handle]
   close $handle
-  if {![regexp {"name":\s*"([^"]*)"} $text -> name] || ![regexp "^$partition\(-\[a-z\]+\)?\$" $name]} {
+  if {![regexp {"name":\s*"([^"]*)"} $text -> name] || ![regexp "^$partition\(-\[a-z0-9\]+\)?\$" $name]} {
     error "$report is not a sign-off run of $partition"
   }
   if {![regexp {"figures":\s*\{([^\}]*)\}} $text -> figures]
