@@ -68,9 +68,11 @@ CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) eco-source function-sou
   place-sou_slice-speed place-sou_admission-speed synth-sou_top-speed place-sou_top-speed \
   lp-source function-sou_top-lp port-clocks-lp-rtl \
   place-sou_slice-lp place-sou_admission-lp synth-sou_top-lp place-sou_top-lp \
+  slots8-source function-sou_top-slots8 port-clocks-slots8-rtl \
+  place-sou_slice-slots8 place-sou_admission-slots8 synth-sou_top-slots8 place-sou_top-slots8 \
   equivalence-sou_slice $(foreach config,$(CONFIGS),early-$(config)) \
   $(foreach config,$(CONFIGS),floorplan-check-$(config)) $(foreach level,$(LEVELS),scan-shift-$(level)) \
-  xcheck xcheck-lp targets targets-compact targets-speed targets-lp pytest
+  xcheck xcheck-lp xcheck-slots8 targets targets-compact targets-speed targets-lp targets-slots8 pytest
 
 .PHONY: ci ci-steps
 ci:
@@ -170,6 +172,35 @@ $(CI_RESULTS)/synth-sou_top-lp.result: | $(foreach block,$(PARTITIONS),$(CI_RESU
 $(CI_RESULTS)/place-sou_top-lp.result: | $(CI_RESULTS)/synth-sou_top-lp.result
 	+@$(CI_STEP) --name place-sou_top-lp --after synth-sou_top-lp -- $(MAKE) --no-print-directory place-sou_top-lp
 
+# the derivative's copy and bench, made once in a step of its own for the
+# same reason; its top's bench with the mutants drawn from the copy, and the
+# port clock assertion on the copy's RTL
+$(CI_RESULTS)/slots8-source.result:
+	+@$(CI_STEP) --name slots8-source -- $(MAKE) --no-print-directory slots8-bench
+
+$(CI_RESULTS)/function-sou_top-slots8.result: | $(CI_RESULTS)/slots8-source.result
+	@$(CI_STEP) --name function-sou_top-slots8 --after slots8-source \
+	  -- signoff run signoff/sou_top-slots8.toml --only lock,design,bench,mutants --out build/signoff/ci-sou_top-slots8-function
+
+$(CI_RESULTS)/port-clocks-slots8-rtl.result: | $(CI_RESULTS)/slots8-source.result
+	+@$(CI_STEP) --name port-clocks-slots8-rtl --after slots8-source -- $(MAKE) --no-print-directory port-clocks-slots8-rtl
+
+# the derivative's slice from the copy; its admission is release 1.4's
+# netlist, so it waits for release 1.4's admission to make it
+$(CI_RESULTS)/place-sou_slice-slots8.result: | $(CI_RESULTS)/slots8-source.result
+	+@$(CI_STEP) --name place-sou_slice-slots8 --after slots8-source -- $(MAKE) --no-print-directory place-sou_slice-slots8
+
+$(CI_RESULTS)/place-sou_admission-slots8.result: | $(CI_RESULTS)/place-sou_admission-lp.result
+	+@$(CI_STEP) --name place-sou_admission-slots8 --after place-sou_admission-lp \
+	  -- $(MAKE) --no-print-directory place-sou_admission-slots8
+
+$(CI_RESULTS)/synth-sou_top-slots8.result: | $(foreach block,$(PARTITIONS),$(CI_RESULTS)/place-$(block)-slots8.result)
+	+@$(CI_STEP) --name synth-sou_top-slots8 $(foreach block,$(PARTITIONS),--after place-$(block)-slots8) \
+	  -- $(MAKE) --no-print-directory synth-sou_top-slots8
+
+$(CI_RESULTS)/place-sou_top-slots8.result: | $(CI_RESULTS)/synth-sou_top-slots8.result
+	+@$(CI_STEP) --name place-sou_top-slots8 --after synth-sou_top-slots8 -- $(MAKE) --no-print-directory place-sou_top-slots8
+
 $(CI_RESULTS)/equivalence-sou_slice.result: | $(CI_RESULTS)/place-sou_slice.result
 	+@$(CI_STEP) --name equivalence-sou_slice --after place-sou_slice -- $(MAKE) --no-print-directory equivalence-sou_slice
 
@@ -197,6 +228,10 @@ $(CI_RESULTS)/early-%-speed.result: | $(CI_RESULTS)/place-%-speed.result
 $(CI_RESULTS)/early-%-lp.result: | $(CI_RESULTS)/place-%-lp.result
 	@$(CI_STEP) --name early-$*-lp --after place-$*-lp \
 	  -- signoff run signoff/$*-lp.toml --early build/$*-lp/place.def --out build/signoff/ci-$*-lp-early
+
+$(CI_RESULTS)/early-%-slots8.result: | $(CI_RESULTS)/place-%-slots8.result
+	@$(CI_STEP) --name early-$*-slots8 --after place-$*-slots8 \
+	  -- signoff run signoff/$*-slots8.toml --early build/$*-slots8/place.def --out build/signoff/ci-$*-slots8-early
 
 # floorplan and scan targets of every configuration on its placed DEF; a top
 # also reads its partitions' abstracts, which its synthesis step made
@@ -230,6 +265,13 @@ $(CI_RESULTS)/xcheck-lp.result: | $(CI_RESULTS)/lp-source.result
 $(CI_RESULTS)/targets-lp.result: | $(foreach level,$(LEVELS),$(CI_RESULTS)/place-$(level)-lp.result)
 	+@$(CI_STEP) --name targets-lp $(foreach level,$(LEVELS),--after place-$(level)-lp) \
 	  -- $(MAKE) --no-print-directory targets-lp
+
+$(CI_RESULTS)/xcheck-slots8.result: | $(CI_RESULTS)/slots8-source.result
+	+@$(CI_STEP) --name xcheck-slots8 --after slots8-source -- $(MAKE) --no-print-directory xcheck-slots8
+
+$(CI_RESULTS)/targets-slots8.result: | $(foreach level,$(LEVELS),$(CI_RESULTS)/place-$(level)-slots8.result)
+	+@$(CI_STEP) --name targets-slots8 $(foreach level,$(LEVELS),--after place-$(level)-slots8) \
+	  -- $(MAKE) --no-print-directory targets-slots8
 
 $(CI_RESULTS)/pytest.result:
 	@$(CI_STEP) --name pytest -- python3 -m pytest -q -p no:cacheprovider tests
