@@ -60,15 +60,18 @@ targets: $(foreach level,$(LEVELS),build/$(level)/place.def)
 # and the summary fails when any step failed
 
 CI_RESULTS := build/ci/results
-CI_JOBS ?= 4
+CI_JOBS ?= 5
 CI_STEP = python3 scripts/ci_steps.py run --results $(CI_RESULTS)
-CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) eco-source function-sou_top-eco \
+# the two benches with mutants take most of the time, so they come first and
+# make starts them first
+CI_STEPS := function-sou_top slots8-source function-sou_top-slots8 function-sou_slice function-sou_admission \
+  eco-source function-sou_top-eco \
   place-sou_slice place-sou_admission synth-sou_top place-sou_top \
   place-sou_slice-compact place-sou_admission-compact synth-sou_top-compact place-sou_top-compact \
   place-sou_slice-speed place-sou_admission-speed synth-sou_top-speed place-sou_top-speed \
   lp-source function-sou_top-lp port-clocks-lp-rtl \
   place-sou_slice-lp place-sou_admission-lp synth-sou_top-lp place-sou_top-lp \
-  slots8-source function-sou_top-slots8 port-clocks-slots8-rtl \
+  port-clocks-slots8-rtl \
   place-sou_slice-slots8 place-sou_admission-slots8 synth-sou_top-slots8 place-sou_top-slots8 \
   equivalence-sou_slice $(foreach config,$(CONFIGS),early-$(config)) \
   $(foreach config,$(CONFIGS),floorplan-check-$(config)) $(foreach level,$(LEVELS),scan-shift-$(level)) \
