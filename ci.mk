@@ -63,7 +63,9 @@ CI_RESULTS := build/ci/results
 CI_JOBS ?= 5
 CI_STEP = python3 scripts/ci_steps.py run --results $(CI_RESULTS)
 # the two benches with mutants take most of the time, so they come first and
-# make starts them first
+# make starts them first; the derivative's copy, which its bench needs, is
+# made before the others, since make starts a step that waits for another
+# only once it has been through the whole list
 CI_STEPS := function-sou_top slots8-source function-sou_top-slots8 function-sou_slice function-sou_admission \
   eco-source function-sou_top-eco \
   place-sou_slice place-sou_admission synth-sou_top place-sou_top \
@@ -82,6 +84,7 @@ ci:
 	@rm -rf $(CI_RESULTS)
 	@mkdir -p $(CI_RESULTS)
 	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(CI_RESULTS)/slots8-source.result; \
 	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps; \
 	echo "steps took $$(( $$(date +%s) - start )) s"
 	@python3 scripts/ci_steps.py summary --results $(CI_RESULTS) $(CI_STEPS)
