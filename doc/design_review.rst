@@ -12,7 +12,10 @@ requirements and release 1.2 for failures against the budgets (S1 to S3).
 The plan of release 1.4, which stops the register files' port clocks while
 their enables are low, and its locked limits were read once against the
 requirements, the project as released and the activity and power reports of
-release 1.1's sign-off runs (P1 to P3).
+release 1.1's sign-off runs (P1 to P3). The plan of release 1.5, a
+derivative with eight slots per connection, and its locked limits were read
+once against the requirements, the earlier releases' plan, the released RTL
+and bench and the first synthesis record (D1 to D5).
 Every finding below came with its failing case, and the plan and the
 interface specification now carry the fix. The fixes of S2, P1 and P2 are
 also in the locked limits. Bench runs are named by their ``+test=``
@@ -256,6 +259,53 @@ argument.
      - ``make gate-paths-sou_slice-lp`` and ``gate-paths-sou_admission-lp``
        on the placed and the signed layouts (``GATE_STAGE=eco``), record
        "Release 1.4: port clocks gated"
+   * - D1
+     - An added slice stage within the 15-cycle bound would fail every
+       completion and progress check of the bench, which checks the exact
+       latencies of 13 and 14 cycles, and a stage between the decision and
+       the update port would stretch the base round trip to 13 records, past
+       the base history's cover of 5 to 12.
+     - serious
+     - The derivative keeps release 1.4's pipeline and latencies, and long
+       paths are fixed inside the existing stages. An added stage is a
+       change of the pipeline with its own review.
+     - every run of the derivative's bench with its exact latency checks
+       (``bench_latency_max_cycles`` 13), the placed and signed slice's worst
+       paths at SS, record "Release 1.5: first full pass"
+   * - D2
+     - The limits held no die or power goal, to be copied from the first
+       layout. A goal copied from the run that it judges cannot fail.
+     - serious
+     - The power goals are locked now, about 15% over the prediction and
+       adding up (39, 22 and 181 mW). The die goals join the limits at RTL
+       freeze, derived from the frozen netlists at 53% and the 2:1 top.
+     - ``power_mw`` in the sign-off runs of the three ``slots8``
+       configurations, the outline derived in the plan's section "Release
+       1.5: eight slots per connection"
+   * - D3
+     - Counting registers against ``SLOTS`` gives about 5,470 flops a slice
+       at eight slots, not 6,500, and the base history holds no slot word.
+     - minor
+     - The plan states about 5,500 flops in eight chains of about 690.
+     - ``make scan-shift-sou_top-slots8 SCAN_STAGE=eco`` (37 chains, 23,950
+       flops, the slice's eight chains of 681 to 684) and the chain report
+   * - D4
+     - Release 1.3's trunk gained only 0.7 ps at 1.0 GHz, while the
+       derivative starts near 87.4 ps of skew on a die about 25% wider with
+       larger slice trees.
+     - minor
+     - The skew script runs on the top after its tree and before routing,
+       and a fallback aims at the measured terms.
+     - ``make clock-skew-slots8-cts`` and ``make clock-skew-slots8``, record
+       "Release 1.5: first full pass"
+   * - D5
+     - The slot count is read from the top's register block, so the top's
+       own logic changes, which the plan called unchanged.
+     - minor
+     - The register block gains CONFIG at ``0x0005``, read-only, ``[3:0]``
+       slots per connection, reading 8. Earlier releases read 0 there.
+     - the derivative's bench read of CONFIG, the register model, the
+       mutants of the derivative's top
 
 The protocol models then produced three counterexamples on variants of the
 design. None is a fault of the design as specified, and each is a bench

@@ -722,6 +722,165 @@ Power
   falls from 42.14 to 18.20 mW, of which 9 mW is the specification's 1.5 mW
   a macro. Over the whole run, idle part included, the block draws 92.2 mW.
 
+Release 1.5: eight slots per connection
+---------------------------------------
+
+Release 1.5 is a derivative of release 1.4 for the NIC's storage variant,
+which keeps up to eight puts with signal in flight on one connection inside
+one window. With four slots the fifth signal finds no FREE slot and is
+dropped as SLOT_FULL. The derivative sets ``SLOTS`` to 8, the top of the
+accepted range, and keeps release 1.4's function, pipeline, latencies
+(completion in cycle 13, progress in cycle 14), clocks, modes, budgets, pin
+sides, pin order, port clock gates and targets at 1.0 GHz. It takes a new
+outline for a new place in that NIC's floorplan. The variant is named
+``slots8``, with configurations ``sou_slice-slots8``,
+``sou_admission-slots8`` and ``sou_top-slots8`` and build folders
+``build/LEVEL-slots8``. Releases 1.1 to 1.4 build from the same checkout
+with their recorded DEF digests.
+
+RTL and bench
+  ``rtl/``, the revision 1.1 patch and release 1.4's patch stay as they are.
+  A third patch, ``eco/rel-1.5-slots8.patch``, applied to a copy in
+  ``build/slots8/src`` after the other two, sets the slice's ``SLOTS`` to 8
+  and adds the read-only CONFIG register at ``0x0005`` to the top's register
+  block. A slice then holds four bitmap and four slot macros (two 32-bit slot
+  words in each 64-bit word), 36 register files and 72 port clock gates in
+  the unit. Slot allocation takes the lowest-numbered FREE slot of eight, the
+  run logic resolves a chain of up to eight done ranges in three rounds of
+  doubling, and the forwarded state (Q, Q1) carries eight slot words. The
+  base history holds valid, index and base only, so its depth of 8 does not
+  change. The slice and the top are synthesized from the copy, and the
+  admission keeps release 1.4's netlist. The derivative's bench is
+  ``eco/rel-1.5-slots8-bench.patch`` on the copy of the locked bench: the
+  reference at eight slots, the CONFIG read, and the ``slots`` run of
+  directed cases, with every earlier run and its exact latency checks kept.
+
+Netlists
+  The first synthesis of each level, against the estimates of the plan:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - level
+       - cells
+       - flops
+       - cells and macros, um2
+       - estimate
+     * - slice
+       - 48,328
+       - 5,471
+       - 8,166.2
+       - about 49,000 cells, 5,500 flops, 9,100 um2
+     * - admission (release 1.4's)
+       - 1,785
+       - 654
+       - 1,397.9
+       -
+     * - top's own logic
+       - 3,777
+       - 1,434
+       - 758.6 of cells
+       -
+
+  Synthesis gives the macros the area of their Liberty view (275.2 um2). The
+  floorplan counts every functional flop as its scan twin and each macro at
+  its LEF outline (280.9 um2): 8,610.6 um2 for a slice and 1,468.3 um2 for the
+  admission.
+
+Outline
+  Each partition starts at 53% of its core, and the top is 2:1 with release
+  1.2's channels and margins. The slice's core height is free, and its width
+  follows from its area at that height. The top's height is two slice rows,
+  the central channel and the margins, rounded up to the 2.16 um grid, its
+  width is twice that, and the merge strip takes what the admission strip,
+  the west channel, two slice columns and the east channel leave. The core
+  height is the lowest on the 0.54 um row-pair grid at which the merge strip
+  is at least as wide as release 1.2's 24.192 um, which holds the same top
+  logic and routed its completion and progress pins. One row pair less
+  (91.80 um) leaves a merge strip of 16.2 um.
+
+  .. list-table:: Outline
+     :header-rows: 1
+
+     * - level
+       - core, um
+       - die, um
+       - die, um2
+     * - slice
+       - 174.96 x 92.88
+       - 176.04 x 93.96
+       - 16,540.7
+     * - admission
+       - 17.496 x 160.92
+       - 18.576 x 162.0
+       - 3,009.3
+     * - top
+       - 410.4 x 200.88
+       - 419.04 x 209.52
+       - 87,797.3
+
+  The top's height is 2 x 4.32 + 2 x 93.96 + 11.88 = 208.44 um, rounded up to
+  209.52 um. Along its width, 2 x 4.32 of margins, the admission strip of
+  18.576 um, the west channel of 8.64 um, two slice columns of 176.04 um 2.16
+  um apart and the east channel of 4.32 um leave a merge strip of 24.624 um.
+  The admission keeps release 1.2's strip width, which one register file, the
+  room for its hold buffers and the ingress wires over it set, and takes its
+  height from its cells. It stands centred on the central channel with
+  23.4 um to spare above and below. The slice's eight register files stand
+  in four pairs along its north edge, as release 1.2's six, and one abstract
+  and one constraint set serve all four placements.
+
+Timing
+  At placement, at SS with scan flops, clock gates, 5% OCV and 30 ps of
+  uncertainty, the slice reads +41.5 ps and the admission +46.3 ps. The
+  slice's worst paths are the progress stage's, as in release 1.4, and the
+  stage 8 paths into the eight masked reductions follow at +62.5 ps. The
+  top reads -123.3 ps at placement, on the ingress ports, where an ideal top
+  clock meets the admission view's insertion delay, and +8.1 ps once its
+  tree is built. At global route the stage 8 paths lead the slice at
+  +5.3 ps (``r9_full``, from the forwarded ``q_slot_first`` through its range
+  decode and the 256-bit reduction), and sign-off reads the slice at
+  +20.1 ps, so no stage is added and the RTL needs no change for timing.
+
+Clock tree
+  The derivative keeps release 1.4's top tree, which shares only the root
+  buffer, and its buffer in front of each partition's clock pin. The skew
+  script runs on the top after its tree, before routing, from the clock
+  stage's netlist and wire estimates (``make clock-skew-slots8-cts``), and on
+  the signed top (``make clock-skew-slots8``). Before routing it reads
+  101.2 ps at SS, over the 100 ps budget, with the admission's registers
+  about 11 ps after the slices'. On the signed top the columns are level and
+  it reads 99.2 ps. Both figures come from the spread of about 30 ps inside a
+  slice (21 ps in release 1.4's smaller slice) and from the OCV on about
+  500 ps of unshared latency, of which the shared root gives back 13.5 ps.
+  Levelling the columns or delaying the admission's tap addresses neither
+  term, and a bound of 15 ps on the slice's own tree left its spread as it
+  was. The margin is the derivative's smallest and is the first item of its
+  closure.
+
+Scan
+  A slice holds 5,469 scan flops in eight chains of 684 (681 in the last),
+  within the limit of 1,000, so the slice's and the top's scan ports keep
+  release 1.4's widths. The top shifts 37 chains and 23,950 flops from its
+  ports.
+
+Power and drop
+  At TT over the workload's traffic window, which the derivative's bench
+  gives as release 1.4's (7,740.501 to 20,744.501 ns), a slice draws
+  31.37 mW against the prediction of about 34 mW and the goal of 39 mW, the
+  admission 19.64 mW against 22 mW, and the block 147.5 mW against about
+  158 mW and 181 mW. The register files take 23.84 mW of a slice. The top's
+  drop is 0.967% on VDD and 0.772% on VSS against 2%, below the predicted
+  1.3%, and a slice's 0.36% against 1%.
+
+Freeze
+  The derivative's RTL is ``rtl/`` with the three patches, the third as
+  committed in 450c9b7, which the first full pass left unchanged. It is
+  frozen there, and a later change needs a reason from a report, a review
+  or a failing test. The die goals of the
+  ``slots8`` limits are derived from these netlists as above: 16,540.7 um2 a
+  slice, 3,009.3 um2 for the admission and 87,797.3 um2 for the top.
+
 Clocks, resets and modes
 ------------------------
 

@@ -132,3 +132,18 @@ lp-top-1,2026-12-23,sou_top-lp,signoff,75.2,0.0,6.7,0,0,985.3,89.4,039dc76,"whol
 lp-top-1,2026-12-23,sou_top-lp,flat,19.0,0.0,6.7,,,,,039dc76,"make flat-timing-lp on sign-off's extraction, both modes at SS and FF: pass; crossings +161.5 and +40.8 ps; make clock-skew-lp 87.4 ps SS, 59.3 ps FF; make port-clocks-lp 20 runs pass"
 ci-1.4,2026-12-23,all,ci,,,,,,,,06dc2c7,".ci/run in a fresh clone of the release commit with an empty HOME: 59 passed, 0 failed, 713 s, beside the release run (039dc76, the same code: 59 passed, 696 s)"
 rel-1.4,2026-12-23,all,signoff,,,,,,,,06dc2c7,"make signoff SIGNOFF_FLAGS=--release in a fresh clone, empty build: 60 steps passed, 9989 s (its summary counted 51); thirteen SIGNOFF PASS; DEF digests as recorded; make handoff 688 s, handoff-compact 700 s, handoff-lp 685 s, handoff-eco 704 s, handoff-speed 730 s, each PASS 51 files"
+s8-slice-1,2026-12-23,sou_slice-slots8,synth,-186.7,-19311.5,,,,8166.2,,450c9b7,"eight slots from the third patch: 48,328 cells, 5,471 registers, area with macros; ideal clocks and wires by fan-out"
+s8-slice-1,2026-12-23,sou_slice-slots8,place,41.5,0.0,18.9,,,7035.8,57.6,e8e7853,"core 174.96 x 92.88 um, starting utilization 53.4%; worst on the progress stage, stage 8 reductions +62.5 ps"
+s8-slice-1,2026-12-23,sou_slice-slots8,groute,4.5,0.0,9.3,0,,7445.6,60.1,e8e7853,"stage 8 reductions lead the register paths: r9_full[4] +5.3 ps from the forwarded q_slot_first, behind a 44 ps hold buffer"
+s8-slice-1,2026-12-23,sou_slice-slots8,route,6.1,0.0,8.1,,0,7446.3,60.1,e8e7853,"ECO stage +11.4 ps on the flow's extraction"
+s8-slice-1,2026-12-23,sou_slice-slots8,signoff,20.1,0.0,7.5,0,0,7446.3,60.1,e8e7853,"whole run, not recorded: every check passes but record; shift setup +557.2 ps; 31.37 mW at TT over the traffic window (goal 39); drop 0.346/0.362%; mutants 26 of 30"
+s8-slice-2,2026-12-23,sou_slice-slots8,signoff,,,,,,,,e8e7853,"trial: the slice's tree bounded to 15 ps of skew; ECO stage +17.3 ps, but the register spread stayed at 32 ps and the routed top's skew read 108.4 ps at SS on the flow's extraction, so the bound was not kept"
+s8-adm-1,2026-12-23,sou_admission-slots8,place,46.3,0.0,17.2,,,416.5,55.9,e8e7853,"release 1.4's netlist in a strip of release 1.2's width, height from its cells: 18.576 x 162.0 um, 53.4%"
+s8-adm-1,2026-12-23,sou_admission-slots8,groute,20.5,0.0,8.1,0,,496.9,58.8,e8e7853,""
+s8-adm-1,2026-12-23,sou_admission-slots8,signoff,55.4,0.0,7.5,0,0,497.0,58.8,e8e7853,"whole run, not recorded: every check passes but record; shift setup +154.3 ps; 19.64 mW (goal 22); drop 0.232/0.225%"
+s8-top-1,2026-12-23,sou_top-slots8,place,-123.3,-1156.6,40.4,,,934.5,85.2,e8e7853,"419.04 x 209.52 um; ideal clocks against the admission view's insertion delay on the ingress ports"
+s8-top-1,2026-12-23,sou_top-slots8,clock,8.1,0.0,5.1,,,1020.5,85.3,e8e7853,"make clock-skew-slots8-cts: 101.2 ps at SS before routing, the admission late against u_slice1"
+s8-top-1,2026-12-23,sou_top-slots8,groute,25.7,0.0,5.5,0,,1069.8,85.3,e8e7853,""
+s8-top-1,2026-12-23,sou_top-slots8,signoff,30.5,0.0,4.3,0,0,1069.8,85.3,e8e7853,"whole run, not recorded: fails levels on the partitions' unrecorded verdicts; shift setup +641.6 ps; 147.5 mW (goal 181); drop 0.967/0.772%; 30.5 GB at its peak, 1,432 s"
+s8-top-1,2026-12-23,sou_top-slots8,flat,20.1,0.0,4.3,,,,,e8e7853,"make flat-timing-slots8 on sign-off's extraction: pass; crossings +132.8 and +56.7 ps; make clock-skew-slots8 99.2 ps SS, 58.1 ps FF; port clocks 22 runs pass; scan 37 chains, 23,950 flops"
+par-1,2026-12-23,all,layout,,,,,,,,e8e7853,"make signoff's side-by-side steps (ba9ef0e's scheme) on the 13 layouts of releases 1.1 to 1.4, three at a time, in a fresh clone of e8e7853: every DEF digest as recorded, 404 s against 813 s serially"

@@ -9,8 +9,46 @@ release 1.3. The unit is built in ASAP7 from one admission partition, four
 placements of one slice partition and the top's own logic, with 28
 register-file macros. Release 1.4 is release 1.2's unit with the register
 files' port clocks stopped while their enables are low, at half its power.
+Release 1.5, eight slots per connection and 36 register files, is at its
+first full pass and is not released.
 
 <img src="doc/images/sou_top-lp.png" width="480" alt="sou_top of release 1.4 routed: the admission strip at the west, four slices, the merge strip with the register block at the east">
+
+## Release 1.5 (not released): eight slots per connection
+
+Release 1.5 is release 1.4's unit with eight pending-signal slots per
+connection for the NIC's storage variant, 36 register files, the CONFIG
+register at `0x0005` (reading 8), and an outline of its own. The variant is
+`slots8`: `eco/rel-1.5-slots8.patch` after release 1.4's patch, the bench
+patch `eco/rel-1.5-slots8-bench.patch`, configurations
+`signoff/LEVEL-slots8.toml`, setups `flow/LEVEL-slots8/` and build folders
+`build/LEVEL-slots8/` (plan, section "Release 1.5: eight slots per
+connection"; records "Release 1.5: first full pass" and "Release 1.5: the
+derivative's bench"). Its RTL is frozen: the design patch as committed in
+450c9b7, unchanged through the first pass. The figures come from the layouts of commit e8e7853 and
+the sign-off runs on them; the runs are not recorded and the die goals are
+not yet locked, so nothing of it is signed off.
+
+| target | first pass | run |
+|---|---|---|
+| setup at SS, `func` / `shift` | slice +20.1 / +557.2 ps, admission +55.4 / +154.3 ps, top +30.5 / +641.6 ps | `signoff run` |
+| hold at FF | slice +7.5 ps, admission +7.5 ps, top +4.3 ps | the same runs |
+| flat timing, extracted | setup +20.1 ps, hold +4.3 ps; crossings +132.8 and +56.7 ps | `make flat-timing-slots8` |
+| skew and OCV between partitions, 100 ps | 99.2 ps at SS on the signed top, 58.1 ps at FF; 101.2 ps before routing (miss) | `make clock-skew-slots8`, `clock-skew-slots8-cts` |
+| one record per cycle; completion within 15 cycles | 1.000; 13 | bench run `workload` |
+| power at TT over the traffic window | slice 31.37 of 39 mW, admission 19.64 of 22 mW, block 147.5 of 181 mW | `signoff run` |
+| static IR drop, 2% top, 1% a partition | top 0.967% / 0.772%, slice 0.346% / 0.362%, admission 0.232% / 0.225% | `signoff run` |
+| 2:1 outline, 53% start, channels at most 12 um | 419.04 x 209.52 um; slice 176.04 x 93.96 um, admission 18.576 x 162.0 um, both 53.4%; widest channel 11.88 um | `make targets-slots8` |
+| SLVT at most 25% | 0% | `make targets-slots8` |
+| full scan | 37 chains, 23,950 flops from the top's ports | `make scan-shift-sou_top-slots8` |
+| no control output unknown after reset | 0 unknown | `make xcheck-slots8` |
+| function at eight slots | eleven bench runs pass on RTL and netlists, the directed `slots` run included; every slot index given to at least 17 signals in each random run; 941 of 941 lines and 324 of 324 branches; top mutants 29 of 30 | `signoff run` bench, coverage, mutants |
+| every enabled register-file edge reaches its port | 22 runs pass, 36 register files, RTL and signed netlists | `make port-clocks-slots8` |
+
+Open for the derivative: the skew before routing (101.2 ps) and its margin
+on the signed top (0.8 ps), the unrecorded runs and the top's `levels` check
+that reads their verdicts, the die goals, the mutant survivors of the
+eight-slot run logic, and the port clock check on its netlists.
 
 ## Release 1.4: register-file port clocks gated
 
@@ -128,6 +166,14 @@ Spare cells, from the targets checks:
 
 ## Release run
 
+`make signoff` now runs its steps side by side, three at a time, with one
+sign-off run at a time because the derivative's top held 30.5 GB in its run.
+Built this way in a fresh clone, the thirteen layouts of releases 1.1 to 1.4
+kept every recorded DEF digest, in 404 s against 813 s one at a time. A
+release run of all sixteen configurations with the hand-offs is expected to
+take about 3.6 hours (record "Sign-off steps side by side"); none has been
+made yet.
+
 The release run of release 1.4 is commit 06dc2c7 in one fresh clone with an
 empty build folder, never moved: `make signoff SIGNOFF_FLAGS=--release`, which
 builds releases 1.1 (base and ECO), 1.2, 1.3 and 1.4, then `make handoff`,
@@ -216,6 +262,12 @@ DRC and LVS, the freeze of the ECO, and the hand-off sets.
 
 Open, or resting on estimates:
 
+- Release 1.5 is at its first full pass and not released. Its sign-off runs
+  pass every check but `record` at all three levels, and the top's `levels`
+  check, which reads the partitions' unrecorded verdicts (`signoff/pending`).
+  The skew between partitions reads 101.2 ps at SS before routing, over its
+  budget, and 99.2 ps on the signed top. The die goals are derived in the
+  plan and not yet locked.
 - Release 1.4's margins: the slice's setup is +19.3 ps at SS, 11 ps below
   release 1.2's on the same progress cone, and the skew between partitions
   87.4 ps against 100 ps.
@@ -297,15 +349,15 @@ Open, or resting on estimates:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; kit macros, clock gates and synchronizers behind wrappers (release 1.0, frozen) |
-| `eco/` | the revision 1.1 patch of the RTL, testbench and model, and release 1.4's patch of the register-file wrapper, which make applies to copies (`build/eco/src`, and both in turn to `build/lp/src`) |
+| `eco/` | the revision 1.1 patch of the RTL, testbench and model, release 1.4's patch of the register-file wrapper and release 1.5's patches of the RTL and of the bench, which make applies to copies (`build/eco/src`, the first two in turn to `build/lp/src`, and all four to `build/slots8/src`) |
 | `sim/` | simulation models of the kit cells and of the register file, for the project's own simulations |
 | `tb/` | self-checking top-level testbench and its reference of the window rules |
 | `model/` | reference model in Python |
 | `protocol/` | Murphi models of the window rules and of the slice pipeline (`make model`) |
 | `constraints/` | SDC of each level by mode (`func`, `shift`), and of the speed grade's levels (`LEVEL-speed.MODE.sdc`) |
-| `flow/` | floorplan, power grid, spare cells, placement, clock tree, routing, timing ECO, metal ECO and view scripts per level; `flow/LEVEL-compact/` holds the compact variant's setup and floorplan, `flow/LEVEL-speed/` the speed grade's setup, `flow/LEVEL-lp/` release 1.4's |
+| `flow/` | floorplan, power grid, spare cells, placement, clock tree, routing, timing ECO, metal ECO and view scripts per level; `flow/LEVEL-compact/` holds the compact variant's setup and floorplan, `flow/LEVEL-speed/` the speed grade's setup, `flow/LEVEL-lp/` release 1.4's, `flow/LEVEL-slots8/` release 1.5's |
 | `tools/` | synthesis script, tool commands and versions: read `tools/README.rst` |
-| `signoff/` | sign-off configurations (release 1.1's levels, the ECO's `sou_top-eco.toml`, the compact variant's `*-compact.toml`, the speed grade's `*-speed.toml` and release 1.4's `*-lp.toml`), the locked limits and `signoff/pending` (empty) |
+| `signoff/` | sign-off configurations (release 1.1's levels, the ECO's `sou_top-eco.toml`, the compact variant's `*-compact.toml`, the speed grade's `*-speed.toml`, release 1.4's `*-lp.toml` and release 1.5's `*-slots8.toml`), the locked limits and `signoff/pending` (release 1.5's unrecorded first pass) |
 | `designs/` | design descriptions for sign-off; the speed grade's are written into `build/speed/designs/` by `scripts/grade_design.py`, and the patched copies carry their own |
 | `scripts/` | the project's own checks and tools: floorplan, targets, scan shift, unknown outputs after reset, flat timing, clock skew, top drop, ECO mapping and change report, pictures, hand-off read-back, sign-off figures per mode, release 1.4's port clock assertion, traffic window probe and power window configurations |
 | `doc/` | the plan, the interface specification, the review table and the integration notes |
@@ -320,10 +372,11 @@ to `build/`, which is best a link to a folder outside the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function sign-off of every level and of the ECO's copy, with coverage and mutants at the top, the flow through placement of all four releases, release 1.4's port clock assertion on the RTL, equivalence of the placed slice, early sign-off and the floorplan check of all twelve levels, scan checks, targets and the unit tests (`.ci/run` installs what it needs and calls it) |
+| `make ci` | the test command: function sign-off of every level and of the ECO's copy, with coverage and mutants at the top and mutants of release 1.5's top, the flow through placement of all five releases, the port clock assertion of releases 1.4 and 1.5 on the RTL, equivalence of the placed slice, early sign-off and the floorplan check of all fifteen levels, scan checks, targets and the unit tests, five steps at a time (`.ci/run` installs what it needs and calls it) |
 | `make eco-LEVEL` | one level from synthesis to its signed GDS (`sou_slice`, `sou_admission`, `sou_top`, the compact variant's `sou_slice-compact`, `sou_admission-compact`, `sou_top-compact` in `build/LEVEL-compact/`, the speed grade's `LEVEL-speed` in `build/LEVEL-speed/` and release 1.4's `LEVEL-lp` in `build/LEVEL-lp/`); the ECO stage repairs a routed layout only where an endpoint fails |
 | `make metal-eco-sou_top` | revision 1.1 on the signed top: the patched copy (`make eco-source`), its synthesis (`make eco-synth`), the mapping onto spare cells, the rerouted layout and its GDS in `build/metal_eco/` |
-| `make signoff` | every level of release 1.1 to GDS, its metal ECO, every level of releases 1.2, 1.3 and 1.4, `signoff run` on each of the thirteen configurations on 8 cores (a top after its partitions) and the project's own checks of every release; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every level of release 1.1 to GDS, its metal ECO, every level of releases 1.2, 1.3, 1.4 and 1.5, `signoff run` on each of the sixteen configurations on 8 cores (a top after its partitions) and the project's own checks of every release, three steps at a time with one sign-off run at a time (`SIGNOFF_JOBS`, `SIGNOFF_QUEUES`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff-lp`, `make handoff-speed`, `make handoff-compact`, `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, netlist, SPEF and SDC (a file a mode and corner) of every level, pin orders, port budgets and the flat timing summary, each read back, with a manifest; of release 1.4, of release 1.3, of release 1.2, of release 1.1's base, or of release 1.1 with the ECO's top; a level whose sign-off verdict is not SIGNOFF PASS fails its hand-off |
 | `make port-clocks-lp`, `make gate-paths-sou_slice-lp GATE_STAGE=eco`, `make traffic-window`, `make power-window-compact`, `make power-whole-lp` | release 1.4's own checks: the port clock assertion on the RTL and the signed netlists, the enable paths and clock arrivals at the gates, the traffic window's times, and the power of release 1.2 over that window and of release 1.4 over the whole run |
+| `make clock-skew-slots8-cts`, `make clock-skew-slots8`, `make port-clocks-slots8`, `make slots8-model`, `make traffic-window-slots8` | release 1.5's own checks: the skew with the top's tree built and not routed, and on the signed top, the port clock assertion with 36 register files, the reference model's cases at eight slots, and the traffic window of its bench |
 | `make model` | the protocol models, outside CI (Debian package rumur) |
