@@ -15,6 +15,13 @@ on the east edge, the register port sits on the north edge and the clocks,
 resets and test ports on the south edge. The ports and their behaviour are
 specified in the interface description.
 
+Release 1.5, the storage variant's block with eight slots per connection, is
+not released. It keeps the ports, their edges and their order, and takes a
+larger outline for a place of its own in that NIC's floorplan: 419.04 um by
+209.52 um, derived from its frozen netlists at 53% starting utilization and
+2:1 (plan, section "Release 1.5: eight slots per connection"). Its pin
+positions, views and figures come with its release.
+
 Hand-off views
 --------------
 
