@@ -147,3 +147,6 @@ s8-top-1,2026-12-23,sou_top-slots8,groute,25.7,0.0,5.5,0,,1069.8,85.3,e8e7853,""
 s8-top-1,2026-12-23,sou_top-slots8,signoff,30.5,0.0,4.3,0,0,1069.8,85.3,e8e7853,"whole run, not recorded: fails levels on the partitions' unrecorded verdicts; shift setup +641.6 ps; 147.5 mW (goal 181); drop 0.967/0.772%; 30.5 GB at its peak, 1,432 s"
 s8-top-1,2026-12-23,sou_top-slots8,flat,20.1,0.0,4.3,,,,,e8e7853,"make flat-timing-slots8 on sign-off's extraction: pass; crossings +132.8 and +56.7 ps; make clock-skew-slots8 99.2 ps SS, 58.1 ps FF; port clocks 22 runs pass; scan 37 chains, 23,950 flops"
 par-1,2026-12-23,all,layout,,,,,,,,e8e7853,"make signoff's side-by-side steps (ba9ef0e's scheme) on the 13 layouts of releases 1.1 to 1.4, three at a time, in a fresh clone of e8e7853: every DEF digest as recorded, 404 s against 813 s serially"
+ci-1.5a,2026-12-23,all,ci,,,,,,,,ba9ef0e,".ci/run in a fresh clone with an empty HOME: 74 passed, 0 failed, 1,327 s of steps (22 min in all); the derivative's bench with mutants (825 s) started after release 1.1's (640 s)"
+ci-1.5b,2026-12-23,all,ci,,,,,,,,632bd06,"the two benches with mutants first, five steps at a time: 74 passed, 1,644 s; make started the derivative's bench only after a pass through the whole list, about 790 s in"
+ci-1.5c,2026-12-23,all,ci,,,,,,,,732fd24,"the derivative's copy made before the other steps: 74 passed, 0 failed, 921 s of steps, 925 s in all (release 1.1's top with mutants 634 s, the derivative's 920 s)"

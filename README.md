@@ -45,6 +45,11 @@ not yet locked, so nothing of it is signed off.
 | function at eight slots | eleven bench runs pass on RTL and netlists, the directed `slots` run included; every slot index given to at least 17 signals in each random run; 941 of 941 lines and 324 of 324 branches; top mutants 29 of 30 | `signoff run` bench, coverage, mutants |
 | every enabled register-file edge reaches its port | 22 runs pass, 36 register files, RTL and signed netlists | `make port-clocks-slots8` |
 
+CI gives the derivative its bench with mutants, the port clock assertion on
+its RTL, its placements, early sign-off, floorplan check, targets and
+unknown-output check: `.ci/run` with an empty HOME in a fresh clone of
+732fd24 passed all 74 steps in 925 s, five at a time.
+
 Open for the derivative: the skew before routing (101.2 ps) and its margin
 on the signed top (0.8 ps), the unrecorded runs and the top's `levels` check
 that reads their verdicts, the die goals, the mutant survivors of the
