@@ -192,6 +192,19 @@ falling edge, and the capture of INSTALL_CONN, which never changes during an
 install. Sign-off's equivalence proofs of survivors did not run (Yosys was
 killed, exit -9).
 
+The slice's and the admission's own draws were run with the bench's final
+state (``--only lock,design,bench,mutants``): the slice catches 26 of 30 and
+17 of 20, with survivors 0, 5, 11, 12, 95, 102 and 103, and the admission 27
+of 30 and 18 of 20, with survivors 5, 90 and 96. All but the slice's 5 are
+the earlier releases' survivors with the reasons of the record "Mutants of
+the top and the partitions". The slice's 5 is ``r8_run_next[54]`` stuck at 1,
+bit 6 of slot 6's next pointer: it says that slot 6 follows the run that
+already holds slot 6, as survivor 0 does for slot 0 in ``r9_run_next``.
+Wherever a next pointer is read, the run's own slots are in the set that the
+same decision frees or completes, so the bit reaches neither the base nor an
+output, and no test can catch it. This rests on reading the decision's
+logic, since sign-off's proof did not decide it.
+
 Traffic window
 --------------
 

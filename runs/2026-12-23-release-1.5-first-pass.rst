@@ -165,7 +165,10 @@ Sign-off
      - 0.967 / 0.772% (2%)
      - 1,432 s, 30.5 GB at its peak
 
-Power is over the workload's traffic window of 7,740.5 to 20,744.5 ns, at
+The three runs took the derivative's bench as it stood when each started,
+with the ``slots`` run but before its last cases; the bench's final state
+passed the function checks at every level and CI (record "Release 1.5: the
+derivative's bench"). Power is over the workload's traffic window of 7,740.5 to 20,744.5 ns, at
 TT, with each register file at its Liberty view and the specification's
 1.5 mW:
 
@@ -210,7 +213,8 @@ slots 4 to 7 (``r8_run_next[54]``, a ``reach`` bit of the doubling, bit 4 of
 ``run_next_next``). These runs used the first state of the derivative's
 bench. Its runs case and oldest-first chains, added after them, catch 9
 and 19: the top's draw then gives 29 of 30, with release 1.4's survivors 18
-and 99 left (record "Release 1.5: the derivative's bench"). The top's check
+and 99 left, and the slice's 5 has a written reason (record "Release 1.5:
+the derivative's bench"). The top's check
 could not try its survivors for equivalence: its synthesis was killed
 (exit -9).
 
@@ -257,6 +261,14 @@ moved the latest sinks to spare flops and read 108.4 ps on the routed top,
 so it was not kept. The plan's fallback of levelled columns and a delayed
 admission tap does not address either term.
 
+The skew script before routing reads the top's netlist and wire estimates
+of its clock stage (``flow/common/stage_parasitics.tcl``). The estimator
+leaves out nets that are constant, and the check then failed on 94 such
+nets. With the test inputs released for the estimate it still failed on
+``cpl_data[30]`` and ``cpl_data[31]``, whose buffers a tie cell drives. It
+now lists the nets that a tie cell holds constant, directly or through
+buffers, and fails on any other net without parasitics.
+
 ``make port-clocks-slots8 SCAN_STAGE=eco`` passed all 22 runs, the eleven
 bench runs on the RTL and on the signed netlists of all three levels, with
 36 register files.
@@ -266,5 +278,3 @@ Not run
 
 The sign-off runs are not recorded, and the top's ``levels`` check fails on
 the partitions' unrecorded verdicts. The die goals are not yet in the limits.
-The partitions' mutants were not drawn again with the final state of the
-bench.
