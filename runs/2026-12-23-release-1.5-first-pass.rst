@@ -7,9 +7,9 @@ the ECO stage and ``signoff run`` of ``sou_slice-slots8``,
 ``sou_admission-slots8`` and ``sou_top-slots8`` in ``func`` and ``shift``,
 then the project's own checks. Layouts ran on four threads for placement and
 the tree and eight for routing, sign-off on eight (four for the admission,
-which ran beside the slice). The layouts are those of commit e8e7853, which
-the later commits of this pass leave unchanged (slice ``788f2824``, top
-``47b59b90``). Every check passed except sign-off's ``record``, since the
+which ran beside the slice). The layouts are those of commit e8e7853, and
+a fresh clone of 732fd24 built them again with the same DEF digests (slice
+``788f2824``, admission ``f1172586``, top ``47b59b90``). Every check passed except sign-off's ``record``, since the
 pass is not recorded, and the top's ``levels``, which reads the partitions'
 verdicts.
 
