@@ -25,9 +25,10 @@ patch `eco/rel-1.5-slots8-bench.patch`, configurations
 `build/LEVEL-slots8/` (plan, section "Release 1.5: eight slots per
 connection"; records "Release 1.5: first full pass" and "Release 1.5: the
 derivative's bench"). Its RTL is frozen: the design patch as committed in
-450c9b7, unchanged through the first pass. The figures come from the layouts of commit e8e7853 and
-the sign-off runs on them; the runs are not recorded and the die goals are
-not yet locked, so nothing of it is signed off.
+450c9b7, unchanged through the first pass. The figures come from the
+layouts of commit e8e7853 and the sign-off runs on them. The runs are not
+recorded and the die goals are not yet locked, so nothing of it is signed
+off.
 
 | target | first pass | run |
 |---|---|---|
@@ -51,9 +52,11 @@ unknown-output check: `.ci/run` with an empty HOME in a fresh clone of
 732fd24 passed all 74 steps in 925 s, five at a time.
 
 Open for the derivative: the skew before routing (101.2 ps) and its margin
-on the signed top (0.8 ps), the unrecorded runs and the top's `levels` check
-that reads their verdicts, the die goals, the mutant survivors of the
-eight-slot run logic, and the port clock check on its netlists.
+on the signed top (0.8 ps), which the plan's named fallback does not
+address; the unrecorded runs and the top's `levels` check that reads their
+verdicts; the die goals; the slice's new mutant survivor 5, answered by a
+reason from reading the logic rather than a test or a proof; and power and
+drop resting on the register file's typical-only view.
 
 ## Release 1.4: register-file port clocks gated
 
