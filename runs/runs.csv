@@ -150,3 +150,4 @@ par-1,2026-12-23,all,layout,,,,,,,,e8e7853,"make signoff's side-by-side steps (b
 ci-1.5a,2026-12-23,all,ci,,,,,,,,ba9ef0e,".ci/run in a fresh clone with an empty HOME: 74 passed, 0 failed, 1,327 s of steps (22 min in all); the derivative's bench with mutants (825 s) started after release 1.1's (640 s)"
 ci-1.5b,2026-12-23,all,ci,,,,,,,,632bd06,"the two benches with mutants first, five steps at a time: 74 passed, 1,644 s; make started the derivative's bench only after a pass through the whole list, about 790 s in"
 ci-1.5c,2026-12-23,all,ci,,,,,,,,732fd24,"the derivative's copy made before the other steps: 74 passed, 0 failed, 921 s of steps, 925 s in all (release 1.1's top with mutants 634 s, the derivative's 920 s)"
+ci-1.5d,2026-12-23,all,ci,,,,,,,,cbb15ff,".ci/run in a fresh clone with an empty HOME at the first pass's last commit: 74 passed, 0 failed, 976 s of steps, 979 s in all"

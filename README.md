@@ -49,7 +49,8 @@ off.
 CI gives the derivative its bench with mutants, the port clock assertion on
 its RTL, its placements, early sign-off, floorplan check, targets and
 unknown-output check: `.ci/run` with an empty HOME in a fresh clone of
-732fd24 passed all 74 steps in 925 s, five at a time.
+732fd24 passed all 74 steps in 925 s, five at a time, and in one of cbb15ff in
+979 s.
 
 Open for the derivative: the skew before routing (101.2 ps) and its margin
 on the signed top (0.8 ps), which the plan's named fallback does not
