@@ -825,8 +825,8 @@ Outline
   um apart and the east channel of 4.32 um leave a merge strip of 24.624 um.
   The admission keeps release 1.2's strip width, which one register file, the
   room for its hold buffers and the ingress wires over it set, and takes its
-  height from its cells. It stands centred on the central channel with
-  23.4 um to spare above and below. The slice's eight register files stand
+  height from its cells. It stands centred on the central channel, 23.76 um
+  from the die's north and south edges. The slice's eight register files stand
   in four pairs along its north edge, as release 1.2's six, and one abstract
   and one constraint set serve all four placements.
 
