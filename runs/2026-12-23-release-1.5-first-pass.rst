@@ -165,10 +165,19 @@ Sign-off
      - 0.967 / 0.772% (2%)
      - 1,432 s, 30.5 GB at its peak
 
-The three runs took the derivative's bench as it stood when each started,
-with the ``slots`` run but before its last cases; the bench's final state
-passed the function checks at every level and CI (record "Release 1.5: the
-derivative's bench"). Power is over the workload's traffic window of 7,740.5 to 20,744.5 ns, at
+The first three runs took the derivative's bench as it stood when each
+started, with the ``slots`` run but before its last cases. Each run was made
+again on the bench's final state and the committed pending rows, the
+partitions side by side and the top after them: every figure above was
+repeated, the partitions gave SIGNOFF OPEN (``record`` pending) in 1,091 s
+and 557 s, and the top SIGNOFF OPEN (``levels`` and ``record`` pending) in
+1,432 s. The verdicts of the second runs::
+
+   SIGNOFF OPEN sou_slice-slots8 (not signed off): 29 passed; open: record; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF OPEN sou_admission-slots8 (not signed off): 29 passed; open: record; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF OPEN sou_top-slots8 (not signed off): 29 passed; open: levels, record; not applicable: frozen, antenna, rebuilt
+
+Power is over the workload's traffic window of 7,740.5 to 20,744.5 ns, at
 TT, with each register file at its Liberty view and the specification's
 1.5 mW:
 

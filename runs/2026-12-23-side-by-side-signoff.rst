@@ -34,9 +34,11 @@ run. The closing summary is unchanged and counts all 60 steps.
      - 1.5 GB for a layout (measured)
 
 A first scheme gave the partitions and the tops a queue each. The
-derivative's top then held 30.5 GB in its own run (``/usr/bin/time -v``),
-so a slice's run beside it could exhaust the machine, and the runs now share
-one queue. ``SIGNOFF_QUEUES=2`` brings back the two queues for a machine with
+derivative's top then held 30.5 GB in one process of its run (the largest
+resident set that ``/usr/bin/time -v`` reports), and the slice's run 9.0 GB
+in one process while the machine as a whole held about 30 GB with the slice
+and the admission running side by side. A slice's run beside a top's could
+then exhaust the machine, and the runs now share one queue. ``SIGNOFF_QUEUES=2`` brings back the two queues for a machine with
 the memory, and ``SIGNOFF_JOBS=1`` gives a serial run.
 
 A step waits for another where both would build or read the same files. The

@@ -272,8 +272,9 @@ DRC and LVS, the freeze of the ECO, and the hand-off sets.
 Open, or resting on estimates:
 
 - Release 1.5 is at its first full pass and not released. Its sign-off runs
-  pass every check but `record` at all three levels, and the top's `levels`
-  check, which reads the partitions' unrecorded verdicts (`signoff/pending`).
+  give SIGNOFF OPEN: every check passes but `record` at all three levels,
+  and the top's `levels` check, which reads the partitions' unrecorded
+  verdicts (`signoff/pending`).
   The skew between partitions reads 101.2 ps at SS before routing, over its
   budget, and 99.2 ps on the signed top. The die goals are derived in the
   plan and not yet locked.
