@@ -194,7 +194,7 @@ killed, exit -9).
 
 The slice's and the admission's own draws were run with the bench's final
 state (``--only lock,design,bench,mutants``): the slice catches 26 of 30 and
-17 of 20, with survivors 0, 5, 11, 12, 95, 102 and 103, and the admission 27
+17 of 20, with survivors 0, 5, 11, 12, 95, 102 and 103, and the admission 29
 of 30 and 18 of 20, with survivors 5, 90 and 96. All but the slice's 5 are
 the earlier releases' survivors with the reasons of the record "Mutants of
 the top and the partitions". The slice's 5 is ``r8_run_next[54]`` stuck at 1,

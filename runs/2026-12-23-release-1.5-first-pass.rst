@@ -215,8 +215,9 @@ TT, with each register file at its Liberty view and the specification's
 
 The plan predicted about 34 mW a slice (13.1 fixed, 11.2 of clock pins, 9.6
 of logic) and 158 mW for the block. Each run's mutants: the slice caught 26
-of 30 (survivors 0, 5, 11, 12, 95, 102, 103), the admission 27 of 30
-(survivors 5, 90, 96) and the top 27 of 30 (survivors 9, 18, 19, 99).
+of 30 and 17 of 20 (survivors 0, 5, 11, 12, 95, 102, 103), the admission 29
+of 30 and 18 of 20 (survivors 5, 90, 96) and the top 27 of 30 and 19 of 20
+(survivors 9, 18, 19, 99).
 Survivors 5 of the slice and 9 and 19 of the top lie in the run logic of
 slots 4 to 7 (``r8_run_next[54]``, a ``reach`` bit of the doubling, bit 4 of
 ``run_next_next``). These runs used the first state of the derivative's

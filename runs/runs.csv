@@ -152,5 +152,5 @@ ci-1.5b,2026-12-23,all,ci,,,,,,,,632bd06,"the two benches with mutants first, fi
 ci-1.5c,2026-12-23,all,ci,,,,,,,,732fd24,"the derivative's copy made before the other steps: 74 passed, 0 failed, 921 s of steps, 925 s in all (release 1.1's top with mutants 634 s, the derivative's 920 s)"
 ci-1.5d,2026-12-23,all,ci,,,,,,,,cbb15ff,".ci/run in a fresh clone with an empty HOME at the first pass's last commit: 74 passed, 0 failed, 976 s of steps, 979 s in all"
 s8-slice-3,2026-12-23,sou_slice-slots8,signoff,20.1,0.0,7.5,0,0,7446.3,60.1,da3234c,"whole run again on the bench's final state and the pending rows: SIGNOFF OPEN (record pending), every figure as s8-slice-1; mutants 26 of 30; 1,091 s beside the admission, 9.0 GB in its largest process"
-s8-adm-2,2026-12-23,sou_admission-slots8,signoff,55.4,0.0,7.5,0,0,497.0,58.8,da3234c,"whole run again: SIGNOFF OPEN (record pending), every figure as s8-adm-1; mutants 27 of 30; 557 s, 2.3 GB"
+s8-adm-2,2026-12-23,sou_admission-slots8,signoff,55.4,0.0,7.5,0,0,497.0,58.8,da3234c,"whole run again: SIGNOFF OPEN (record pending), every figure as s8-adm-1; mutants 29 of 30; 557 s, 2.3 GB"
 s8-top-2,2026-12-23,sou_top-slots8,signoff,30.5,0.0,4.3,0,0,1069.8,85.3,da3234c,"whole run again: SIGNOFF OPEN (levels and record pending), every figure as s8-top-1; mutants 29 of 30; 1,432 s, 30.5 GB in its largest process"
