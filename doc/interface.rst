@@ -166,8 +166,9 @@ A record is taken at a ``clk`` edge at which ``in_valid`` and ``in_ready`` are
 both high. ``in_ready`` comes from a register and does not depend on
 ``in_valid``. It is low while the core is in reset, until the macros are
 cleared after the reset, while an install, map read or base read runs, and
-when no credit is left. With ``cpl_ready`` held high the unit takes a record
-in every cycle.
+when no credit is left. With ``cpl_ready`` high, ``in_ready`` is high in every
+cycle in which no completion waits in the FIFO, except in reset, while the
+macros are cleared and during a command.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +200,9 @@ A completion word is ``{2'b00, connection[15:0], tag[13:0]}`` on
 ``cpl_ready`` are both high, and ``cpl_valid`` and ``cpl_data`` hold until
 then. Completions leave in the order of the records that caused them. The
 completion of a record taken in cycle 0 is on the bus in cycle 13 when the
-FIFO is empty, which it stays while ``cpl_ready`` is high.
+FIFO is empty, which it stays while ``cpl_ready`` is high. Each completion is
+on the bus from its cycle 13 or from the cycle after the completion ahead of
+it was transferred, whichever is later.
 
 A progress word is ``{slot[2:0], missing[8:0], connection[15:0]}`` on
 ``prg_data`` with a one-cycle pulse on ``prg_valid``. It leaves exactly 14
@@ -214,7 +217,8 @@ Window rules
 
 The rules below are normative. The unit behaves exactly as if they were
 applied to the records one at a time, in the order in which they were taken
-at the ingress. The reference model implements them in this form.
+at the ingress, but for the count of admission rule 2. The reference model
+implements them in this form.
 
 Each connection has a base (24 bits), a bitmap of 256 positions (position =
 PSN mod 256) and ``SLOTS`` slots. A slot holds a state (FREE, PENDING, QUIET
@@ -230,7 +234,9 @@ Admission, for every record:
    UNMAPPED.
 2. A packet whose PSN, or a signal whose first PSN, is below the admission's
    copy of the base is dropped and counted as STALE. There is no upper window
-   check here.
+   check here. That copy can miss the base advances of the twelve records
+   just ahead, so a record less than 2^23 but at least 2^23 - 3,072 past the
+   base may be counted as STALE instead of OUTSIDE or SIG_REJECT.
 
 Slice, for a packet at PSN ``x``, against the newest state:
 
@@ -257,9 +263,10 @@ A slot that completes has its range's positions cleared and becomes DONE. A
 PENDING slot emits the completion ``{connection, tag}``, a QUIET slot none,
 and both are counted as COMPLETIONS.
 
-After every accepted record the base advances. While a DONE slot has its first
-position equal to ``base mod 256``, the base moves past that slot's range and
-the slot becomes FREE. The base advance itself clears no position.
+A record that no rule drops is accepted. After every accepted record the base
+advances. While a DONE slot has its first position equal to ``base mod 256``,
+the base moves past that slot's range and the slot becomes FREE. The base
+advance itself clears no position.
 
 After every accepted packet or signal, if a slot is PENDING or QUIET, the one
 with the smallest ``(first - base) mod 256`` gives a progress word with its
@@ -321,6 +328,8 @@ Register map
 
 ``reg_addr`` is a word address. Unknown addresses read 0 and ignore writes,
 and every access is acknowledged. Writes to read-only registers are ignored.
+Bits that a register's row does not name read 0, and writes to them are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -369,15 +378,15 @@ The set of a connection is
 of set ``s`` is local connection ``s`` of slice ``w``. INSTALL_CONN and
 INSTALL_BASE are reset by ``rst_n``.
 
-An INSTALL, MAP or BASE access runs as a command in the admission. The
-command lowers ``in_ready``, waits until 24 cycles have passed with no record
-taken (the pipeline is then empty, its base updates included), and then
-performs the access. An install writes the map and base words of the way,
-sends a clear record to the slice, waits another 24 cycles and finishes. A
-MAP or BASE read returns the macro word. ``in_ready`` rises again after the
-command, so ingress stops for about 50 cycles for an install and 30 for a
-read. A BASE read is therefore exact: it returns the base after every record
-taken before the read.
+An INSTALL write or a MAP or BASE read runs as a command in the admission.
+The command lowers ``in_ready``, waits until 24 cycles have passed with no
+record taken (the pipeline is then empty, its base updates included), and
+then performs the access. An install writes the map and base words of the
+way, sends a clear record to the slice, waits another 24 cycles and finishes.
+A MAP or BASE read returns the macro word. ``in_ready`` rises again after the
+command, so ingress stops for 55 cycles for an install and 32 for a read. A
+BASE read is therefore exact: it returns the base after every record taken
+before the read.
 
 Register port handshake
 -----------------------
@@ -396,8 +405,11 @@ acknowledged write leaves it at zero. A new request may be
 raised once ``reg_ack`` is low. The unit takes it when its previous access has
 also been released on the core side, which takes up to four ``reg_clk``
 cycles, so ``reg_req`` must simply stay high until ``reg_ack`` rises. Every
-acknowledged request was performed exactly once. A register access takes about five
-``reg_clk`` cycles, and an install about the same plus 50 ``clk`` cycles.
+acknowledged request was performed exactly once. An access that is not a
+command is acknowledged within ten ``reg_clk`` cycles of ``reg_req`` rising
+while the core is ready, and a command within that plus 55 ``clk`` cycles for
+an install or 32 for a read. A request taken after a register reset also waits
+for the rest of an access that the reset cut (section "Resets").
 
 Inside, the request fields are captured in ``reg_clk`` registers and cross to
 ``clk`` as data qualified by the request level, which crosses through a
@@ -414,13 +426,15 @@ Resets
 ``rst_n`` alone
   ``in_ready`` falls as soon as ``rst_n`` is asserted, before any clock edge.
   ``cpl_valid`` and ``prg_valid`` fall at the first ``clk`` edge in reset. A
-  completion transferred at that edge counts as delivered, and every other
-  completion, progress word and record in flight is lost. The reset clears the
-  map, the bases, every bitmap and slot, the FIFO, the counters, INSTALL_CONN
-  and INSTALL_BASE, and restores the 24 credits. After ``rst_n`` is released
+  completion transferred at that edge and a progress word on the bus at that
+  edge count as delivered, and every other completion, progress word and
+  record in flight is lost. The reset clears the map, the bases, every bitmap
+  and slot, the FIFO, the counters, INSTALL_CONN and INSTALL_BASE, and
+  restores the 24 credits. After ``rst_n`` is released
   the admission and the slices write zero to every macro word in 128 cycles.
-  ``in_ready`` stays low and STATUS reads 0 until then. The register domain is
-  not reset.
+  ``in_ready`` stays low until then, and a register access waits for it, so a
+  STATUS read returns 1. ``in_ready`` rises within 136 ``clk`` cycles of the
+  release. The register domain is not reset.
 
 Request held across a core reset
   A request that the core has not finished when ``rst_n`` is asserted stays
@@ -445,7 +459,9 @@ Acknowledged request when ``rst_n`` alone is pulsed
   core had not yet seen is not performed. The host therefore treats an access
   not acknowledged before a register reset as performed at most once and
   repeats it. After the release the register side takes a new request only
-  once the core's done level for the old access has fallen.
+  once the core's done level for the old access has fallen. A ``reg_req``
+  still high after the release is a new request. The core starts the new
+  access only after the old one has ended.
 
 First access after a reset
   A record offered in the first cycle after ``rst_n`` is released is not
@@ -479,8 +495,8 @@ Base update against a lookup
   A slice's base advance reaches the admission's base macro 13 cycles after
   the record that caused it, so the admission may check a record against an
   older base. The slice then decides it against the newest base (window rules
-  above), and the outcome is the same as if the admission had used the newest
-  base. A BASE read waits for the pipeline to drain and is exact.
+  above), and the outcome is that of the newest base, but for the count of
+  admission rule 2. A BASE read waits for the pipeline to drain and is exact.
 
 Read and write of one macro word in one cycle
   The macros return the old word when a word is read and written at the same
