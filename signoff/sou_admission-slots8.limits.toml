@@ -34,6 +34,11 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.03]
 
+# the admission strip of release 1.4, whose netlist the derivative keeps: 18.576 x 161.46 um, 53% starting utilization, macros counted
+[[goal]]
+figure = "die_area_um2"
+max = 3000
+
 # power at TT over the sustained traffic of the eight-slot workload run, one record per cycle, register-file port clocks gated
 [[goal]]
 figure = "power_mw"

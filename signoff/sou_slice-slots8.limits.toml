@@ -34,6 +34,12 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.03]
 
+# the derivative's slice outline at 53% starting utilization from its frozen netlist: 8,610.6 um2 of cells and macros
+# give a 174.96 x 92.88 um core at the top's aspect on the placement grid, a 176.04 x 93.96 um die
+[[goal]]
+figure = "die_area_um2"
+max = 16550
+
 # power at TT over the sustained traffic of the eight-slot workload run, one record per cycle, register-file port clocks gated
 [[goal]]
 figure = "power_mw"

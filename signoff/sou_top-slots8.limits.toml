@@ -110,6 +110,12 @@ min = 1.0
 figure = "bench_latency_max_cycles"
 max = 15
 
+# the derivative's 2:1 outline: two slice rows of 93.96 um, the 11.88 um central channel and 4.32 um margins, on the 2.16 um grid,
+# give 419.04 x 209.52 um; the merge strip keeps release 1.2's width
+[[goal]]
+figure = "die_area_um2"
+max = 87800
+
 # power at TT over the sustained traffic of the eight-slot workload run, one record per cycle, register-file port clocks gated
 [[goal]]
 figure = "power_mw"
