@@ -55,7 +55,7 @@ build/sou_slice-slots8/synth.v: $(SLOTS8_DIR)/source.done tools/synth.tcl
 	cp $(SLOTS8_SRC)/build/sou_slice-slots8/synth.*.rpt $(@D)/
 	cp $(SLOTS8_SRC)/build/sou_slice-slots8/synth.v $@
 
-# the admission is release 1.4's netlist in a new outline
+# the admission is release 1.4's netlist in release 1.4's outline
 build/sou_admission-slots8/synth.v: build/sou_admission-lp/synth.v
 	@mkdir -p $(@D)
 	cp $< $@
@@ -75,7 +75,8 @@ build/sou_top-slots8/synth.v: $(SLOTS8_DIR)/source.done $(foreach block,$(SLOTS8
 
 # the derivative takes the compact floorplans, with its own outline settings
 build/sou_slice-slots8/floorplan.def: flow/sou_slice-compact/floorplan.tcl
-build/sou_admission-slots8/floorplan.def: flow/sou_admission-compact/floorplan.tcl
+build/sou_admission-slots8/floorplan.def: flow/sou_admission-compact/floorplan.tcl flow/sou_admission-lp/floorplan.tcl
+$(foreach stage,floorplan place clock groute route final eco,build/sou_admission-slots8/$(stage).def): flow/sou_admission-lp/setup.tcl
 build/sou_top-slots8/floorplan.def: flow/sou_top-compact/floorplan.tcl
 
 # the derivative's levels under their levels' names, for the checks that

@@ -1,1 +1,1 @@
-source flow/sou_admission-compact/floorplan.tcl
+source flow/sou_admission-lp/floorplan.tcl

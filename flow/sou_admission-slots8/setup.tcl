@@ -1,5 +1,4 @@
-source flow/sou_admission-compact/setup.tcl
+source flow/sou_admission-lp/setup.tcl
 
-# the strip keeps release 1.2's width, set by a register file, the room for
-# its hold buffers and the ingress wires, and takes its height from its
-# cells at 53%; the derivative's taller top leaves room above and below it
+# release 1.4's hardened strip placed again: the same netlist in the same
+# 18.576 by 161.46 um outline, its pins toward the slices at mid-height
