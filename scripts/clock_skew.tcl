@@ -8,6 +8,9 @@ set budget $::env(SKEW_BUDGET)
 set rows {}
 set skews {}
 set over 0
+set pairs {}
+set linked_skews {}
+set over_linked 0
 set reached {}
 
 proc group {pin} {
@@ -192,14 +195,17 @@ foreach mode $modes {
     # both see on their shared clock path: the skew and the OCV of the
     # unshared paths, as the crossing budget counts them
     set worst {}
+    set ordered {}
     dict for {late_group late_figures} $extremes {
       dict for {early_group early_figures} $extremes {
         if {$late_group eq $early_group} continue
         set spread [expr {[lindex $late_figures 1] - [lindex $early_figures 0]}]
         lassign [shared_credit [lindex $late_figures 3 0] [lindex $early_figures 2 0] $clock $scene] credit common
         set skew [expr {[lindex $late_figures 3 2] - [lindex $early_figures 2 1] - $credit}]
+        set figures [list $spread $skew $late_group [lindex $late_figures 3 0] $early_group [lindex $early_figures 2 0] $credit $common]
+        dict set ordered [list $late_group $early_group] $figures
         if {$worst eq "" || $skew > [lindex $worst 1]} {
-          set worst [list $spread $skew $late_group [lindex $late_figures 3 0] $early_group [lindex $early_figures 2 0] $credit $common]
+          set worst $figures
         }
       }
     }
@@ -209,6 +215,72 @@ foreach mode $modes {
       if {[lindex $worst 1] > $budget} { set over 1 }
       lappend skews [list $clock $mode $worst]
     }
+
+    # ordered pairs of groups with a constrained path from the registers of
+    # one to those of the other; a search that fails or returns a path
+    # outside the pair leaves the pair undecided, never without a path
+    set launch {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] { dict lappend launch [group $pin] $pin }
+    set capture {}
+    foreach pin [all_registers -clock $clock -edge_triggered -data_pins] { dict lappend capture [group $pin] $pin }
+    set links {}
+    set started [clock milliseconds]
+    foreach from [dict keys $extremes] {
+      foreach to [dict keys $extremes] {
+        if {$from eq $to} continue
+        if {![dict exists $launch $from] || ![dict exists $capture $to]} {
+          lappend problems "$mode $clock: no register pins to search from $from to $to"
+          dict set links [list $from $to] undecided
+          continue
+        }
+        if {[catch {find_timing_paths -from [dict get $launch $from] -to [dict get $capture $to] \
+            -scenes $scene -path_delay min_max -group_path_count 1} ends]} {
+          lappend problems "$mode $clock: path search from $from to $to failed: $ends"
+          dict set links [list $from $to] undecided
+          continue
+        }
+        set state [expr {[llength $ends] ? "paths" : "none"}]
+        foreach end $ends {
+          set start [get_property $end startpoint]
+          set finish [get_property $end endpoint]
+          if {[group $start] ne $from || [group $finish] ne $to} {
+            lappend problems "$mode $clock: path search from $from to $to returned [get_full_name $start] to [get_full_name $finish]"
+            set state undecided
+          }
+        }
+        dict set links [list $from $to] $state
+      }
+    }
+    puts [format "%s %s: %d path searches in %.1f s" $mode $clock [dict size $links] [expr {([clock milliseconds] - $started) / 1000.0}]]
+
+    # skew of each pair with paths in either order, taken both ways round:
+    # a late launch against an early capture limits setup, the reverse hold
+    set groups [dict keys $extremes]
+    set worst_linked {}
+    set undecided 0
+    foreach first $groups {
+      foreach second [lrange $groups [expr {[lsearch -exact $groups $first] + 1}] end] {
+        set forward [dict get $links [list $first $second]]
+        set backward [dict get $links [list $second $first]]
+        if {"undecided" in [list $forward $backward]} {
+          incr undecided
+          lappend pairs [list $clock $mode $first $second undecided]
+          continue
+        }
+        if {$forward ne "paths" && $backward ne "paths"} {
+          lappend pairs [list $clock $mode $first $second none]
+          continue
+        }
+        set direction [expr {$forward ne "paths" ? "$second to $first" : $backward ne "paths" ? "$first to $second" : "both ways"}]
+        set figures [dict get $ordered [list $first $second]]
+        set reverse [dict get $ordered [list $second $first]]
+        if {[lindex $reverse 1] > [lindex $figures 1]} { set figures $reverse }
+        lappend pairs [list $clock $mode $first $second $direction $figures]
+        if {$worst_linked eq "" || [lindex $figures 1] > [lindex $worst_linked 1]} { set worst_linked $figures }
+      }
+    }
+    if {$worst_linked ne "" && [lindex $worst_linked 1] > $budget} { set over_linked 1 }
+    lappend linked_skews [list $clock $mode [llength $groups] $undecided $worst_linked]
   }
 }
 close $arrivals
@@ -256,12 +328,43 @@ foreach entry $skews {
   puts $handle [format "  %-7s %-6s skew %.1f ps, budget %.1f ps, %s: late %s, early %s, shared to %s (%.1f ps given back; mid arrivals of %s and %s %.1f ps apart)" \
     $clock $mode $skew $budget [expr {$skew > $budget ? "FAIL" : "PASS"}] $late_pin $early_pin $common $credit $late_group $early_group $spread]
 }
+puts $handle "  skew between groups with paths: pairs with a constrained path from the registers of one group to those of the other in either order, each taken both ways round, as a late launch limits setup and a late capture limits hold"
+foreach entry $pairs {
+  lassign $entry clock mode first second direction figures
+  set label [format "  %-7s %-6s pair %-12s %-12s" $clock $mode $first $second]
+  if {$direction eq "none"} {
+    puts $handle "$label no path"
+  } elseif {$direction eq "undecided"} {
+    puts $handle "$label undecided, FAIL"
+  } else {
+    lassign $figures spread skew late_group late_pin early_group
+    puts $handle [format "%s paths %s, skew %.1f ps, budget %.1f ps, %s: late %s, early %s" \
+      $label $direction $skew $budget [expr {$skew > $budget ? "FAIL" : "PASS"}] $late_group $early_group]
+  }
+}
+foreach entry $linked_skews {
+  lassign $entry clock mode count undecided worst
+  set label [format "  %-7s %-6s skew between groups with paths" $clock $mode]
+  if {$undecided} {
+    puts $handle [format "%s undecided, budget %.1f ps, FAIL: %d pairs undecided" $label $budget $undecided]
+  } elseif {$count < 2} {
+    puts $handle "$label none, registers in one group only"
+  } elseif {$worst eq ""} {
+    puts $handle "$label none, no pair of groups has a path"
+  } else {
+    lassign $worst spread skew late_group late_pin early_group early_pin credit common
+    puts $handle [format "%s %.1f ps, budget %.1f ps, %s: late %s, early %s, shared to %s (%.1f ps given back; mid arrivals of %s and %s %.1f ps apart)" \
+      $label $skew $budget [expr {$skew > $budget ? "FAIL" : "PASS"}] $late_pin $early_pin $common $credit $late_group $early_group $spread]
+  }
+}
 foreach problem [lrange $problems 0 49] { puts $handle "  problem: $problem" }
 if {[llength $problems] > 50} { puts $handle "  problem: [expr {[llength $problems] - 50}] more in the log" }
 if {[llength $problems]} {
   set verdict "FAIL: [llength $problems] input or constraint problems"
+} elseif {$over_linked} {
+  set verdict "FAIL: skew over the budget of [format %.1f $budget] ps between groups with paths"
 } elseif {$over} {
-  set verdict "FAIL: skew over the budget of [format %.1f $budget] ps"
+  set verdict "FAIL: skew over the budget of [format %.1f $budget] ps on all pairs, within it between groups with paths"
 } else {
   set verdict PASS
 }
