@@ -193,3 +193,4 @@ include lp.mk
 include slots8.mk
 include power_window.mk
 include tools/port_clocks.mk
+include tools/run_next.mk
