@@ -31,10 +31,10 @@ proc repair_after_tree {hold_margin} {
 
 # one more buffer in front of each partition's clock pin, placed beside the
 # pin, for a top whose tree leaves the partitions' registers early
-proc delay_partition_clocks {cell} {
+proc delay_partition_clocks {cell {levels sou_*}} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
-  foreach inst [get_cells -filter "ref_name =~ sou_*"] {
+  foreach inst [get_cells -filter "ref_name =~ $levels"] {
     set pin [get_pins [get_full_name $inst]/clk]
     set box [[$block findITerm [get_full_name $pin]] getBBox]
     set location [list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]]

@@ -11,7 +11,9 @@ if {[info exists clock_trunk]} {
 } else {
   build_clock_tree
 }
-if {[info exists partition_clock_buffer]} { delay_partition_clocks $partition_clock_buffer }
+if {[info exists partition_clock_buffer]} {
+  delay_partition_clocks $partition_clock_buffer [expr {[info exists partition_clock_levels] ? $partition_clock_levels : "sou_*"}]
+}
 repair_after_tree $hold_margin
 
 check_setup -verbose
