@@ -47,6 +47,22 @@ sou_admission-lp,setup_slack_ns,0.058287
 sou_admission-lp,synth_cells,1781
 sou_admission-lp,timed_endpoints,3973
 sou_admission-lp,wire_length_um,43067.3
+sou_admission-slots8,bench_cycles,21648
+sou_admission-slots8,bench_latency_max_cycles,13
+sou_admission-slots8,bench_records_per_cycle,1
+sou_admission-slots8,cell_area_um2,498.476
+sou_admission-slots8,core_area_um2,2806.01
+sou_admission-slots8,die_area_um2,2999.28
+sou_admission-slots8,excepted_endpoints,110
+sou_admission-slots8,exceptions,8
+sou_admission-slots8,hold_slack_ns,0.007372
+sou_admission-slots8,max_delays_ns,1
+sou_admission-slots8,period_ns,1
+sou_admission-slots8,power_mw,19.6173
+sou_admission-slots8,setup_slack_ns,0.058287
+sou_admission-slots8,synth_cells,1781
+sou_admission-slots8,timed_endpoints,3973
+sou_admission-slots8,wire_length_um,43067.3
 sou_admission-speed,bench_cycles,22471
 sou_admission-speed,bench_latency_max_cycles,13
 sou_admission-speed,bench_records_per_cycle,1
@@ -111,6 +127,22 @@ sou_slice-lp,setup_slack_ns,0.019259
 sou_slice-lp,synth_cells,27254
 sou_slice-lp,timed_endpoints,18083
 sou_slice-lp,wire_length_um,319817
+sou_slice-slots8,bench_cycles,21648
+sou_slice-slots8,bench_latency_max_cycles,13
+sou_slice-slots8,bench_records_per_cycle,1
+sou_slice-slots8,cell_area_um2,7446.31
+sou_slice-slots8,core_area_um2,16250.3
+sou_slice-slots8,die_area_um2,16540.7
+sou_slice-slots8,excepted_endpoints,92
+sou_slice-slots8,exceptions,8
+sou_slice-slots8,hold_slack_ns,0.00748
+sou_slice-slots8,max_delays_ns,1
+sou_slice-slots8,period_ns,1
+sou_slice-slots8,power_mw,31.3665
+sou_slice-slots8,setup_slack_ns,0.020113
+sou_slice-slots8,synth_cells,48320
+sou_slice-slots8,timed_endpoints,23421
+sou_slice-slots8,wire_length_um,593221
 sou_slice-speed,bench_cycles,22471
 sou_slice-speed,bench_latency_max_cycles,13
 sou_slice-speed,bench_records_per_cycle,1
@@ -191,6 +223,22 @@ sou_top-lp,setup_slack_ns,0.075181
 sou_top-lp,synth_cells,3758
 sou_top-lp,timed_endpoints,7384
 sou_top-lp,wire_length_um,170021
+sou_top-slots8,bench_cycles,21648
+sou_top-slots8,bench_latency_max_cycles,13
+sou_top-slots8,bench_records_per_cycle,1
+sou_top-slots8,cell_area_um2,1011.94
+sou_top-slots8,core_area_um2,82441.2
+sou_top-slots8,die_area_um2,87797.3
+sou_top-slots8,excepted_endpoints,996
+sou_top-slots8,exceptions,16
+sou_top-slots8,hold_slack_ns,0.006249
+sou_top-slots8,max_delays_ns,11
+sou_top-slots8,period_ns,1
+sou_top-slots8,power_mw,147.305
+sou_top-slots8,setup_slack_ns,0.044121
+sou_top-slots8,synth_cells,3827
+sou_top-slots8,timed_endpoints,7384
+sou_top-slots8,wire_length_um,188045
 sou_top-speed,bench_cycles,22471
 sou_top-speed,bench_latency_max_cycles,13
 sou_top-speed,bench_records_per_cycle,1
