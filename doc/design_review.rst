@@ -15,7 +15,9 @@ requirements, the project as released and the activity and power reports of
 release 1.1's sign-off runs (P1 to P3). The plan of release 1.5, a
 derivative with eight slots per connection, and its locked limits were read
 once against the requirements, the earlier releases' plan, the released RTL
-and bench and the first synthesis record (D1 to D5).
+and bench and the first synthesis record (D1 to D5). Its first full pass
+was then read against its records and the die goals locked at its freeze
+(F1 to F3).
 Every finding below came with its failing case, and the plan and the
 interface specification now carry the fix. The fixes of S2, P1 and P2 are
 also in the locked limits. Bench runs are named by their ``+test=``
@@ -306,6 +308,39 @@ argument.
        slots per connection, reading 8. Earlier releases read 0 there.
      - the derivative's bench read of CONFIG, the register model, the
        mutants of the derivative's top
+   * - F1
+     - The derivative keeps release 1.4's admission netlist, but the first
+       pass sized its strip from its cells, 18.576 x 162.0 um (3,009.3 um2),
+       one row pair taller than release 1.4's 18.576 x 161.46 um, against a
+       goal of 3,000 um2.
+     - minor
+     - The admission's die goal is 3,000 um2, and release 1.4's strip is
+       placed again, since its pins toward the slices face the central
+       channel when it is centred.
+     - the derivative's admission sign-off with its die goal, and its DEF
+       digest against release 1.4's, record "Release 1.5: closure"
+   * - F2
+     - The signed top read 99.2 ps against 100 ps between two slices that
+       share no path, and 101.2 ps before routing between the admission and
+       a slice, a pair with paths. About 50 ps of it is OCV on about 500 ps
+       of unshared latency.
+     - serious
+     - Skew is also reported for each pair of groups with paths between
+       them, with the 100 ps budget on both figures. The insertion delay and
+       the slice's spread are reduced where they are measured.
+     - ``make clock-skew-slots8-cts`` and ``make clock-skew-slots8``, before
+       and after, record "Release 1.5: closure"
+   * - F3
+     - Slice survivors 5 and 0 are argued unobservable from reading the
+       decision logic, sign-off's proof did not decide them, and the top's
+       survivor proofs did not run (synthesis killed, exit -9).
+     - minor
+     - A checker of the invariant that the reason uses, seen to fail on a
+       planted fault. The top's sign-off run gets the memory for its proofs,
+       or the failure is recorded with its measured cause.
+     - ``make run-next-slots8`` and ``run-next-slots8-fault``, record
+       "Release 1.5: next pointers of the slice's run logic", and the top's function report in the
+       closure runs
 
 The protocol models then produced three counterexamples on variants of the
 design. None is a fault of the design as specified, and each is a bench

@@ -811,9 +811,9 @@ Outline
        - 176.04 x 93.96
        - 16,540.7
      * - admission
-       - 17.496 x 160.92
-       - 18.576 x 162.0
-       - 3,009.3
+       - 17.496 x 160.38
+       - 18.576 x 161.46
+       - 2,999.3
      * - top
        - 410.4 x 200.88
        - 419.04 x 209.52
@@ -823,12 +823,16 @@ Outline
   209.52 um. Along its width, 2 x 4.32 of margins, the admission strip of
   18.576 um, the west channel of 8.64 um, two slice columns of 176.04 um 2.16
   um apart and the east channel of 4.32 um leave a merge strip of 24.624 um.
-  The admission keeps release 1.2's strip width, which one register file, the
-  room for its hold buffers and the ingress wires over it set, and takes its
-  height from its cells. It stands centred on the central channel, 23.76 um
-  from the die's north and south edges. The slice's eight register files stand
-  in four pairs along its north edge, as release 1.2's six, and one abstract
-  and one constraint set serve all four placements.
+  The admission keeps release 1.4's netlist, so it is release 1.4's hardened
+  strip placed again, in the same outline and with the same layout (DEF
+  digest f1271da2). Its pins toward the slices lie between 20% and 80% of
+  its height, so centred on the central channel, 24.03 um from the die's
+  north and south edges, they still face it. The first pass sized the strip
+  from its cells, which gave 162.0 um, one row pair more than release 1.4's
+  161.46 um, and 3,009.3 um2 against the goal of 3,000 um2. The slice's
+  eight register files stand in four pairs along its north edge, as release
+  1.2's six, and one abstract and one constraint set serve all four
+  placements.
 
 Timing
   At placement, at SS with scan flops, clock gates, 5% OCV and 30 ps of
@@ -843,20 +847,41 @@ Timing
   +20.1 ps, so no stage is added and the RTL needs no change for timing.
 
 Clock tree
-  The derivative keeps release 1.4's top tree, which shares only the root
-  buffer, and its buffer in front of each partition's clock pin. The skew
-  script runs on the top after its tree, before routing, from the clock
-  stage's netlist and wire estimates (``make clock-skew-slots8-cts``), and on
-  the signed top (``make clock-skew-slots8``). Before routing it reads
-  101.2 ps at SS, over the 100 ps budget, with the admission's registers
-  about 11 ps after the slices'. On the signed top the columns are level and
-  it reads 99.2 ps. Both figures come from the spread of about 30 ps inside a
-  slice (21 ps in release 1.4's smaller slice) and from the OCV on about
-  500 ps of unshared latency, of which the shared root gives back 13.5 ps.
-  Levelling the columns or delaying the admission's tap addresses neither
-  term, and a bound of 15 ps on the slice's own tree left its spread as it
-  was. The margin is the derivative's smallest and is the first item of its
-  closure.
+  The derivative keeps release 1.4's top tree, which shares the root and
+  one buffer below it. Release 1.2 put an RVT buffer in front of every
+  partition's clock pin, because its tree clocked the partitions about 20 ps
+  before the top's registers. With the larger slices that buffer put the
+  slices 10 ps and the admission 21 ps after them, so the derivative keeps
+  an LVT buffer in front of the slices only. The groups' mean arrivals at SS
+  before routing are then 535.3 ps (slices), 536.0 ps (admission) and
+  531.1 ps (top).
+
+  The skew script reports the worst pair of groups and the worst pair with a
+  constrained path between them, and the 100 ps budget holds on both. Nine
+  of the fifteen pairs have paths: the admission with every slice and the
+  top, and every slice into the top. The six pairs of slices have none.
+
+  .. list-table:: Skew and OCV between groups, SS
+     :header-rows: 1
+
+     * - layout
+       - all pairs
+       - pairs with paths
+     * - before routing (``make clock-skew-slots8-cts``)
+       - 96.0 ps
+       - 94.4 ps
+     * - signed top (``make clock-skew-slots8``)
+       - 98.9 ps
+       - 90.9 ps
+
+  At FF they are 62.5 and 56.6 ps. What is left is the spread of about
+  30 ps inside a slice and the OCV on about 380 ps of latency below the last
+  shared buffer. The slice's tree takes its depth from the stage clock
+  gates, each of whose trees spans the slice in four levels behind the gate.
+  The tree builder's options (leaf clusters, buffer distance, cloned gates,
+  a skew bound, slew aims) left it at seven to nine levels and its latest
+  register between 330.8 and 348.4 ps, so the slice's tree and clock pin are
+  the first pass's.
 
 Scan
   A slice holds 5,469 scan flops in eight chains of 684 (681 in the last),
@@ -877,9 +902,9 @@ Freeze
   The derivative's RTL is ``rtl/`` with the three patches, the third as
   committed in 450c9b7, which the first full pass left unchanged. It is
   frozen there, and a later change needs a reason from a report, a review
-  or a failing test. The die goals of the
-  ``slots8`` limits are derived from these netlists as above: 16,540.7 um2 a
-  slice, 3,009.3 um2 for the admission and 87,797.3 um2 for the top.
+  or a failing test. The die goals of the ``slots8`` limits are derived
+  from these netlists as above and rounded up: 16,550 um2 a slice, 3,000 um2
+  for the admission (release 1.4's strip) and 87,800 um2 for the top.
 
 Clocks, resets and modes
 ------------------------

@@ -9,12 +9,12 @@ release 1.3. The unit is built in ASAP7 from one admission partition, four
 placements of one slice partition and the top's own logic, with 28
 register-file macros. Release 1.4 is release 1.2's unit with the register
 files' port clocks stopped while their enables are low, at half its power.
-Release 1.5, eight slots per connection and 36 register files, is at its
-first full pass and is not released.
+Release 1.5, eight slots per connection and 36 register files, is signed
+off at its locked die goals and is not yet released.
 
 <img src="doc/images/sou_top-lp.png" width="480" alt="sou_top of release 1.4 routed: the admission strip at the west, four slices, the merge strip with the register block at the east">
 
-## Release 1.5 (not released): eight slots per connection
+## Release 1.5 (signed off, not released): eight slots per connection
 
 Release 1.5 is release 1.4's unit with eight pending-signal slots per
 connection for the NIC's storage variant, 36 register files, the CONFIG
@@ -23,41 +23,44 @@ register at `0x0005` (reading 8), and an outline of its own. The variant is
 patch `eco/rel-1.5-slots8-bench.patch`, configurations
 `signoff/LEVEL-slots8.toml`, setups `flow/LEVEL-slots8/` and build folders
 `build/LEVEL-slots8/` (plan, section "Release 1.5: eight slots per
-connection"; records "Release 1.5: first full pass" and "Release 1.5: the
-derivative's bench"). Its RTL is frozen: the design patch as committed in
-450c9b7, unchanged through the first pass. The figures come from the
-layouts of commit e8e7853 and the sign-off runs on them. The runs are not
-recorded and the die goals are not yet locked, so nothing of it is signed
-off.
+connection"; records "Release 1.5: first full pass", "Release 1.5: the
+derivative's bench", "Release 1.5: next pointers of the slice's run logic"
+and "Release 1.5: closure"). Its RTL is frozen: the design patch as committed
+in 450c9b7. The admission is release 1.4's hardened strip placed again, with
+release 1.4's DEF. The figures come from the layouts of commit 0139836 (DEF
+digests: slice 788f2824, admission f1271da2, top 9bf5db88) and the sign-off
+runs on them with `--record`, each SIGNOFF PASS. No release run or hand-off
+of the derivative has been made.
 
-| target | first pass | run |
+| target | result | run |
 |---|---|---|
-| setup at SS, `func` / `shift` | slice +20.1 / +557.2 ps, admission +55.4 / +154.3 ps, top +30.5 / +641.6 ps | `signoff run` |
-| hold at FF | slice +7.5 ps, admission +7.5 ps, top +4.3 ps | the same runs |
-| flat timing, extracted | setup +20.1 ps, hold +4.3 ps; crossings +132.8 and +56.7 ps | `make flat-timing-slots8` |
-| skew and OCV between partitions, 100 ps | 99.2 ps at SS on the signed top, 58.1 ps at FF; 101.2 ps before routing (miss) | `make clock-skew-slots8`, `clock-skew-slots8-cts` |
+| setup at SS, `func` / `shift` | slice +20.1 / +557.2 ps, admission +58.3 / +119.8 ps, top +44.1 / +682.9 ps | `signoff run` |
+| hold at FF | slice +7.5 ps, admission +7.4 ps, top +6.2 ps | the same runs |
+| die goals | slice 16,540.7 of 16,550 um2, admission 2,999.3 of 3,000 um2, top 87,797.3 of 87,800 um2 | the same runs |
+| flat timing, extracted | setup +20.1 ps, hold +6.3 ps; crossings +133.7 and +62.4 ps | `make flat-timing-slots8` |
+| skew and OCV between partitions, 100 ps, on all pairs and on pairs with paths | signed top 98.9 and 90.9 ps at SS, 56.6 ps at FF; before routing 96.0 and 94.4 ps | `make clock-skew-slots8`, `clock-skew-slots8-cts` |
 | one record per cycle; completion within 15 cycles | 1.000; 13 | bench run `workload` |
-| power at TT over the traffic window | slice 31.37 of 39 mW, admission 19.64 of 22 mW, block 147.5 of 181 mW | `signoff run` |
-| static IR drop, 2% top, 1% a partition | top 0.967% / 0.772%, slice 0.346% / 0.362%, admission 0.232% / 0.225% | `signoff run` |
-| 2:1 outline, 53% start, channels at most 12 um | 419.04 x 209.52 um; slice 176.04 x 93.96 um, admission 18.576 x 162.0 um, both 53.4%; widest channel 11.88 um | `make targets-slots8` |
+| power at TT over the traffic window | slice 31.37 of 39 mW, admission 19.62 of 22 mW, block 147.30 of 181 mW | `signoff run` |
+| static IR drop, 2% top, 1% a partition | top 0.967% / 0.772%, slice 0.346% / 0.362%, admission 0.220% / 0.269% | `signoff run` |
+| 2:1 outline, 53% start, channels at most 12 um | 419.04 x 209.52 um; slice 176.04 x 93.96 um, admission 18.576 x 161.46 um; widest channel 11.88 um | `make targets-slots8` |
 | SLVT at most 25% | 0% | `make targets-slots8` |
 | full scan | 37 chains, 23,950 flops from the top's ports | `make scan-shift-sou_top-slots8` |
 | no control output unknown after reset | 0 unknown | `make xcheck-slots8` |
-| function at eight slots | eleven bench runs pass on RTL and netlists, the directed `slots` run included; every slot index given to at least 17 signals in each random run; 941 of 941 lines and 324 of 324 branches; top mutants 29 of 30 | `signoff run` bench, coverage, mutants |
+| function at eight slots | eleven bench runs pass on RTL and netlists, the directed `slots` run included; top mutants 29 of 30, slice 26 of 30, admission 29 of 30 | `signoff run` bench, coverage, mutants |
 | every enabled register-file edge reaches its port | 22 runs pass, 36 register files, RTL and signed netlists | `make port-clocks-slots8` |
+| the run pointers' invariant behind slice survivors 0 and 5 | holds in six bench runs; fails on a planted fault | `make run-next-slots8`, `run-next-slots8-fault` |
 
 CI gives the derivative its bench with mutants, the port clock assertion on
 its RTL, its placements, early sign-off, floorplan check, targets and
-unknown-output check: `.ci/run` with an empty HOME in a fresh clone of
-732fd24 passed all 74 steps in 925 s, five at a time, and in one of cbb15ff in
-979 s.
+unknown-output check.
 
-Open for the derivative: the skew before routing (101.2 ps) and its margin
-on the signed top (0.8 ps), which the plan's named fallback does not
-address; the unrecorded runs and the top's `levels` check that reads their
-verdicts; the die goals; the slice's new mutant survivor 5, answered by a
-reason from reading the logic rather than a test or a proof; and power and
-drop resting on the register file's typical-only view.
+Open for the derivative: the skew margin on the signed top (1.1 ps on all
+pairs, 9.1 ps on pairs with paths), since no shorter slice tree was found;
+the top's mutant survivors, which sign-off could not try for equivalence
+because its proof was killed for memory (record "Release 1.5: closure");
+the slice's survivors 0 and 5, which rest on a checked invariant and not a
+proof; the release run and the hand-offs; and power and drop resting on the
+register file's typical-only view.
 
 ## Release 1.4: register-file port clocks gated
 
@@ -271,13 +274,11 @@ DRC and LVS, the freeze of the ECO, and the hand-off sets.
 
 Open, or resting on estimates:
 
-- Release 1.5 is at its first full pass and not released. Its sign-off runs
-  give SIGNOFF OPEN: every check passes but `record` at all three levels,
-  and the top's `levels` check, which reads the partitions' unrecorded
-  verdicts (`signoff/pending`).
-  The skew between partitions reads 101.2 ps at SS before routing, over its
-  budget, and 99.2 ps on the signed top. The die goals are derived in the
-  plan and not yet locked.
+- Release 1.5 is signed off at its locked die goals but not released: no
+  release run of the sixteen configurations and no hand-off of it has run.
+  Its skew between partitions keeps 1.1 ps of margin on all pairs and
+  9.1 ps on pairs with paths on the signed top, and the top's mutant
+  survivors were not tried for equivalence (proof killed for memory).
 - Release 1.4's margins: the slice's setup is +19.3 ps at SS, 11 ps below
   release 1.2's on the same progress cone, and the skew between partitions
   87.4 ps against 100 ps.
@@ -367,7 +368,7 @@ Open, or resting on estimates:
 | `constraints/` | SDC of each level by mode (`func`, `shift`), and of the speed grade's levels (`LEVEL-speed.MODE.sdc`) |
 | `flow/` | floorplan, power grid, spare cells, placement, clock tree, routing, timing ECO, metal ECO and view scripts per level; `flow/LEVEL-compact/` holds the compact variant's setup and floorplan, `flow/LEVEL-speed/` the speed grade's setup, `flow/LEVEL-lp/` release 1.4's, `flow/LEVEL-slots8/` release 1.5's |
 | `tools/` | synthesis script, tool commands and versions: read `tools/README.rst` |
-| `signoff/` | sign-off configurations (release 1.1's levels, the ECO's `sou_top-eco.toml`, the compact variant's `*-compact.toml`, the speed grade's `*-speed.toml`, release 1.4's `*-lp.toml` and release 1.5's `*-slots8.toml`), the locked limits and `signoff/pending` (release 1.5's unrecorded first pass) |
+| `signoff/` | sign-off configurations (release 1.1's levels, the ECO's `sou_top-eco.toml`, the compact variant's `*-compact.toml`, the speed grade's `*-speed.toml`, release 1.4's `*-lp.toml` and release 1.5's `*-slots8.toml`), the locked limits and `signoff/pending` |
 | `designs/` | design descriptions for sign-off; the speed grade's are written into `build/speed/designs/` by `scripts/grade_design.py`, and the patched copies carry their own |
 | `scripts/` | the project's own checks and tools: floorplan, targets, scan shift, unknown outputs after reset, flat timing, clock skew, top drop, ECO mapping and change report, pictures, hand-off read-back, sign-off figures per mode, release 1.4's port clock assertion, traffic window probe and power window configurations |
 | `doc/` | the plan, the interface specification, the review table and the integration notes |
@@ -388,5 +389,5 @@ to `build/`, which is best a link to a folder outside the checkout.
 | `make signoff` | every level of release 1.1 to GDS, its metal ECO, every level of releases 1.2, 1.3, 1.4 and 1.5, `signoff run` on each of the sixteen configurations on 8 cores (a top after its partitions) and the project's own checks of every release, three steps at a time with one sign-off run at a time (`SIGNOFF_JOBS`, `SIGNOFF_QUEUES`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff-lp`, `make handoff-speed`, `make handoff-compact`, `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, netlist, SPEF and SDC (a file a mode and corner) of every level, pin orders, port budgets and the flat timing summary, each read back, with a manifest; of release 1.4, of release 1.3, of release 1.2, of release 1.1's base, or of release 1.1 with the ECO's top; a level whose sign-off verdict is not SIGNOFF PASS fails its hand-off |
 | `make port-clocks-lp`, `make gate-paths-sou_slice-lp GATE_STAGE=eco`, `make traffic-window`, `make power-window-compact`, `make power-whole-lp` | release 1.4's own checks: the port clock assertion on the RTL and the signed netlists, the enable paths and clock arrivals at the gates, the traffic window's times, and the power of release 1.2 over that window and of release 1.4 over the whole run |
-| `make clock-skew-slots8-cts`, `make clock-skew-slots8`, `make port-clocks-slots8`, `make slots8-model`, `make traffic-window-slots8` | release 1.5's own checks: the skew with the top's tree built and not routed, and on the signed top, the port clock assertion with 36 register files, the reference model's cases at eight slots, and the traffic window of its bench |
+| `make clock-skew-slots8-cts`, `make clock-skew-slots8`, `make port-clocks-slots8`, `make slots8-model`, `make traffic-window-slots8`, `make run-next-slots8`, `make run-next-slots8-fault` | release 1.5's own checks: the skew with the top's tree built and not routed, and on the signed top, on all pairs and on pairs with paths, the port clock assertion with 36 register files, the reference model's cases at eight slots, the traffic window of its bench, and the run pointers' invariant on its bench with its planted fault |
 | `make model` | the protocol models, outside CI (Debian package rumur) |
