@@ -163,7 +163,15 @@ followed, with nothing else on the machine. On two threads
 again, at 25.0 GB, with 47.1 GB of the machine in use and a largest process
 of 30.5 GB, so even two of the run's jobs side by side exceed the machine.
 On one thread (``-j 1``) the proof's synthesis finished, at a peak of
-30.4 GB in 859 s, and the survivors' proofs ran after it: PROOFS.
+30.4 GB in 859 s, and the survivors' proofs ran after it. The run took
+3,239 s, with a largest process of 31.1 GB, and the mutants check gave the
+same 29 of 30 and 19 of 20 with no survivor proved equivalent. Survivor 18's
+miter came out satisfiable, so the proof finds a difference that the bench
+does not reach, and survivor 99's proof left an empty log under its 20 s CPU
+limit. Both keep the written reasons of the record "Mutants of the top and
+the partitions". The full run keeps ``-j 8``, since at one thread the bench
+alone took 2,069 s. The proof needs the machine to itself, which only a
+run on one thread gives it here.
 
 Project checks
 --------------

@@ -52,12 +52,14 @@ of the derivative has been made.
 
 CI gives the derivative its bench with mutants, the port clock assertion on
 its RTL, its placements, early sign-off, floorplan check, targets and
-unknown-output check.
+unknown-output check. `.ci/run` with an empty HOME in a fresh clone of
+e6d9c96 passed all 74 steps in 950 s.
 
 Open for the derivative: the skew margin on the signed top (1.1 ps on all
 pairs, 9.1 ps on pairs with paths), since no shorter slice tree was found;
-the top's mutant survivors, which sign-off could not try for equivalence
-because its proof was killed for memory (record "Release 1.5: closure");
+the top's mutant survivors 18 and 99, which sign-off's proofs did not show
+equivalent (at eight threads the proof was killed for memory, at one it
+ran; record "Release 1.5: closure");
 the slice's survivors 0 and 5, which rest on a checked invariant and not a
 proof; the release run and the hand-offs; and power and drop resting on the
 register file's typical-only view.
@@ -277,8 +279,9 @@ Open, or resting on estimates:
 - Release 1.5 is signed off at its locked die goals but not released: no
   release run of the sixteen configurations and no hand-off of it has run.
   Its skew between partitions keeps 1.1 ps of margin on all pairs and
-  9.1 ps on pairs with paths on the signed top, and the top's mutant
-  survivors were not tried for equivalence (proof killed for memory).
+  9.1 ps on pairs with paths on the signed top. The top's survivor proofs
+  run only on one thread (at eight the proof is killed for memory), and
+  they showed neither survivor equivalent.
 - Release 1.4's margins: the slice's setup is +19.3 ps at SS, 11 ps below
   release 1.2's on the same progress cone, and the skew between partitions
   87.4 ps against 100 ps.
