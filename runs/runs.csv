@@ -154,3 +154,7 @@ ci-1.5d,2026-12-23,all,ci,,,,,,,,cbb15ff,".ci/run in a fresh clone with an empty
 s8-slice-3,2026-12-23,sou_slice-slots8,signoff,20.1,0.0,7.5,0,0,7446.3,60.1,da3234c,"whole run again on the bench's final state and the pending rows: SIGNOFF OPEN (record pending), every figure as s8-slice-1; mutants 26 of 30; 1,091 s beside the admission, 9.0 GB in its largest process"
 s8-adm-2,2026-12-23,sou_admission-slots8,signoff,55.4,0.0,7.5,0,0,497.0,58.8,da3234c,"whole run again: SIGNOFF OPEN (record pending), every figure as s8-adm-1; mutants 29 of 30; 557 s, 2.3 GB"
 s8-top-2,2026-12-23,sou_top-slots8,signoff,30.5,0.0,4.3,0,0,1069.8,85.3,da3234c,"whole run again: SIGNOFF OPEN (levels and record pending), every figure as s8-top-1; mutants 29 of 30; 1,432 s, 30.5 GB in its largest process"
+s8-adm-3,2026-12-23,sou_admission-slots8,signoff,58.3,0.0,7.4,0,0,498.5,59.0,0139836,"closure, release 1.4's strip placed again (DEF f1271da2): SIGNOFF PASS (--record); shift +119.8 ps; 19.62 mW; drop 0.220/0.269%; die 2,999.3 um2 of 3,000; 345 s, 2.3 GB"
+s8-slice-4,2026-12-23,sou_slice-slots8,signoff,20.1,0.0,7.5,0,0,7446.3,60.1,0139836,"closure, the first pass's layout (DEF 788f2824): SIGNOFF PASS (--record); shift +557.2 ps; 31.37 mW; drop 0.346/0.362%; die 16,540.7 um2 of 16,550; 1,292 s, 9.5 GB"
+s8-top-3,2026-12-23,sou_top-slots8,signoff,44.1,0.0,6.2,0,0,1011.9,85.2,0139836,"closure, LVT buffers before the slices' clock pins only (DEF 9bf5db88): SIGNOFF PASS (--record); shift +682.9 ps; 147.30 mW; drop 0.967/0.772%; die 87,797.3 um2 of 87,800; survivor proofs killed for memory at -j 8; 1,395 s, 30.5 GB"
+s8-top-4,2026-12-23,sou_top-slots8,flat,20.1,0.0,6.3,,,,,0139836,"make flat-timing-slots8: pass; crossings +133.7 and +62.4 ps; make clock-skew-slots8 98.9 ps all pairs, 90.9 ps with paths at SS, 56.6 ps FF; before routing 96.0 and 94.4 ps"
